@@ -1,0 +1,135 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it and
+were given only the requirements and the plan. They worked concrete cases
+through it and reported the faults they could show. A second reading of the
+plan against the requirements added R10 to R12. Each fault below is fixed in the
+specification and covered by a test or a run. Bench runs are named by their
+``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - The update fetch and the next scan shared the template SRAMs. With
+       d* = 5 the scan read replaced the word that the update still needed, so
+       taps 36 and 37 were updated with samples of the wrong word. Twelve of
+       the sixteen phases of d* were hit.
+     - serious
+     - The SRAMs serve one stream at a time. The update fetch reads its 16 or
+       17 words in at most nine cycles into a 512-bit buffer, and the next scan
+       starts after it. Turnaround 20 cycles at 12 lanes.
+     - Bench run ``phases`` (every d* mod 16, d* = 0 and 255, ties,
+       saturation). RTL assertion that no scan read is issued during the
+       fetch. The residual after each update is seen through the next path's
+       word, since the bench does not reach inside the block.
+   * - R2
+     - The stage band of 550 to 800 ps was wider than the 195.5 ps spread
+       limit, and the update-fetch stage sat about 400 ps below the compare
+       and amplitude stages.
+     - serious
+     - One band of 550 to 700 ps for every stage, SRAM-bound stages carry
+       rotation, phase selection and recoding, long stages split in two, and
+       the residual load goes through the subtract.
+     - Stage table in the plan (Pipeline stages). Spread script on the placed
+       run and on every routed run.
+   * - R3
+     - A core reset of 2 to 5 cycles during an APB access cleared the
+       acknowledge and left the request unanswered, so PREADY never rose. A
+       longer reset returned PSLVERR for a write that had already taken effect.
+     - serious
+     - The core answers every request that it sees high, with a done bit. A
+       request already high at reset exit gets done clear. The APB side ends
+       with PSLVERR on done clear or on a core reset, and waits three cycles of
+       low acknowledge before a new request. A write in flight may have taken
+       effect, and the interface says so.
+     - Bench runs ``core_reset`` (pulses of 1, 2, 5 and 12 cycles at each
+       handshake phase, access in the first cycle after) and ``apb_reset``.
+   * - R4
+     - With writes guarded only by the enable bit, clearing enable during a fit
+       let a template commit or a gain write change the fit in progress.
+     - serious
+     - Disable acts at the next shape boundary, a status bit shows idle, and a
+       template or gain write that finds the engine busy ends with PSLVERR and
+       no effect.
+     - Bench run ``template_write``.
+   * - R5
+     - A registered ``m_axis_tready`` learnt of a transfer one cycle late, so
+       every word was presented twice.
+     - moderate
+     - ``m_axis_tready`` is the one unregistered input. It drives the load
+       enables of a two-entry output stage, about 410 ps inside the block.
+     - Bench runs ``workload`` (ready held high), ``stops_random`` and
+       ``backpressure`` (random ready), word by word against the model.
+   * - R6
+     - The word of path n is complete a scan before the block knows whether
+       path n+1 exists, so written at once it left with ``tlast`` low and the
+       packet never closed.
+     - moderate
+     - The newest word is held until the next stop test and written with
+       ``tlast`` equal to the decision, always set on the fourth path.
+     - Bench run ``stops`` (fits of 1, 2, 3 and 4 paths and empty fits, ready
+       held high).
+   * - R7
+     - Power rails on M2 and straps on M5 and M6 took about 13% of M2 and 14%
+       of M6 tracks above the rotator and lanes, on layers given to signals.
+     - serious
+     - Mesh on M8 and M9 only, supply pins on M9, via stacks down to the M1
+       rails and the SRAM M4 pins, only via landings on M2 to M7.
+     - Floorplan check of supply shapes by layer on the placed database.
+       Static IR drop in sign-off.
+   * - R8
+     - The peak search was counted at half its size, so the lane count and
+       outline rested on a low cell count.
+     - moderate
+     - Two lanes a cycle with four folded squarers, and the size table redone.
+     - Cell count per unit at the first synthesis, before ``LANES`` was set
+       (runs table).
+   * - R9
+     - An input-queue SRAM needed a 90-degree turn that ASAP7 macros cannot
+       take, every ``tdata`` bit fanned out to both SRAMs across the corner,
+       and the lower-left quarter held about 76% local density.
+     - moderate
+     - Both queue SRAMs in the south arm beside the inner corner in R0, pins
+       facing west, each holding the half of ``tdata`` that enters on its own
+       edge. Peak search and scale-and-subtract moved to the south arm.
+     - Floorplan check of macro orientations and pin sides. Density map and
+       congestion of the first placed run.
+   * - R10
+     - One gain per signal type is the reciprocal of the full template energy.
+       When the 64 taps see only part of the template (a path at d = 0, whose
+       search peaks near d = 16), the matching amplitude is about 18% low and
+       the remainder can be reported as a further echo.
+     - moderate
+     - Open. A gain selected by type and d* needs storage or a divider inside
+       the turnaround. The specification states the behaviour and the model
+       follows it bit for bit.
+     - Model test of the edge bias, kept as a listed failing test.
+   * - R11
+     - The start check counted free result entries but not the words that the
+       previous shape still had in the amplitude pipeline. With 121 entries
+       used and the output stalled, a shape could start and overrun the
+       128-entry buffer.
+     - serious
+     - Four entries are reserved at each shape start and the unused ones
+       released after its last word. The start check counts reserved entries
+       as used.
+     - Bench run ``buffer_fill`` (output stalled past 121 entries with fits of
+       one to four paths).
+   * - R12
+     - The effect of a reset of one domain alone on the enable, the channel
+       table and the gains was not stated, so RTL, model and software could
+       each choose differently.
+     - moderate
+     - The specification lists each register's domain and value after reset.
+       A core reset clears the enable and keeps the table and gains. An APB
+       reset alone changes no core register.
+     - Bench run ``core_reset`` (mid-traffic reset, then enable only, results
+       against the model with the old table and gains) and ``apb_reset``.

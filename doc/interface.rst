@@ -1,0 +1,228 @@
+Acacia-MPR interface
+====================
+
+The block has two AXI4-Stream ports in the core clock ``clk`` (1.023 GHz), an
+APB slave in ``pclk`` (100 MHz, asynchronous to ``clk``) and the scan ports.
+This note gives what is seen at the ports and in the registers. The fit itself,
+its number formats and the result fields are defined in the plan (sections
+Algorithm and Number formats).
+
+Ports
+-----
+
+=================== ===== ====== ======================================================
+Port                Dir   Clock  Use
+=================== ===== ====== ======================================================
+``clk``             in           core clock, 977.5 ps
+``rst_n``           in    async  core reset, active low
+``pclk``            in           APB clock, 10 ns
+``presetn``         in    async  APB reset, active low
+``s_axis_tvalid``   in    clk    shape beat valid
+``s_axis_tready``   out   clk    shape beat accepted
+``s_axis_tdata``    in    clk    48 bits, two taps a beat
+``s_axis_tuser``    in    clk    7 bits, channel number
+``s_axis_tlast``    in    clk    last beat of a shape
+``m_axis_tvalid``   out   clk    result word valid
+``m_axis_tready``   in    clk    result word accepted
+``m_axis_tdata``    out   clk    64-bit result word
+``m_axis_tlast``    out   clk    last word of a shape's results
+``apb_psel``        in    pclk   APB select
+``apb_penable``     in    pclk   APB enable
+``apb_pwrite``      in    pclk   APB write
+``apb_paddr``       in    pclk   16-bit byte address
+``apb_pwdata``      in    pclk   32-bit write data
+``apb_prdata``      out   pclk   32-bit read data
+``apb_pready``      out   pclk   APB ready
+``apb_pslverr``     out   pclk   APB error
+``scan_en``         in    clk    scan shift enable, 0 in functional mode
+``test_mode``       in           test mode, 0 in functional mode
+``scan_in``         in    clk    16 scan chain inputs
+``scan_out``        out   clk    16 scan chain outputs, 0 until the chains are stitched
+=================== ===== ====== ======================================================
+
+Every input and output is registered at the block boundary except
+``m_axis_tready``, which drives the load enables of the two-entry output stage
+within the same cycle. Both resets are asserted asynchronously at the port and
+enter their domains through a two-stage reset synchronizer, so a reset takes
+effect two or three cycles of its clock after the port falls and ends two or
+three cycles after it rises.
+
+Shape input
+-----------
+
+A shape is a packet of exactly 32 beats, the last with ``s_axis_tlast`` set. A
+transfer takes place at a rising edge of ``clk`` where ``s_axis_tvalid`` and
+``s_axis_tready`` are both high. Beat *b* (0 to 31) carries taps 2b and 2b+1:
+
+============== =========================
+Bits           Field
+============== =========================
+[11:0]         tap 2b, I (two's complement)
+[23:12]        tap 2b, Q
+[35:24]        tap 2b+1, I
+[47:36]        tap 2b+1, Q
+============== =========================
+
+The channel is taken from ``s_axis_tuser`` of the first beat. The field is
+ignored on later beats.
+
+A packet is every beat up to and including the next beat with ``tlast`` set. A
+packet that is not exactly 32 beats long, or whose channel is 96 or above, is
+dropped whole and increments the drop counter (register ``DROPS``) once. A
+packet longer than 32 beats is accepted beat by beat until its ``tlast`` and
+then dropped. A dropped packet produces no result word.
+
+The queue holds 16 shapes. ``s_axis_tready`` is low while the core is in reset,
+while all 16 slots hold shapes that have not started their fit and no packet is
+in progress, and for at most 16 cycles when the engine loads a queued shape
+into its residual register file. A packet that has started always finds room for
+its remaining beats. ``s_axis_tready`` does not depend on ``s_axis_tvalid``.
+
+Shapes are fitted in the order in which they complete. The queue accepts shapes
+whatever the enable bit says. The engine takes the oldest queued shape when
+``CTRL.ENABLE`` is set and the result buffer has room for four words that no
+other shape has reserved (see below).
+
+Result output
+-------------
+
+Each fitted shape gives one to four result words, one for each accepted path,
+or a single word with the empty flag when the first peak is below the channel's
+threshold. ``m_axis_tlast`` is set on the last word of each shape. Words leave
+in shape order, and within a shape in path order. The bit positions of a word
+are given in the plan (Result word).
+
+``m_axis_tvalid`` stays high until the word is taken. ``m_axis_tdata`` and
+``m_axis_tlast`` are both zero in every cycle in which ``m_axis_tvalid`` is low.
+A word is never presented twice and never lost, whatever the pattern of
+``m_axis_tready``. With ``m_axis_tready`` held high the output stage passes one
+word a cycle.
+
+The result buffer holds 128 words behind a two-entry output stage. When the
+engine starts a shape it reserves four buffer entries, and when the shape's last
+word is written it releases the entries that the shape did not use. A shape
+starts only when at least four entries are neither filled nor reserved, so a
+stalled output fills the queue and then holds ``s_axis_tready`` low, and never
+overwrites a result.
+
+APB
+---
+
+The slave follows the AMBA APB protocol with ``apb_pready`` and
+``apb_pslverr`` and no byte strobes. Addresses are byte addresses and bits 1:0
+are ignored. Accesses to the staging register and to unmapped addresses
+complete in the first access cycle. All other registers live in the core clock
+domain and are reached through a request and acknowledge handshake, so those
+accesses take several ``pclk`` cycles of wait states (typically four to eight).
+``apb_prdata`` is zero except in the cycle that completes a read, and
+``apb_pslverr`` is zero except in a completing cycle. ``apb_pready`` is low
+while ``presetn`` is asserted.
+
+Register map
+~~~~~~~~~~~~
+
+=========== ================ ====== ===============================================
+Address     Name             Access Contents
+=========== ================ ====== ===============================================
+0x0000      ``CTRL``         RW     [0] ENABLE
+0x0004      ``STATUS``       RO     [0] IDLE, [1] ENABLE, [8:4] queued shapes (0 to 16)
+0x0008      ``DROPS``        RO     [15:0] dropped packets, saturating at 0xFFFF
+0x0010      ``STAGE0``       RW     template staging bits [31:0]
+0x0014      ``STAGE1``       RW     template staging bits [63:32]
+0x0018      ``STAGE2``       RW     template staging bits [95:64]
+0x001C      ``STAGE3``       RW     template staging bits [127:96]
+0x0020      ``COMMIT``       WO     [4:0] word, [11:8] signal type; reads as 0
+0x0100+4s   ``GAIN[s]``      RW     [15:0] gain of signal type s (0 to 15)
+0x1000+4c   ``CHAN[c]``      RW     [15:0] stop threshold, [19:16] signal type, channel c (0 to 95)
+=========== ================ ====== ===============================================
+
+Bits that the table does not list read as zero and are ignored on writes.
+``STAGE0`` to ``STAGE3`` are ``pclk`` registers. All other registers are in the
+core domain.
+
+Writing ``COMMIT`` copies the staging register into word w of signal type s of
+the template store. Sample 16w+i of the type is byte i of the word (bits
+8i+7 to 8i). The template store is not readable.
+
+Completion and errors
+~~~~~~~~~~~~~~~~~~~~~
+
+An access completes with ``apb_pslverr`` set, and has no effect, when:
+
+- the address is unmapped (a read returns zero);
+- it writes ``STATUS`` or ``DROPS``;
+- it writes ``COMMIT`` or a ``GAIN`` register while the engine is not idle;
+- the core is in reset when the access starts, or is reset before it completes;
+- the request was already high when the core left reset.
+
+``STATUS.IDLE`` is set when ``CTRL.ENABLE`` is clear and the engine has written
+the last word of every shape that it started into the result buffer. The core
+decides whether it is idle in the cycle in which it executes the request, so a
+template or gain write never changes a fit in progress. Clearing ``ENABLE``
+takes effect at the next shape boundary: the shape in progress completes and no
+new shape starts.
+
+An access that is in flight when the core is reset completes with
+``apb_pslverr`` and never hangs. A ``COMMIT`` in flight may still have written
+the template store, which is not cleared by reset.
+
+Channel table and gains
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``CHAN`` entries can be written at any time. The engine reads a channel's entry
+once, when it starts that channel's shape. A write that the core executes in
+the same cycle as the start is seen by the next shape of the channel, not by the
+shape that starts.
+
+The gains and the channel table have no reset value. They must be written
+before the first shape of a channel is fitted.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+=============================================== =====================================================
+Case                                            Outcome
+=============================================== =====================================================
+``COMMIT`` or ``GAIN`` write during a fit       PSLVERR, no effect; the fit is unchanged
+``COMMIT`` or ``GAIN`` write with ENABLE set    PSLVERR, no effect, even between shapes
+``CHAN[c]`` write while channel c's shape runs  the running shape keeps the entry it read at its start
+``CHAN[c]`` write in the start cycle            the starting shape uses the old entry
+``CTRL`` write clearing ENABLE during a fit     the fit completes, no new shape starts, then IDLE
+residual load against incoming beats            the load wins, ``s_axis_tready`` low up to 16 cycles
+result buffer full, ``m_axis_tready`` low       no new fit starts, the queue fills, then ``s_axis_tready`` low
+malformed packet                                dropped whole, ``DROPS`` incremented once, no result
+access while the core is in reset               PSLVERR, no effect
+core reset during an access                     PSLVERR; a ``COMMIT`` may have been written
+APB reset during an access                      the access is abandoned, the core drops its acknowledge
+=============================================== =====================================================
+
+Resets
+------
+
+========================== ============================================================
+Event                      Effect
+========================== ============================================================
+``rst_n`` (core) alone     ``s_axis_tready`` and ``m_axis_tvalid`` low; every queued
+                           shape, partial packet, fit in progress and result is
+                           discarded; ``CTRL.ENABLE`` and ``DROPS`` cleared. The channel
+                           table, the gains and the template store keep their contents.
+                           APB accesses to core registers complete with PSLVERR.
+``presetn`` (APB) alone    the staging register is cleared and any access in flight is
+                           abandoned. The core keeps running, and its enable, channel
+                           table, gains and template store are unchanged.
+========================== ============================================================
+
+After ``rst_n`` ends, an APB access that starts in the first ``pclk`` cycle
+after the core is seen running completes normally. The ``pclk`` side starts no
+request until the core's acknowledge has been low for three ``pclk`` cycles with
+the core out of reset, so such an access is delayed by wait states, not
+refused. After ``presetn`` ends, the first access in the next cycle completes
+normally.
+
+Test
+----
+
+In functional mode ``scan_en`` and ``test_mode`` are 0. In shift mode both are
+1, and ``clk`` and ``pclk`` are driven at 100 MHz from one tester clock. The 16
+chains run from ``scan_in[i]`` to ``scan_out[i]``. Until the chains are stitched,
+``scan_out`` is 0 and ``scan_in`` drives nothing.

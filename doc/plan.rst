@@ -1,0 +1,341 @@
+Acacia-MPR plan
+===============
+
+Acacia-MPR is the multipath-resolving correlation refiner of the survey GNSS
+receiver SoC. Every millisecond each of the SoC's 96 channels sends it one
+correlation shape of 64 complex taps at 1/16-chip spacing. The block fits a
+line-of-sight path and up to three echoes by matching pursuit over 256 delay
+hypotheses on a 1/64-chip grid, and returns one result word per path. It is one
+flat ASAP7 block, ``acacia_mpr``, closed at 1.023 GHz, with five SRAM macros.
+
+This document is the specification. The ports, registers and the outcome of
+requests that meet are in the interface note (``doc/interface.rst``).
+
+Matching pursuit follows the greedy loop of Orthogonal Matching Pursuit as
+described in *Low Energy Sketching Engines on Many-Core Platform for Big Data
+Acceleration* (Section 2, Background), without its least-squares refit: we
+correlate the residual with every shifted template, keep the strongest, subtract
+its scaled template and search again.
+
+Algorithm
+---------
+
+A shape holds taps r[k], k = 0 to 63, each with a 12-bit I and Q. A signal type
+s (0 to 15) has a template of 512 signed 8-bit samples t[j], j = 0 to 511, on
+the 1/64-chip grid with its peak at j = 256. Tap k lies 4k grid steps from tap 0,
+so delay hypothesis d (0 to 255) reads sample
+
+    j(k, d) = 4k - d + 256
+
+which stays within 1 to 508. For each path n = 1 to 4 of a shape on channel c,
+with signal type s = CHAN[c].TYPE, threshold T = CHAN[c].THRESHOLD and gain
+G = GAIN[s]:
+
+1. Correlation, for d = 0 to 255, separately for I and Q::
+
+       CI[d] = sum over k of rI[k] * t[j(k, d)]
+       CQ[d] = sum over k of rQ[k] * t[j(k, d)]
+
+2. Power ``P[d] = CI[d]^2 + CQ[d]^2``. The peak d* is the d with the largest
+   P. Among equal powers the lowest d wins.
+3. Stop test. If ``P[d*] >> 34`` is below T, the fit stops. When this happens
+   at n = 1 the shape returns one empty word. Otherwise path n is accepted.
+4. Amplitude of an accepted path::
+
+       AI = rsat16((CI[d*] * G) >> 21)
+       AQ = rsat16((CQ[d*] * G) >> 21)
+
+5. Update, for n = 1 to 3 only, for every k::
+
+       uI[k] = rsat12((AI * t[j(k, d*)]) >> 10)
+       rI[k] = sat12(rI[k] - uI[k])
+
+   and likewise for Q with AQ.
+6. After path 4 the fit ends without a further search.
+
+Here ``(x >> m)`` followed by rsat means rounding to nearest with ties away
+from zero, then saturation. ``sat12`` saturates without rounding.
+
+Number formats
+--------------
+
+============================ ======================= ==============================
+Quantity                     Format                  Range and note
+============================ ======================= ==============================
+tap I, Q                     signed 12 bits          -2048 to 2047
+template sample              signed 8 bits           -128 to 127
+product tap x sample         signed 20 bits          exact
+CI, CQ accumulators          signed 26 bits          exact, 64 products never overflow
+P                            unsigned 50 bits        at most 2^49
+threshold T                  unsigned 16 bits        compared with P[49:34]
+gain G                       unsigned 16 bits        2^31 / template energy
+AI, AQ                       signed 16 bits          amplitude x 2^10
+update uI, uQ                signed 12 bits          rounded, saturated
+residual                     signed 12 bits          saturated after the subtract
+============================ ======================= ==============================
+
+Rounding. For a signed value x and a shift m of at least 1, the rounded result
+is ``(x + 2^(m-1) - (x < 0 ? 1 : 0)) >>> m`` with an arithmetic shift. This is
+round to nearest with ties away from zero: x = -2^(m-1) gives -1 and
+x = 2^(m-1) gives 1.
+
+Saturation to N bits clamps to -2^(N-1) and 2^(N-1) - 1. A saturation event is
+any rounded or subtracted value that was clamped.
+
+Threshold alignment. ``P < T * 2^34`` is the same test as ``P[49:34] < T``
+because ``T * 2^34`` has 34 zero low bits. T = 0 never stops a fit. T = 0xFFFF
+stops every fit at the first peak, since P never exceeds 2^49.
+
+Gain. The amplitude format carries 10 fractional bits, so a residual that is
+exactly a times the template gives AI = a * 2^10 when G = 2^31 / E, where E is
+the energy of the 64 template samples that the peak hypothesis reads. Software
+computes one G for each type from the samples at d = 128,
+``G = round(2^31 / sum over k of t[4k + 128]^2)``, clamped to 65535. A template
+of peak 127 and about 30 grid steps half width has E near 2^17.5 and G near
+11,000.
+
+For a peak near the ends of the hypothesis range the template's 64 samples
+cover less of its energy, and one gain per type then gives a low amplitude and
+a small remainder after the update. The design review lists this as open
+(R10). The reference model uses exactly the formula above.
+
+Result word
+-----------
+
+============ ==========================================================
+Bits         Field
+============ ==========================================================
+[15:0]       AI, signed
+[31:16]      AQ, signed
+[39:32]      delay d*
+[46:40]      channel
+[48:47]      path index, 0 for the first path
+[49]         empty fit
+[50]         saturation
+[51]         reserved, 0
+[63:52]      peak power P[49:38]
+============ ==========================================================
+
+An empty word has the empty flag, path index 0, AI = AQ = 0, saturation 0, and
+the delay and power of the first peak. ``m_axis_tlast`` is set on it.
+
+The saturation flag of path n's word is set when AI or AQ saturated, or when
+any uI, uQ or residual subtraction of path n's update saturated. Path 4 has no
+update.
+
+Word n of a shape is held until the stop test of path n+1 has decided whether
+it is the last. It is then written to the result buffer with ``tlast`` equal to
+that decision. The word of path 4 is written with ``tlast`` set.
+
+Block structure
+---------------
+
+================= ========================= =================================================
+Unit              Module                    Contents
+================= ========================= =================================================
+input queue       ``mpr_input_queue``       AXI4-Stream slave, 16 shape slots in two 256x64
+                                            SRAMs, slot channels and framing in flops
+template store    ``mpr_template_store``    two 256x128 SRAMs, scan window read and rotator,
+                                            update fetch into a 512-bit update buffer
+lane array        ``mpr_lane_array``,       ``LANES`` lanes, each two 12x8 multipliers, two
+                  ``mpr_lane``              26-bit accumulators and a snapshot register
+peak search       ``mpr_peak_search``       two lanes a cycle, four folded squarers, running
+                                            maximum with the lower-delay rule
+scale, subtract   ``mpr_scale_subtract``,   amplitude scaling and rounding, four update lanes,
+                  ``mpr_residual_rf``       64-tap residual register file
+sequencer         ``mpr_sequencer``         shape, scan, pass and tap control, held result
+                                            word, 128x64 result buffer, two-entry output stage
+registers         ``mpr_apb_regs``          APB slave, request and acknowledge crossing,
+                                            channel table, gains, staging, control, status
+================= ========================= =================================================
+
+Wrappers hold every macro and special cell: ``mpr_sram_256x64``,
+``mpr_sram_256x128`` and ``mpr_sram_128x64`` for the SRAMs,
+``mpr_clock_gate`` for the integrated clock gate, ``mpr_sync`` for a two-flop
+synchronizer and ``mpr_reset_sync`` for each reset. The SRAM wrappers have
+behavioural models of our own for simulation, because the platform's fakeram
+models OR their writes and ``fakeram7_128x64`` ships none.
+
+Input queue
+~~~~~~~~~~~
+
+The queue stores each half of ``s_axis_tdata`` in its own SRAM, so no data bit
+fans out to both. Queue SRAM 0 takes the even taps (``tdata[23:0]``) and SRAM 1
+the odd taps (``tdata[47:24]``). Beats 2m and 2m+1 of slot q form word m at
+address {q, m}: bits [23:0] hold the earlier beat and [47:24] the later one, so
+a read of word m from both SRAMs returns taps 4m to 4m+3. A word is written on
+every second beat. The slots form a circular queue with the slot channels and
+lengths in flops. A packet that is dropped leaves the write pointer where it
+was.
+
+Template store
+~~~~~~~~~~~~~~
+
+Template word w (16 samples, w = 0 to 31) of type s lies in template SRAM w[0]
+at address {s, w[4:1]}. The two SRAMs serve one stream at a time:
+
+- During a scan both are read every cycle, at two adjacent words, and the
+  rotator selects the ``LANES`` samples that the lanes need.
+- Once the peak is known, the update fetch reads the 16 or 17 words that hold
+  t[j(k, d*)] for k = 0 to 63, two a cycle over at most nine cycles, and keeps
+  the samples of the stride-4 phase (256 - d*) mod 4 in the 512-bit update
+  buffer.
+- The next scan reads the SRAMs only after the update fetch has ended, so no
+  stream sees an output that the other stream's read has replaced. An RTL
+  assertion checks that no scan read is issued while the fetch is active.
+- Template writes from APB happen only while the engine is idle.
+
+Scan
+~~~~
+
+One pass evaluates hypotheses d0 to d0 + LANES - 1 over the 64 taps, one tap a
+cycle. The residual register file reads tap k into the broadcast register,
+which feeds every lane. Lane l needs sample 4k - d0 - l + 256, so the lanes take
+``LANES`` consecutive samples from a 32-sample window of two adjacent template
+words, which the rotator shifts by the low four bits of the base index. The
+window moves four samples a tap, so the scan needs a new word every fourth tap.
+A scan is ceil(256 / LANES) passes (22 at 12 lanes), back to back. The last
+pass masks lanes beyond d = 255. The last accumulate of a pass loads the
+snapshot registers, and the accumulators restart with the next pass's first
+tap. The peak search reads the snapshots two lanes a cycle while the next pass
+runs.
+
+Turnaround
+~~~~~~~~~~
+
+The turnaround runs from the last tap of one scan to the first tap of the next
+and must be at most 28 cycles. The plan at 12 lanes is 20 cycles:
+
+==================================================== =======
+Step                                                 Cycles
+==================================================== =======
+multiply, accumulate into the snapshots              2
+peak search over the last pass, square and compare   7
+stop test and update fetch address                   1
+update fetch, nine reads, amplitude in parallel      9
+first window read and tap 0 read of the next scan    1
+==================================================== =======
+
+The update then writes taps 4g to 4g+3 in cycle 14 + g after the last tap,
+while the next scan reads tap k in cycle 20 + k, so the scan never reads a tap
+ahead of its update. An RTL assertion holds the turnaround to 28 cycles and a
+measured figure is reported from simulation.
+
+Throughput
+~~~~~~~~~~
+
+At 12 lanes a four-path fit takes 16 cycles of residual load, 4 x 22 x 64 =
+5,632 scan cycles, three turnarounds and the last peak search, about 5,730
+cycles. At 1.023 GHz that is about 178,000 shapes a second against the 96,000
+needed (96 channels every millisecond, 10,656 cycles a shape). At 8 lanes a fit
+takes about 8,300 cycles (123,000 shapes a second), so every accepted
+``LANES`` meets the rate. The residual load of the next shape overlaps the last
+peak search of the previous one. The sustained workload of the testbench
+prints the rate measured at the ports.
+
+Sequencer and result path
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sequencer starts a shape when ``CTRL.ENABLE`` is set, the queue holds a
+shape and four result-buffer entries are neither filled nor reserved. It then
+reads the channel's table entry and the type's gain once. It reserves four
+entries at the start and releases the unused ones after the shape's last word
+is written, which keeps a stalled output from overrunning the 128-word buffer
+when a previous shape still has words in the amplitude pipeline.
+
+The buffer is a FIFO in ``fakeram7_128x64``. Its head feeds a two-entry output
+stage whose load enables follow ``m_axis_tready`` directly, so a word is never
+presented twice.
+
+Registers and crossing
+~~~~~~~~~~~~~~~~~~~~~~
+
+``mpr_apb_regs`` decodes the APB access in ``pclk``. The staging register is
+in ``pclk``. Every other register is in ``clk`` and is reached by a four-phase
+request and acknowledge:
+
+- The ``pclk`` side holds address, write flag, write data and the staging
+  register in ``pclk`` flops and then raises the request. The data is stable
+  whenever the request is high.
+- The core synchronizes the request and answers every request that it sees
+  high by raising the acknowledge, with a done bit and the read data held while
+  the acknowledge is high. It executes only a request whose rising edge it saw
+  while out of reset. A request that was already high when the core left reset,
+  or that finds the engine busy where idle is needed, is answered with done
+  clear and no effect.
+- The ``pclk`` side synchronizes the acknowledge, completes the access with
+  PSLVERR when done is clear, then drops the request. It raises no new request
+  until the acknowledge has been low for three ``pclk`` cycles with the core
+  out of reset.
+- A core flag that is clear in reset and set afterwards is synchronized into
+  ``pclk``. While the flag is clear, an access completes with PSLVERR at once,
+  and an access waiting for its acknowledge is completed with PSLVERR.
+- A reset of the APB domain alone drops the request, and the core then drops
+  its acknowledge.
+
+Reset domains
+~~~~~~~~~~~~~
+
+================================= ========== ===========================
+Register                          Domain     Value after its reset
+================================= ========== ===========================
+``CTRL.ENABLE``                   ``clk``    0
+``DROPS``                         ``clk``    0
+queue pointers, slot state        ``clk``    empty
+engine state, result buffer state ``clk``    idle, empty
+output stage                      ``clk``    empty
+channel table                     ``clk``    no reset, kept
+gains                             ``clk``    no reset, kept
+template store SRAMs              ``clk``    no reset, kept
+staging register                  ``pclk``   0
+request, APB state                ``pclk``   idle
+================================= ========== ===========================
+
+A core reset clears the enable, so after it no shape is fitted until software
+sets ``CTRL.ENABLE`` again. The table and gains are configuration and survive a
+core reset, so software need not write them again. A reset of the APB domain
+alone changes none of the core's registers.
+
+Clocks and modes
+----------------
+
+``clk`` runs at 1.023 GHz (977.5 ps, 100 times the 10.23 MHz reference) and
+``pclk`` at 100 MHz, asynchronous to it. Setup uncertainty is 30 ps and hold
+uncertainty 8 ps on both, with 5% on-chip variation on cells and nets and 10%
+on the SRAMs, whose views are typical only.
+
+Every flip-flop has a synchronous reset or none. Each reset port enters through
+``mpr_reset_sync`` in its own domain. In test mode the reset port bypasses the
+synchronizer so that scan controls the reset.
+
+Clock gates (``mpr_clock_gate``, test enable from ``scan_en``) gate the lane
+array, the snapshots, the residual file in groups of four taps, the channel
+table and the template staging register.
+
+Mode ``func`` has ``scan_en`` and ``test_mode`` at 0. Mode ``shift`` has both
+at 1 and ``clk`` and ``pclk`` at 100 MHz from one tester clock. There are 16
+chains from ``scan_in[15:0]`` to ``scan_out[15:0]``, balanced within 2% and
+stitched by location. A chain that changes clock passes a lockup latch
+(``DLLx1``), and no chain ends on a synchronizer's first stage.
+
+Memories
+--------
+
+=================== ==================== ========== ==============================
+Role                Macro                Words x bits Use
+=================== ==================== ========== ==============================
+input queue 0, 1    ``fakeram_256x64``   256 x 64   16 slots of 16 words, 48 bits used
+template store 0, 1 ``fakeram_256x128``  256 x 128  16 types x 16 words each
+result buffer       ``fakeram7_128x64``  128 x 64   result FIFO, 32 shapes of four paths
+=================== ==================== ========== ==============================
+
+Each SRAM is single-ported with a registered read. Read data is used only in
+the cycle after a read with chip enable, and no read and write of one SRAM share
+a cycle.
+
+Pipeline stages
+---------------
+
+The stage table lists the datapath registers at each pipeline depth. The
+pipeline-stage spread is the spread of ``period - worst setup slack`` over the
+stages, in ``func`` at SS, and must stay within 20% of the period (195.5 ps).
