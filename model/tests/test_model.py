@@ -1,0 +1,344 @@
+import filecmp
+import random
+from fractions import Fraction
+from pathlib import Path
+
+import pytest
+
+import gen_cases
+import mpr_model as model
+import synthesis
+
+CASES = gen_cases.DEFAULT_OUTPUT
+
+
+def triangle(half_width=64):
+    template = [0] * model.TEMPLATE_SAMPLES
+    for offset in range(-half_width + 1, half_width):
+        template[256 + offset] = (127 * (half_width - abs(offset)) + half_width // 2) // half_width
+    return template
+
+
+def delta_template():
+    template = [0] * model.TEMPLATE_SAMPLES
+    template[256] = 127
+    return template
+
+
+def zero_taps():
+    return [(0, 0)] * model.TAPS
+
+
+# ROUNDING AND SATURATION
+
+@pytest.mark.parametrize("shift", [1, 2, 10, 21])
+def test_round_shift_ties_away_from_zero(shift):
+    half = 1 << (shift - 1)
+    assert model.round_shift(half, shift) == 1
+    assert model.round_shift(-half, shift) == -1
+    assert model.round_shift(half - 1, shift) == 0
+    assert model.round_shift(-half + 1, shift) == 0
+    assert model.round_shift(3 * half, shift) == 2
+    assert model.round_shift(-3 * half, shift) == -2
+    assert model.round_shift(0, shift) == 0
+
+
+def test_round_shift_matches_exact_rounding():
+    for shift in (1, 3, 10):
+        for value in range(-5000, 5001):
+            exact = Fraction(value, 1 << shift)
+            magnitude = int(abs(exact) + Fraction(1, 2))
+            assert model.round_shift(value, shift) == (magnitude if value >= 0 else -magnitude)
+
+
+@pytest.mark.parametrize("bits", [12, 16])
+def test_saturate_edges(bits):
+    low, high = -(1 << (bits - 1)), (1 << (bits - 1)) - 1
+    assert model.saturate(high, bits) == (high, False)
+    assert model.saturate(high + 1, bits) == (high, True)
+    assert model.saturate(low, bits) == (low, False)
+    assert model.saturate(low - 1, bits) == (low, True)
+
+
+def test_rsat16_full_scale():
+    unit = 1 << 21
+    assert model.rsat(32767 * unit + unit // 2 - 1, 21, 16) == (32767, False)
+    assert model.rsat(32767 * unit + unit // 2, 21, 16) == (32767, True)
+    assert model.rsat(-32768 * unit - unit // 2 + 1, 21, 16) == (-32768, False)
+    assert model.rsat(-32768 * unit - unit // 2, 21, 16) == (-32768, True)
+
+
+def test_rsat12_update_edges():
+    assert model.rsat(2047 * 1024 + 511, 10, 12) == (2047, False)
+    assert model.rsat(2047 * 1024 + 512, 10, 12) == (2047, True)
+    assert model.rsat(-2048 * 1024 - 512, 10, 12) == (-2048, True)
+    assert model.rsat(-2048 * 1024 - 511, 10, 12) == (-2048, False)
+
+
+def test_to_signed():
+    assert model.to_signed(0x800, 12) == -2048
+    assert model.to_signed(0x7FF, 12) == 2047
+    assert model.to_signed(0xFFFF, 16) == -1
+
+
+# GAIN
+
+def test_gain_formula():
+    assert model.template_gain(triangle()) == 12473
+    assert model.template_gain(delta_template()) == 0xFFFF
+    assert model.template_gain([0] * model.TEMPLATE_SAMPLES) == 0xFFFF
+    for template in synthesis.make_templates():
+        energy = sum(template[4 * k + 128] ** 2 for k in range(64))
+        expected = min(0xFFFF, int(Fraction(1 << 31, energy) + Fraction(1, 2)))
+        assert model.template_gain(template) == expected
+
+
+def test_templates_are_valid():
+    for template in synthesis.make_templates():
+        assert len(template) == 512
+        assert max(template) == template[256] == 127
+        assert min(template) >= -128
+
+
+# CORRELATION AND PEAK
+
+def test_correlation_matches_plain_sum():
+    rng = random.Random(7)
+    template = synthesis.make_templates()[8]
+    residual = [rng.randint(-2048, 2047) for _ in range(64)]
+    expected = [sum(residual[k] * template[4 * k - d + 256] for k in range(64))
+                for d in range(256)]
+    assert model.correlate(residual, template) == expected
+
+
+def test_tie_picks_lower_delay():
+    # with a single-sample template, C[4k] is tap k itself
+    taps = zero_taps()
+    taps[20] = (0, -300)
+    taps[10] = (300, 0)
+    trace = model.fit_trace(taps, delta_template(), 1000, 0, 3)
+    first = trace.paths[0]
+    assert first.delay == 40
+    assert first.ties == 2
+    assert trace.paths[1].delay == 80
+
+
+def test_stop_threshold_zero_accepts_zero_shape():
+    words = model.fit_shape(zero_taps(), triangle(), 12473, 0, 5)
+    assert [last for _, last in words] == [False, False, False, True]
+    for path, (word, _) in enumerate(words):
+        fields = model.unpack_word(word)
+        assert (fields["path"], fields["delay"], fields["power"]) == (path, 0, 0)
+        assert (fields["amplitude_i"], fields["amplitude_q"], fields["empty"]) == (0, 0, 0)
+
+
+def test_stop_threshold_full_scale_gives_empty_word():
+    template = triangle()
+    taps = [(2047 if template[4 * k - 128 + 256] > 60 else 0, -2048) for k in range(64)]
+    trace = model.fit_trace(taps, template, 12473, 0xFFFF, 95)
+    assert len(trace.words) == 1
+    word, last = trace.words[0]
+    fields = model.unpack_word(word)
+    first = trace.paths[0]
+    assert last
+    assert fields["empty"] == 1 and fields["path"] == 0 and fields["saturated"] == 0
+    assert fields["amplitude_i"] == fields["amplitude_q"] == 0
+    assert fields["delay"] == first.delay
+    assert fields["power"] == (first.power >> 38) & 0xFFF
+    assert fields["channel"] == 95
+
+
+def test_stop_threshold_boundary():
+    template = triangle()
+    taps, _ = synthesis.synthesize(template, [(100, 512, 0)])
+    level = model.fit_trace(taps, template, 12473, 0, 0).paths[0].power >> 34
+    assert len(model.fit_trace(taps, template, 12473, level, 0).accepted) == 1
+    assert model.fit_trace(taps, template, 12473, level + 1, 0).accepted == []
+
+
+# HAND-CHECKED FIT
+
+def test_single_path_at_delay_100():
+    # amplitude (8, -6) of an exact template copy; every sample read lies inside the window
+    template = triangle()
+    taps = [(8 * template[4 * k + 156], -6 * template[4 * k + 156]) for k in range(64)]
+    energy = 172175
+    assert sum(template[4 * k + 156] ** 2 for k in range(64)) == energy
+
+    trace = model.fit_trace(taps, template, 12473, 1, 77)
+    first = trace.paths[0]
+    assert first.delay == 100
+    assert first.power == 100 * energy ** 2
+    assert first.amplitude == (8192, -6144)
+    assert first.residual_zero
+    assert trace.paths[1].power == 0 and not trace.paths[1].accepted
+
+    expected = (8192 | (0x10000 - 6144) << 16 | 100 << 32 | 77 << 40
+                | ((100 * energy ** 2) >> 38) << 52)
+    assert (100 * energy ** 2) >> 38 == 10
+    assert trace.words == [(expected, True)]
+
+
+def test_held_word_tlast_and_path_index():
+    template = triangle(16)
+    paths = [(40, 900, 0), (120, 0, 600), (200, 400, 0)]
+    taps, _ = synthesis.synthesize(template, paths)
+    words = model.fit_shape(taps, template, model.template_gain(template), 1, 9)
+    assert [last for _, last in words] == [False, False, True]
+    assert [model.unpack_word(word)["path"] for word, _ in words] == [0, 1, 2]
+    assert [model.unpack_word(word)["delay"] for word, _ in words] == [40, 120, 200]
+
+
+def test_saturation_flags():
+    template = synthesis.make_templates()[6]
+    taps = []
+    for k in range(64):
+        sample = template[4 * k - 128 + 256]
+        taps.append((2047 if sample > 0 else -2048 if sample < 0 else 0, 0))
+    trace = model.fit_trace(taps, template, model.template_gain(template), 0, 1)
+    first = trace.paths[0]
+    assert first.amplitude_saturated and first.amplitude[0] == 32767
+    assert first.update_clamps > 0
+    assert model.unpack_word(trace.words[0][0])["saturated"] == 1
+
+    # subtraction clamp only: a negative full-scale tap under a positive update
+    template = triangle()
+    taps = [(8 * template[4 * k + 156], 0) for k in range(64)]
+    taps[25] = (-2048, 0)
+    trace = model.fit_trace(taps, template, 12473, 0, 1)
+    first = trace.paths[0]
+    assert not first.amplitude_saturated and first.update_clamps == 0
+    assert first.subtract_clamps > 0
+    assert model.unpack_word(trace.words[0][0])["saturated"] == 1
+
+
+# FRAMING
+
+def good_packet(channel, seed=1):
+    rng = random.Random(seed)
+    taps = [(rng.randint(-2048, 2047), rng.randint(-2048, 2047)) for _ in range(64)]
+    return taps, model.encode_beats(taps, channel)
+
+
+def resized(beats, length):
+    beats = list(beats)
+    while len(beats) < length:
+        beats.append((0, beats[0][1], False))
+    beats = [(data, user, False) for data, user, _ in beats[:length]]
+    beats[-1] = (beats[-1][0], beats[-1][1], True)
+    return beats
+
+
+def test_beat_round_trip():
+    taps = [(-2048, 2047), (2047, -2048)] * 32
+    beats = model.encode_beats(taps, 17)
+    assert len(beats) == 32 and beats[-1][2] and not any(last for _, _, last in beats[:-1])
+    assert model.decode_taps(beats) == taps
+    assert beats[0][0] == 0x8007FF7FF800
+
+
+def test_drops_and_results():
+    templates = synthesis.make_templates()
+    gains = [model.template_gain(template) for template in templates]
+    channels = [(channel % 16, 0) for channel in range(96)]
+    taps, good = good_packet(12)
+    expected = model.fit_shape(taps, templates[12], gains[12], 0, 12, 12)
+
+    other_users = [(data, 127 if index else user, last)
+                   for index, (data, user, last) in enumerate(good)]
+    stream = (good + resized(good, 20) + resized(good, 40) + good_packet(96)[1]
+              + good_packet(127)[1] + resized(good, 31) + resized(good, 33) + resized(good, 1)
+              + other_users)
+    words, drops = model.run_stream(stream, templates, gains, channels)
+    assert drops == 7
+    assert words == expected + expected
+
+    # beats after the last tlast form no packet yet
+    words, drops = model.run_stream(good + good[:10], templates, gains, channels)
+    assert (words, drops) == (expected, 0)
+
+
+def test_drops_saturate():
+    beat = [(0, 3, True)]
+    _, drops = model.run_stream(beat * 0x10005, [], [], [])
+    assert drops == 0xFFFF
+
+
+# VECTORS
+
+def read_hex(path, digits):
+    lines = path.read_text().split("\n")
+    assert lines[-1] == ""
+    lines = lines[:-1]
+    for line in lines:
+        assert len(line) == digits, f"{path}: {line!r}"
+    return [int(line, 16) for line in lines]
+
+
+def load_case(folder):
+    words = read_hex(folder / "templates.hex", 32)
+    assert len(words) == 512
+    templates = [[model.to_signed(words[32 * s + j // 16] >> (8 * (j % 16)), 8)
+                  for j in range(512)] for s in range(16)]
+    gains = read_hex(folder / "gains.hex", 4)
+    channels = [(entry >> 16, entry & 0xFFFF) for entry in read_hex(folder / "channels.hex", 5)]
+    beats = [(beat & (1 << 48) - 1, beat >> 48 & 0x7F, bool(beat >> 55))
+             for beat in read_hex(folder / "beats.hex", 14)]
+    results = [(word & (1 << 64) - 1, bool(word >> 64))
+               for word in read_hex(folder / "results.hex", 17)]
+    counts = read_hex(folder / "counts.hex", 8)
+    assert (len(gains), len(channels)) == (16, 96)
+    return templates, gains, channels, beats, results, counts
+
+
+@pytest.mark.parametrize("name", [builder.__name__[len("build_"):]
+                                  for builder in gen_cases.BUILDERS])
+def test_committed_vectors_replay(name):
+    folder = CASES / name
+    templates, gains, channels, beats, results, counts = load_case(folder)
+    packets = model.split_packets(beats)
+    if name == "template_update":
+        assert len(counts) == 6
+        before = counts[5]
+        lines = (folder / "update.hex").read_text().split()
+        assert [len(line) for line in lines] == [3, 32, 4]
+        selector, value, gain = (int(line, 16) for line in lines)
+        split = before * model.PACKET_BEATS
+        words, drops = model.run_stream(beats[:split], templates, gains, channels)
+        signal_type, word = selector >> 8, selector & 0x1F
+        for i in range(16):
+            templates[signal_type][16 * word + i] = model.to_signed(value >> (8 * i), 8)
+        gains[signal_type] = gain
+        later, drops = model.run_stream(beats[split:], templates, gains, channels)
+        words += later
+    else:
+        assert len(counts) == 5
+        words, drops = model.run_stream(beats, templates, gains, channels)
+    assert words == results
+    assert counts[:5] == [len(beats), len(results), sum(map(model.well_formed, packets)), drops,
+                          len(packets)]
+
+
+def test_committed_vectors_are_fresh(tmp_path):
+    gen_cases.write_cases(tmp_path, quiet=True)
+    fresh = sorted(path.relative_to(tmp_path) for path in tmp_path.rglob("*") if path.is_file())
+    committed = sorted(path.relative_to(CASES) for path in CASES.rglob("*") if path.is_file())
+    assert fresh == committed
+    for relative in fresh:
+        assert filecmp.cmp(tmp_path / relative, CASES / relative, shallow=False), relative
+
+
+# KNOWN LIMITATION
+
+@pytest.mark.xfail(strict=True, reason="R10: one gain per type is low at the window edges")
+def test_amplitude_bias_near_window_edge():
+    template = triangle()
+    gain = model.template_gain(template)
+    taps = [(8 * template[4 * k + 256], 0) for k in range(64)]
+    trace = model.fit_trace(taps, template, gain, 0, 0)
+    first = trace.paths[0]
+    correlation = model.correlate([tap for tap, _ in taps], template)[first.delay]
+    energy = sum(template[4 * k - first.delay + 256] ** 2 for k in range(64))
+    true_amplitude = Fraction(correlation * 1024, energy)
+    bias = abs(first.amplitude[0] - true_amplitude) / abs(true_amplitude)
+    assert bias < Fraction(1, 100), f"bias {float(bias):.3f} at d* = {first.delay}"
