@@ -64,8 +64,8 @@ def pack_word(amplitude_i, amplitude_q, delay, channel, path, empty, saturated, 
             | (delay & 0xFF) << 32
             | (channel & 0x7F) << 40
             | (path & 0x3) << 47
-            | int(empty) << 49
-            | int(saturated) << 50
+            | int(bool(empty)) << 49
+            | int(bool(saturated)) << 50
             | ((power >> POWER_FIELD_SHIFT) & 0xFFF) << 52)
 
 
@@ -169,7 +169,7 @@ def fit_trace(taps, template, gain, threshold, channel, signal_type=None):
                 record.subtract_clamps += clamp_ri + clamp_rq
             record.residual_zero = not any(residual_i) and not any(residual_q)
 
-        saturated = record.amplitude_saturated or record.update_clamps or record.subtract_clamps
+        saturated = bool(record.amplitude_saturated or record.update_clamps or record.subtract_clamps)
         held = pack_word(amplitude_i, amplitude_q, delay, channel, path, False, saturated, peak)
 
     trace.words.append((held, True))

@@ -212,6 +212,11 @@ def test_saturation_flags():
     assert model.unpack_word(trace.words[0][0])["saturated"] == 1
 
 
+def test_saturation_flag_is_one_bit():
+    word = model.pack_word(0, 0, 0, 0, 0, False, 3, 0)
+    assert model.unpack_word(word)["reserved"] == 0
+
+
 # FRAMING
 
 def good_packet(channel, seed=1):
@@ -315,6 +320,7 @@ def test_committed_vectors_replay(name):
         assert len(counts) == 5
         words, drops = model.run_stream(beats, templates, gains, channels)
     assert words == results
+    assert all(model.unpack_word(word)["reserved"] == 0 for word, _ in results)
     assert counts[:5] == [len(beats), len(results), sum(map(model.well_formed, packets)), drops,
                           len(packets)]
 
