@@ -75,7 +75,10 @@ then dropped. A dropped packet produces no result word.
 The queue holds 16 shapes. ``s_axis_tready`` is low while the core is in reset,
 while all 16 slots hold shapes that have not started their fit and no packet is
 in progress, and for at most 16 cycles when the engine loads a queued shape
-into its residual register file. A packet that has started always finds room for
+into its residual register file. Because ``s_axis_tready`` is registered, it
+also falls for one cycle after the 32nd beat of a packet that fills the last
+free slot is offered, and again every second cycle until that beat's ``tlast``
+arrives, so that a new packet never starts without a slot. A packet that has started always finds room for
 its remaining beats. ``s_axis_tready`` does not depend on ``s_axis_tvalid``.
 
 Shapes are fitted in the order in which they complete. The queue accepts shapes
@@ -111,9 +114,10 @@ APB
 The slave follows the AMBA APB protocol with ``apb_pready`` and
 ``apb_pslverr`` and no byte strobes. Addresses are byte addresses and bits 1:0
 are ignored. Accesses to the staging register and to unmapped addresses
-complete in the first access cycle. All other registers live in the core clock
-domain and are reached through a request and acknowledge handshake, so those
-accesses take several ``pclk`` cycles of wait states (typically four to eight).
+complete after one wait state, because the APB inputs and outputs are
+registered. All other registers live in the core clock domain and are reached
+through a request and acknowledge handshake, so those accesses take five wait
+states on their own and seven when they follow another core access.
 ``apb_prdata`` is zero except in the cycle that completes a read, and
 ``apb_pslverr`` is zero except in a completing cycle. ``apb_pready`` is low
 while ``presetn`` is asserted.
@@ -152,7 +156,8 @@ An access completes with ``apb_pslverr`` set, and has no effect, when:
 - the address is unmapped (a read returns zero);
 - it writes ``STATUS`` or ``DROPS``;
 - it writes ``COMMIT`` or a ``GAIN`` register while the engine is not idle;
-- the core is in reset when the access starts, or is reset before it completes;
+- it reaches a core register while the core is not seen running (in reset or
+  within 64 cycles after it), or the core is reset before it completes;
 - the request was already high when the core left reset.
 
 ``STATUS.IDLE`` is set when ``CTRL.ENABLE`` is clear and the engine has written
@@ -212,8 +217,10 @@ Event                      Effect
                            table, gains and template store are unchanged.
 ========================== ============================================================
 
-After ``rst_n`` ends, an APB access that starts in the first ``pclk`` cycle
-after the core is seen running completes normally. The ``pclk`` side starts no
+The core raises its running flag 64 ``clk`` cycles after ``rst_n`` ends, so
+that ``pclk`` sees every core reset however short, and the flag then reaches
+``pclk`` through a synchronizer. After that, an APB access that starts in the
+first ``pclk`` cycle completes normally. The ``pclk`` side starts no
 request until the core's acknowledge has been low for three ``pclk`` cycles with
 the core out of reset, so such an access is delayed by wait states, not
 refused. After ``presetn`` ends, the first access in the next cycle completes

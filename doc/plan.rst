@@ -233,6 +233,35 @@ takes about 8,300 cycles (123,000 shapes a second), so every accepted
 peak search of the previous one. The sustained workload of the testbench
 prints the rate measured at the ports.
 
+Size and lane count
+~~~~~~~~~~~~~~~~~~~
+
+``LANES`` was set from the first synthesis with the project's settings
+(hierarchical, no adder map, ``-noabc``, LVT and SLVT). The counts are cells of
+the synthesized netlist, each unit with its clock gates and SRAMs:
+
+===================== ============ ===========
+Unit                  12 lanes     8 lanes
+===================== ============ ===========
+lane array            25,688       17,178
+peak search           14,649       15,838
+scale and subtract    13,662       14,092
+registers             9,276        9,276
+template store        8,107        6,497
+residual file         7,777        7,769
+sequencer             1,643        1,599
+input queue           1,231        1,231
+total                 82,060       73,507
+===================== ============ ===========
+
+Both lie far above the 43,000 that the first size estimate gave, mostly in the
+multipliers and squarers, which the settings map without ABC, and in the
+channel table. Repair, the clock tree and hold buffers add about 15%, so no lane
+count comes near 50,000 placed cells. We set ``LANES`` to 8, the nearest, which
+still gives 123,800 shapes a second. The two columns come from synthesis runs
+of the same RTL a few revisions apart, so the units other than the lanes differ
+by a few hundred cells.
+
 Sequencer and result path
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -321,13 +350,13 @@ stitched by location. A chain that changes clock passes a lockup latch
 Memories
 --------
 
-=================== ==================== ========== ==============================
+=================== ==================== ============ ==================================
 Role                Macro                Words x bits Use
-=================== ==================== ========== ==============================
-input queue 0, 1    ``fakeram_256x64``   256 x 64   16 slots of 16 words, 48 bits used
-template store 0, 1 ``fakeram_256x128``  256 x 128  16 types x 16 words each
-result buffer       ``fakeram7_128x64``  128 x 64   result FIFO, 32 shapes of four paths
-=================== ==================== ========== ==============================
+=================== ==================== ============ ==================================
+input queue 0, 1    ``fakeram_256x64``   256 x 64     16 slots of 16 words, 48 bits used
+template store 0, 1 ``fakeram_256x128``  256 x 128    16 types x 16 words each
+result buffer       ``fakeram7_128x64``  128 x 64     result FIFO, 32 shapes of four paths
+=================== ==================== ============ ==================================
 
 Each SRAM is single-ported with a registered read. Read data is used only in
 the cycle after a read with chip enable, and no read and write of one SRAM share
@@ -339,3 +368,80 @@ Pipeline stages
 The stage table lists the datapath registers at each pipeline depth. The
 pipeline-stage spread is the spread of ``period - worst setup slack`` over the
 stages, in ``func`` at SS, and must stay within 20% of the period (195.5 ps).
+
+A stage starts at the registers of the stage before it, or at an SRAM output,
+and ends at the registers in its row. The patterns match the register
+instances of the synthesized netlist, which are named after their RTL
+registers (for example ``u_lane_array/g_lane[3].u_lane/product_i[7]$_DFF_P_``).
+The residual load and the update subtract both end in the residual file, so
+the file's figure covers both.
+
+=================== ====================================================== =====================================================
+Stage               Registers                                              Content
+=================== ====================================================== =====================================================
+residual load       ``u_residual_rf/g_group*.group_taps*``                 queue SRAM read, subtract of a zero update,
+                                                                           saturation, group write
+operand fetch       ``u_lane_array/g_lane*.u_lane/sample_q*``,             template SRAM read, rotation of the 32-sample
+                    ``u_residual_rf/g_broadcast*.broadcast_q*``            window, spread to the lanes; 64:1 tap read into
+                                                                           the broadcast copies
+multiply            ``u_lane_array/g_lane*.u_lane/product_*``              two 12x8 products per lane
+accumulate          ``u_lane_array/g_lane*.u_lane/accum_*``,               26-bit add with restart, snapshot load or shift
+                    ``u_lane_array/g_lane*.u_lane/snapshot_*``
+power               ``u_peak_search/power_*``                              folded squares of I and Q of two lanes, summed
+                                                                           in two halves
+compare             ``u_peak_search/peak_*``                               sum of the halves, three signed comparisons, tie
+                                                                           rule, running maximum
+amplitude 1         ``u_scale_subtract/scale_*``                           I or Q of the peak times each gain byte
+amplitude 2         ``u_scale_subtract/amplitude_*``,                      sum of the partial products with the rounding
+                    ``u_scale_subtract/saturated_i``                       constant, shift, saturation to 16 bits
+update fetch        ``u_template_store/g_buffer*.entry*``,                 template SRAM read, selection of the stride-4
+                    ``u_template_store/g_buffer*.shifted*``                phase, buffer fill or shift
+update multiply     ``u_scale_subtract/update_round_*``,                   16x8 products with the rounding constant; group
+                    ``u_scale_subtract/update_residual_q*``                read of the residual file
+update subtract     ``u_residual_rf/g_group*.group_taps*``                 saturation of the update, subtract, saturation,
+                                                                           group write
+=================== ====================================================== =====================================================
+
+Counters, valid bits and SRAM addresses are control and are not stages. Each
+template SRAM address is registered after its adder
+(``u_template_store/sram_addr*``), and the result buffer is addressed from its
+pointer registers, so no adder drives an SRAM pin.
+
+Turnaround cycles
+~~~~~~~~~~~~~~~~~
+
+The peak search reads two lanes a cycle, so a pass takes G = ceil(LANES / 2)
+reads, and the turnaround is 15 + G cycles. The cycles at 12 lanes count from
+the last tap of a scan in the sample and broadcast registers, and each row
+gives the cycles in which the registers of that step hold their result:
+
+=========== =============================================================
+Cycle       Step
+=========== =============================================================
+1           products of the last tap
+2           last accumulate, snapshots loaded
+3 to 8      power of reads 0 to 5
+9           running maximum final, stop decision
+10 to 18    nine update fetch addresses
+10 to 12    amplitude of I (cycles 10 and 11) and of Q (11 and 12)
+13 to 28    update products of tap groups 0 to 15
+14 to 29    updated tap group g in the residual file from cycle 14 + g
+19          template address of tap 0 of the next scan
+21          tap 0 in the sample and broadcast registers
+=========== =============================================================
+
+The next scan reads tap 4g from the file in cycle 20 + 4g, at least six cycles
+after group g was updated. An RTL assertion in the sequencer fails when
+a turnaround exceeds 28 cycles, and another in the template store fails when a
+scan read is issued during the update fetch.
+
+We measured the turnaround and the interval between shape starts in a
+simulation of the vector cases at the top level, with shapes queued:
+
+======== =========== ============================= =======================
+LANES    Turnaround  Cycles per four-path shape    Shapes a second
+======== =========== ============================= =======================
+8        19          8,264                         123,800
+12       21          5,712                         179,100
+16       23          4,184                         244,500
+======== =========== ============================= =======================
