@@ -1,0 +1,134 @@
+FLOW_HOME  ?= /opt/orfs/flow
+OPENROAD   ?= openroad
+FLOW_BUILD ?= build/flow
+NUM_CORES  := 8
+
+export PROJECT_DIR := $(CURDIR)
+export NUM_CORES
+export FLOW_BUILD
+export FLOW_REPORTS := $(FLOW_BUILD)/reports
+# The platform overwrites DONT_USE_CELLS, so the list is passed on the command line. DFFHQx4 has no scan twin.
+export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS_WORK    := $(abspath $(FLOW_BUILD))/orfs
+ORFS_RESULTS := $(ORFS_WORK)/results/asap7/acacia_mpr/base
+ORFS_OBJECTS := $(ORFS_WORK)/objects/asap7/acacia_mpr/base
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
+       NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_CELLS)" VERILOG_FILES="$(abspath $(RTL_FILES))"
+
+# The synthesized files are the design's own RTL, without the SRAM models for simulation.
+ifeq ($(origin RTL_FILES),undefined)
+RTL_FILES := $(shell python3 -c 'import json, glob, os; files = json.load(open("design.json"))["files"] if os.path.exists("design.json") else sorted(glob.glob("rtl/*.sv")); print(" ".join(f for f in files if f.startswith("rtl/")))')
+endif
+
+# Each stage depends on a stamp of its inputs, which changes only when their content does.
+define stamp
+	@mkdir -p $(dir $@)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@echo "$(STAMP_SETTINGS)" >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Runs flow/SCRIPT.tcl for stage STAGE: $(call run_stage,STAGE,SCRIPT)
+define run_stage
+	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_REPORTS)
+	/usr/bin/time -f "$(1) %e s %M kB" -o $(FLOW_BUILD)/logs/$(1).time \
+	  $(OPENROAD) -no_init -exit -threads $(NUM_CORES) flow/$(2).tcl > $(FLOW_BUILD)/logs/$(1).log 2>&1 \
+	  || { tail -n 30 $(FLOW_BUILD)/logs/$(1).log; exit 1; }
+	@cat $(FLOW_BUILD)/logs/$(1).time
+endef
+
+.PHONY: FORCE synth floorplan macros pins taps pdn scan global place flow-clean
+
+# SYNTHESIS
+synth: $(FLOW_BUILD)/1_2_yosys.v
+
+$(FLOW_BUILD)/stamps/synth: STAMP_SETTINGS = $(DONT_USE_CELLS)
+$(FLOW_BUILD)/stamps/synth: $(RTL_FILES) flow/config.mk constraints/flow.sdc constraints/clocks_func.tcl FORCE
+	$(stamp)
+
+$(FLOW_BUILD)/1_2_yosys.v: $(FLOW_BUILD)/stamps/synth
+	rm -f $(ORFS_RESULTS)/1_* $(ORFS_RESULTS)/mem*.json
+	@mkdir -p $(FLOW_BUILD)/logs
+	/usr/bin/time -f "synth %e s %M kB" -o $(FLOW_BUILD)/logs/synth.time \
+	  $(ORFS) $(ORFS_RESULTS)/1_2_yosys.v > $(FLOW_BUILD)/logs/synth.log 2>&1 \
+	  || { tail -n 30 $(FLOW_BUILD)/logs/synth.log; exit 1; }
+	@cat $(FLOW_BUILD)/logs/synth.time
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+	@mkdir -p $(FLOW_REPORTS)
+	sed -n '/=== design hierarchy ===/,/wires$$/p' $(ORFS_WORK)/reports/asap7/acacia_mpr/base/synth_stat.txt \
+	  > $(FLOW_REPORTS)/synth_hierarchy.rpt
+
+# Library and LEF lists as the platform computes them for this configuration.
+$(FLOW_BUILD)/platform.tcl: $(FLOW_BUILD)/stamps/synth
+	$(ORFS) vars > /dev/null
+	cp $(ORFS_OBJECTS)/vars.tcl $@
+
+# FLOORPLAN AND PLACEMENT
+# Each stage reads the database of the one before and writes its own.
+$(FLOW_BUILD)/stamps/2_1_floorplan: $(FLOW_BUILD)/1_2_yosys.v flow/floorplan.tcl flow/outline.tcl
+$(FLOW_BUILD)/stamps/2_2_macros: $(FLOW_BUILD)/2_1_floorplan.odb flow/macros.tcl
+$(FLOW_BUILD)/stamps/2_3_pins: $(FLOW_BUILD)/2_2_macros.odb flow/pins.tcl
+$(FLOW_BUILD)/stamps/2_4_taps: $(FLOW_BUILD)/2_3_pins.odb flow/taps.tcl
+$(FLOW_BUILD)/stamps/2_5_pdn: $(FLOW_BUILD)/2_4_taps.odb flow/pdn.tcl
+$(FLOW_BUILD)/stamps/2_6_scan: $(FLOW_BUILD)/2_5_pdn.odb flow/scan.tcl
+$(FLOW_BUILD)/stamps/3_1_global: $(FLOW_BUILD)/2_6_scan.odb flow/global.tcl
+$(FLOW_BUILD)/stamps/3_place: $(FLOW_BUILD)/3_1_global.odb flow/place.tcl
+
+STAGE_COMMON := flow/session.tcl $(FLOW_BUILD)/platform.tcl constraints/flow.sdc $(wildcard constraints/*.tcl)
+
+$(FLOW_BUILD)/stamps/%: $(STAGE_COMMON) FORCE
+	$(stamp)
+
+$(FLOW_BUILD)/%.odb: $(FLOW_BUILD)/stamps/%
+	$(call run_stage,$*,$(lastword $(subst _, ,$*)))
+
+floorplan: $(FLOW_BUILD)/2_1_floorplan.odb
+macros: $(FLOW_BUILD)/2_2_macros.odb
+pins: $(FLOW_BUILD)/2_3_pins.odb
+taps: $(FLOW_BUILD)/2_4_taps.odb
+pdn: $(FLOW_BUILD)/2_5_pdn.odb
+scan: $(FLOW_BUILD)/2_6_scan.odb
+global: $(FLOW_BUILD)/3_1_global.odb
+place: $(FLOW_BUILD)/3_place.odb
+
+flow-clean:
+	rm -rf $(FLOW_BUILD)
+
+# PLACED TIMING
+.PHONY: place-timing
+place-timing: $(FLOW_BUILD)/3_place.odb flow/timing.tcl constraints/func.sdc
+	$(call run_stage,place_timing,timing)
+
+# TESTS
+# The model's unit tests, then the sign-off tool's function checks on the RTL.
+.PHONY: test test-model test-bench vectors
+test: test-model test-bench
+
+test-model:
+	python3 -B -m pytest -q -p no:cacheprovider model/tests
+
+test-bench:
+	signoff run signoff/acacia_mpr.toml --only lock,design,bench,mutants --out build/signoff/function
+
+vectors:
+	python3 -B model/gen_cases.py
+
+# CONTINUOUS INTEGRATION
+# The flow through global placement, early sign-off and the floorplan check on that database.
+.PHONY: ci-place ci-early check-floorplan
+ci-place: $(FLOW_BUILD)/3_1_global.odb
+
+ci-early: $(FLOW_BUILD)/3_1_global.odb
+	signoff run signoff/acacia_mpr.toml --early $(FLOW_BUILD)/3_1_global.odb
+
+check-floorplan: $(FLOW_BUILD)/3_1_global.odb
+	FLOORPLAN_DB=$(FLOW_BUILD)/3_1_global.odb FLOW_SETTINGS=$(FLOW_BUILD)/platform.tcl \
+	  $(OPENROAD) -exit -no_init -threads 2 scripts/check_floorplan.tcl
+
+# LAYOUT PICTURE
+.PHONY: picture
+picture: $(FLOW_BUILD)/3_place.odb scripts/layout_picture.py
+	echo "read_db $(FLOW_BUILD)/3_place.odb; write_def $(FLOW_BUILD)/3_place.def" | $(OPENROAD) -no_init -exit > /dev/null
+	$(PYTHON_EXE) scripts/layout_picture.py $(FLOW_BUILD)/3_place.def $(FLOW_REPORTS)/3_place.png
