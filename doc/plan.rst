@@ -379,33 +379,92 @@ the file's figure covers both.
 =================== ====================================================== =====================================================
 Stage               Registers                                              Content
 =================== ====================================================== =====================================================
-residual load       ``u_residual_rf/g_group*.group_taps*``                 queue SRAM read, subtract of a zero update,
-                                                                           saturation, group write
+residual load       ``u_residual_rf/g_group*.group_taps*``                 queue SRAM read, write port select, group write
 operand fetch       ``u_lane_array/g_lane*.u_lane/sample_q*``,             template SRAM read, rotation of the 32-sample
-                    ``u_residual_rf/g_broadcast*.broadcast_q*``            window, spread to the lanes; 64:1 tap read into
-                                                                           the broadcast copies
-multiply            ``u_lane_array/g_lane*.u_lane/product_*``              two 12x8 products per lane
-accumulate          ``u_lane_array/g_lane*.u_lane/accum_*``,               26-bit add with restart, snapshot load or shift
-                    ``u_lane_array/g_lane*.u_lane/snapshot_*``
-power               ``u_peak_search/power_*``                              folded squares of I and Q of two lanes, summed
-                                                                           in two halves
-compare             ``u_peak_search/peak_*``                               sum of the halves, three signed comparisons, tie
+                    ``u_residual_rf/g_broadcast*.broadcast_q*``            window, Booth recoding in each lane; 64:1 tap
+                                                                           read into the broadcast copy of each lane
+multiply            ``u_lane_array/g_lane*.u_lane/product_*``              two 12x8 products per lane, four Booth rows each
+accumulate          ``u_lane_array/g_lane*.u_lane/accum_*``,               26-bit add with restart, snapshot load with
+                    ``u_lane_array/g_lane*.u_lane/snapshot_*``             folding, or shift
+power               ``u_peak_search/power_*``                              squares of I and Q of two lanes, the 28 rows of
+                                                                           each lane reduced to a carry-save pair
+compare             ``u_peak_search/peak_*``                               sum of each pair, three signed comparisons, tie
                                                                            rule, running maximum
-amplitude 1         ``u_scale_subtract/scale_*``                           I or Q of the peak times each gain byte
-amplitude 2         ``u_scale_subtract/amplitude_*``,                      sum of the partial products with the rounding
-                    ``u_scale_subtract/saturated_i``                       constant, shift, saturation to 16 bits
+amplitude 1         ``u_scale_subtract/scale_*``                           I or Q of the peak times the Booth-coded gain,
+                                                                           nine rows reduced to three vectors
+amplitude 2         ``u_scale_subtract/amplitude_*``,                      sum of the three vectors, shift, saturation to 16
+                    ``u_scale_subtract/saturated_i``                       bits
 update fetch        ``u_template_store/g_buffer*.entry*``,                 template SRAM read, selection of the stride-4
-                    ``u_template_store/g_buffer*.shifted*``                phase, buffer fill or shift
-update multiply     ``u_scale_subtract/update_round_*``,                   16x8 products with the rounding constant; group
-                    ``u_scale_subtract/update_residual_q*``                read of the residual file
-update subtract     ``u_residual_rf/g_group*.group_taps*``                 saturation of the update, subtract, saturation,
-                                                                           group write
+                    ``u_template_store/g_buffer*.shifted*``                phase, alignment to the first tap, buffer fill
+                                                                           or shift
+update multiply     ``u_scale_subtract/update_product_*``,                 Booth recoding of the four samples at the buffer
+                    ``u_scale_subtract/update_residual_q*``                head, 16x8 products with the rounding constant
+                                                                           reduced to a carry-save pair each; group read of
+                                                                           the residual file
+update subtract     ``u_residual_rf/g_group*.group_taps*``                 sum of each pair, saturation of the update,
+                                                                           subtract, saturation, group write
 =================== ====================================================== =====================================================
 
 Counters, valid bits and SRAM addresses are control and are not stages. Each
 template SRAM address is registered after its adder
 (``u_template_store/sram_addr*``), and the result buffer is addressed from its
-pointer registers, so no adder drives an SRAM pin.
+pointer registers, so no adder drives an SRAM pin. The Booth digits of the gain
+(``u_scale_subtract/gain_digits``) follow the shape's gain register and settle
+long before the first peak, so they are not a stage either.
+
+The first placed run, at 12 lanes, missed the clock by 223 ps, with the power
+stage at 1,200 ps and five more stages above 975 ps. The long paths were cut as
+follows:
+
+- The residual load passed the queue SRAM output through the update subtract.
+  The load now enters the write port after the subtract.
+- The multiply drove each broadcast bit to four lanes through a buffer tree.
+  Every lane now has its own broadcast copy, and the lanes take the template
+  sample as four radix-4 Booth digits, recoded in the operand fetch stage, so a
+  product sums four rows instead of eight.
+- The power stage formed two halves of each power with a full adder each. It
+  now stops at the carry-save pair of a tree of 3:2 compressors, and the
+  compare stage, which adds two values as before, takes the pair. The lanes
+  fold their snapshots, so the sign bit no longer fans out to every row of the
+  squarers.
+- The amplitude multiplier now takes the gain as Booth digits and stops at
+  three vectors that already include the rounding constant, and the second
+  amplitude stage adds them.
+- The update multiply took its samples through a select by the offset of the
+  first tap and added all rows with a full adder. The update buffer is now
+  filled aligned to the first tap, so its head feeds the multiply directly,
+  and the multiply stops at a carry-save pair, which the subtract stage adds
+  and saturates before the subtraction.
+
+Synthesis maps each module to the delay of its own longest path and recovers
+area on every shorter one, so the stages within a module come out close to one
+another. A module's figures therefore move together when its longest path
+changes.
+
+The block was then placed at 8 lanes with the project's flow and timed at SS
+in ``func`` with ideal clocks and the placement wire estimate. The worst setup
+slack is +36 ps with no failing endpoint, and the spread is 149 ps:
+
+=================== ======================== ========================
+Stage               First run, 12 lanes (ps) This run, 8 lanes (ps)
+=================== ======================== ========================
+residual load       975                      941
+operand fetch       745                      798
+multiply            999                      894
+accumulate          847                      912
+power               1,200                    885
+compare             1,097                    926
+amplitude 1         1,038                    876
+amplitude 2         983                      846
+update fetch        756                      792
+update multiply     1,183                    859
+update subtract     975                      941
+=================== ======================== ========================
+
+The first run's update multiply ended in the registers that the update subtract
+now starts from. The longest stage is the update subtract, whose sum, two
+saturations and subtract reach the 16 groups of the residual file. The routed
+figures have not been measured.
 
 Turnaround cycles
 ~~~~~~~~~~~~~~~~~
@@ -424,15 +483,16 @@ Cycle       Step
 9           running maximum final, stop decision
 10 to 18    nine update fetch addresses
 10 to 12    amplitude of I (cycles 10 and 11) and of Q (11 and 12)
-13 to 28    update products of tap groups 0 to 15
+13 to 28    update products and residual reads of tap groups 0 to 15
 14 to 29    updated tap group g in the residual file from cycle 14 + g
 19          template address of tap 0 of the next scan
 21          tap 0 in the sample and broadcast registers
 =========== =============================================================
 
 The next scan reads tap 4g from the file in cycle 20 + 4g, at least six cycles
-after group g was updated. An RTL assertion in the sequencer fails when
-a turnaround exceeds 28 cycles, and another in the template store fails when a
+after group g was updated. The update steps follow the decision, so the margin
+is the same at every ``LANES``. An RTL assertion in the sequencer fails when a
+turnaround exceeds 28 cycles, and another in the template store fails when a
 scan read is issued during the update fetch.
 
 We measured the turnaround and the interval between shape starts in a

@@ -33,8 +33,6 @@ module acacia_mpr #(
   output logic [15:0] scan_out
 );
 
-  localparam int GROUPS = (LANES + 3) / 4;
-
   // RESETS
   logic core_rst_n;
   logic apb_rst_n;
@@ -216,7 +214,7 @@ module acacia_mpr #(
   logic                 write_enable;
   logic [3:0]           write_group;
   logic [95:0]          write_data;
-  logic [24*GROUPS-1:0] broadcast;
+  logic [24*LANES-1:0]  broadcast;
   logic [3:0]           residual_group;
   logic [95:0]          residual_taps;
 

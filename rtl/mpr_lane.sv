@@ -7,10 +7,10 @@ module mpr_lane (
   input  logic        restart,
   input  logic        snapshot_load,
   input  logic [51:0] shift_in,
-  output logic [51:0] snapshot        // {Q, I}
+  output logic [51:0] snapshot        // {Q, I}, each folded
 );
 
-  logic signed [7:0]  sample_q;
+  logic [11:0]        sample_q;
   logic signed [19:0] product_i;
   logic signed [19:0] product_q;
   logic signed [25:0] accum_i;
@@ -21,10 +21,40 @@ module mpr_lane (
   logic signed [25:0] snapshot_q;
 
   // OPERAND AND MULTIPLY
+  // The sample is held as four radix-4 Booth digits {negative, double,
+  // single}, so each product sums four rows. A negated row is its one's
+  // complement plus a carry-in bit.
+  function automatic logic [11:0] booth_encode(input logic [7:0] sample);
+    logic [8:0] extended;
+    logic [2:0] bits;
+    logic [3:0] single;
+    logic [3:0] double;
+    logic [3:0] negative;
+    extended = {sample, 1'b0};
+    for (int k = 0; k < 4; k++) begin
+      bits = extended[2*k +: 3];
+      single[k] = bits[1] ^ bits[0];
+      double[k] = bits == 3'b011 || bits == 3'b100;
+      negative[k] = bits[2];
+    end
+    return {negative, double, single};
+  endfunction
+
+  function automatic logic signed [19:0] booth_product(input logic signed [11:0] tap, input logic [11:0] digits);
+    logic signed [12:0] magnitude [4];
+    logic signed [19:0] rows [4];
+    for (int k = 0; k < 4; k++) begin
+      magnitude[k] = digits[k] ? 13'(tap) : digits[4+k] ? {tap, 1'b0} : 13'sd0;
+      rows[k] = 20'($signed(magnitude[k] ^ {13{digits[8+k]}})) <<< (2 * k);
+    end
+    return rows[0] + rows[1] + rows[2] + rows[3]
+         + 20'({digits[11], 1'b0, digits[10], 1'b0, digits[9], 1'b0, digits[8]});
+  endfunction
+
   always_ff @(posedge lane_clk) begin
-    sample_q <= sample_in;
-    product_i <= $signed(broadcast[11:0]) * sample_q;
-    product_q <= $signed(broadcast[23:12]) * sample_q;
+    sample_q <= booth_encode(sample_in);
+    product_i <= booth_product(broadcast[11:0], sample_q);
+    product_q <= booth_product(broadcast[23:12], sample_q);
   end
 
   // ACCUMULATE
@@ -38,11 +68,13 @@ module mpr_lane (
 
   // SNAPSHOT
   // The snapshots of the array form a shift register toward lane 0, so the
-  // peak search always reads lanes 0 and 1.
+  // peak search always reads lanes 0 and 1. A snapshot is stored folded, with
+  // the low 25 bits inverted when the sign is set, which takes the sign
+  // fanout out of the squarers.
   always_ff @(posedge snapshot_clk) begin
     if (snapshot_load) begin
-      snapshot_i <= accum_next_i;
-      snapshot_q <= accum_next_q;
+      snapshot_i <= {accum_next_i[25], accum_next_i[24:0] ^ {25{accum_next_i[25]}}};
+      snapshot_q <= {accum_next_q[25], accum_next_q[24:0] ^ {25{accum_next_q[25]}}};
     end else begin
       snapshot_i <= $signed(shift_in[25:0]);
       snapshot_q <= $signed(shift_in[51:26]);

@@ -10,7 +10,7 @@ module mpr_lane_array #(
   input  logic                 tap_last,
   input  logic                 tap_first_pass,
   input  logic [8*LANES-1:0]   lane_samples,
-  input  logic [24*((LANES+3)/4)-1:0] broadcast,
+  input  logic [24*LANES-1:0]  broadcast,        // one copy a lane
   output logic                 snapshot_ready,   // first cycle of a new pass in the snapshots
   output logic                 snapshot_first_pass,
   output logic [51:0]          snapshot_a,       // lane 0 of the shift chain
@@ -61,7 +61,7 @@ module mpr_lane_array #(
   end
 
   // Each lane group has its own copy of the accumulate controls, kept apart in
-  // synthesis like the broadcast register.
+  // synthesis like the broadcast registers.
   for (genvar g = 0; g < GROUPS; g++) begin : g_control
     (* keep *)
     always_ff @(posedge clk) begin
@@ -128,7 +128,7 @@ module mpr_lane_array #(
       .lane_clk      (lane_clk[l/4]),
       .snapshot_clk  (snapshot_clk[l/4]),
       .sample_in     (lane_samples[8*l +: 8]),
-      .broadcast     (broadcast[24*(l/4) +: 24]),
+      .broadcast     (broadcast[24*l +: 24]),
       .restart       (restart_p[l/4]),
       .snapshot_load (load_p[l/4]),
       .shift_in      (shift_in),

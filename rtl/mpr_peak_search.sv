@@ -6,8 +6,8 @@ module mpr_peak_search #(
   input  logic        rst_n,
   input  logic        snapshot_ready,
   input  logic        snapshot_first_pass,
-  input  logic [51:0] snapshot_a,     // {Q, I} of lane 2r
-  input  logic [51:0] snapshot_b,     // {Q, I} of lane 2r+1
+  input  logic [51:0] snapshot_a,     // {Q, I} of lane 2r, folded
+  input  logic [51:0] snapshot_b,     // {Q, I} of lane 2r+1, folded
   output logic        peak_done,      // the running maximum holds the scan's peak
   output logic [49:0] peak_power,
   output logic [7:0]  peak_delay,
@@ -59,33 +59,89 @@ module mpr_peak_search #(
   end
 
   // POWER
-  // Folded squarer: with f = |x| - 1 for negative x and f = x otherwise,
-  // x^2 = sum over i of f[i] * 2^(2i) * (4 * (f >> (i+1)) + 1), plus 2f + 1
-  // when x is negative. The rows of I and Q are summed in two halves, and the
-  // compare stage adds the halves.
-  function automatic logic [49:0] square_rows(input logic [25:0] value, input int first, input int last);
-    logic [24:0] folded;
-    logic [49:0] total;
-    folded = value[24:0] ^ {25{value[25]}};
-    total = first == 0 ? {24'd0, folded, value[25]} & {50{value[25]}} : 50'd0;
-    for (int i = first; i <= last; i++) begin
-      total = total + (50'({folded >> (i + 1), 2'b01} << (2 * i)) & {50{folded[i]}});
+  // Folded squarer: the snapshot holds the sign and f = |x| - 1 for negative
+  // x, f = x otherwise. Then x^2 = sum over i of f[i] * 2^(2i) *
+  // (4 * (f >> (i+1)) + 1), plus 2f + 1 when x is negative. Rows i and i + 13 never share a column, so each pair
+  // is merged into one vector before the carry-save tree.
+  localparam int TREE_ROWS = 28;
+  localparam int TREE_LEVELS = 7;
+
+  function automatic logic [50*14-1:0] square_vectors(input logic [25:0] value);
+    logic [24:0]      folded;
+    logic [49:0]      rows [25];
+    logic [50*14-1:0] vectors;
+    folded = value[24:0];
+    for (int i = 0; i < 25; i++) begin
+      rows[i] = 50'({folded >> (i + 1), 2'b01} << (2 * i)) & {50{folded[i]}};
     end
-    return total;
+    for (int k = 0; k < 12; k++) begin
+      vectors[50*k +: 50] = rows[k] | rows[k + 13];
+    end
+    vectors[50*12 +: 50] = rows[12];
+    vectors[50*13 +: 50] = {24'd0, folded, 1'b1} & {50{value[25]}};
+    return vectors;
   endfunction
 
+  function automatic int tree_count(input int level);
+    int count;
+    count = TREE_ROWS;
+    for (int l = 0; l < level; l++) begin
+      count = 2 * (count / 3) + count % 3;
+    end
+    return count;
+  endfunction
+
+  // The power registers hold I^2 + Q^2 of each lane in carry-save form. No
+  // vector overflows 50 bits, because all of them are positive and sum to
+  // at most 2^49.
   logic        power_valid;
   logic        power_first;
   logic        power_final;
   logic        power_valid_a;
   logic        power_valid_b;
   logic [7:0]  power_delay;
-  logic [49:0] power_low_a;
-  logic [49:0] power_high_a;
-  logic [49:0] power_low_b;
-  logic [49:0] power_high_b;
-  logic [51:0] power_carry_a;
-  logic [51:0] power_carry_b;
+  logic [49:0] power_sum [2];
+  logic [49:0] power_carry [2];
+  logic [51:0] power_snapshot_a;
+  logic [51:0] power_snapshot_b;
+  logic [49:0] tree_sum [2];
+  logic [49:0] tree_carry [2];
+
+  for (genvar s = 0; s < 2; s++) begin : g_tree
+    wire [49:0]       level_rows [TREE_LEVELS + 1][TREE_ROWS];
+    logic [51:0]      snapshot;
+    logic [50*14-1:0] vectors_i;
+    logic [50*14-1:0] vectors_q;
+
+    assign snapshot = s == 0 ? snapshot_a : snapshot_b;
+    assign vectors_i = square_vectors(snapshot[25:0]);
+    assign vectors_q = square_vectors(snapshot[51:26]);
+
+    for (genvar r = 0; r < 14; r++) begin : g_rows
+      assign level_rows[0][r] = vectors_i[50*r +: 50];
+      assign level_rows[0][14 + r] = vectors_q[50*r +: 50];
+    end
+
+    for (genvar v = 0; v < TREE_LEVELS; v++) begin : g_level
+      localparam int COUNT = tree_count(v);
+      localparam int TRIPLES = COUNT / 3;
+
+      for (genvar t = 0; t < TRIPLES; t++) begin : g_csa
+        wire [49:0] a = level_rows[v][3*t];
+        wire [49:0] b = level_rows[v][3*t+1];
+        wire [49:0] c = level_rows[v][3*t+2];
+        assign level_rows[v+1][2*t] = a ^ b ^ c;
+        assign level_rows[v+1][2*t+1] = ((a & b) | (a & c) | (b & c)) << 1;
+      end
+
+      for (genvar t = 3 * TRIPLES; t < COUNT; t++) begin : g_pass
+        assign level_rows[v+1][t - TRIPLES] = level_rows[v][t];
+      end
+    end
+
+    assign tree_sum[s] = level_rows[TREE_LEVELS][0];
+    assign tree_carry[s] = level_rows[TREE_LEVELS][1];
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -104,20 +160,18 @@ module mpr_peak_search #(
       power_valid_a <= valid_a;
       power_valid_b <= valid_b;
       power_delay <= current_delay[7:0];
-      power_low_a <= square_rows(snapshot_a[25:0], 0, 12) + square_rows(snapshot_a[51:26], 0, 12);
-      power_high_a <= square_rows(snapshot_a[25:0], 13, 24) + square_rows(snapshot_a[51:26], 13, 24);
-      power_low_b <= square_rows(snapshot_b[25:0], 0, 12) + square_rows(snapshot_b[51:26], 0, 12);
-      power_high_b <= square_rows(snapshot_b[25:0], 13, 24) + square_rows(snapshot_b[51:26], 13, 24);
-      power_carry_a <= snapshot_a;
-      power_carry_b <= snapshot_b;
+      power_sum <= tree_sum;
+      power_carry <= tree_carry;
+      power_snapshot_a <= snapshot_a;
+      power_snapshot_b <= snapshot_b;
     end
   end
 
   // COMPARE
-  // Each comparison is one signed sum of the halves, so it costs no more than
-  // the add that forms the stored power. The running maximum holds the lowest
-  // delay seen so far, so lane a wins a tie against lane b and the running
-  // maximum wins a tie against both.
+  // Each comparison is one signed sum of the carry-save halves, so it costs
+  // no more than the add that forms the stored power. The running maximum
+  // holds the lowest delay seen so far, so lane a wins a tie against lane b
+  // and the running maximum wins a tie against both.
   logic [49:0]        power_a;
   logic [49:0]        power_b;
   logic signed [51:0] margin_a;
@@ -126,12 +180,16 @@ module mpr_peak_search #(
   logic               take_a;
   logic               take_b;
 
-  assign power_a = power_low_a + power_high_a;
-  assign power_b = power_low_b + power_high_b;
-  assign margin_a = $signed({2'b00, peak_power}) - $signed({2'b00, power_low_a}) - $signed({2'b00, power_high_a});
-  assign margin_b = $signed({2'b00, peak_power}) - $signed({2'b00, power_low_b}) - $signed({2'b00, power_high_b});
-  assign margin_ab = $signed({2'b00, power_low_a}) + $signed({2'b00, power_high_a})
-                   - $signed({2'b00, power_low_b}) - $signed({2'b00, power_high_b});
+  assign power_a = power_sum[0] + power_carry[0];
+  assign power_b = power_sum[1] + power_carry[1];
+  assign margin_a = $signed({2'b00, peak_power}) - $signed({2'b00, power_sum[0]}) - $signed({2'b00, power_carry[0]});
+  assign margin_b = $signed({2'b00, peak_power}) - $signed({2'b00, power_sum[1]}) - $signed({2'b00, power_carry[1]});
+  assign margin_ab = $signed({2'b00, power_sum[0]}) + $signed({2'b00, power_carry[0]})
+                   - $signed({2'b00, power_sum[1]}) - $signed({2'b00, power_carry[1]});
+
+  function automatic logic [25:0] unfold(input logic [25:0] value);
+    return {value[25], value[24:0] ^ {25{value[25]}}};
+  endfunction
 
   assign take_b = power_valid_b && (power_first || margin_b[51]) && (!power_valid_a || margin_ab[51]);
   assign take_a = power_valid_a && (power_first || margin_a[51]) && !take_b;
@@ -148,13 +206,13 @@ module mpr_peak_search #(
     if (power_valid && take_b) begin
       peak_power <= power_b;
       peak_delay <= power_delay + 8'd1;
-      peak_i <= power_carry_b[25:0];
-      peak_q <= power_carry_b[51:26];
+      peak_i <= unfold(power_snapshot_b[25:0]);
+      peak_q <= unfold(power_snapshot_b[51:26]);
     end else if (power_valid && take_a) begin
       peak_power <= power_a;
       peak_delay <= power_delay;
-      peak_i <= power_carry_a[25:0];
-      peak_q <= power_carry_a[51:26];
+      peak_i <= unfold(power_snapshot_a[25:0]);
+      peak_q <= unfold(power_snapshot_a[51:26]);
     end
   end
 

@@ -9,12 +9,10 @@ module mpr_residual_rf #(
   input  logic [95:0]                   write_data,    // taps 4g to 4g+3, {Q, I} each
   input  logic                          read_enable,
   input  logic [5:0]                    read_tap,
-  output logic [24*((LANES+3)/4)-1:0]   broadcast,
+  output logic [24*LANES-1:0]           broadcast,
   input  logic [3:0]                    update_group,
   output logic [95:0]                   update_taps
 );
-
-  localparam int GROUPS = (LANES + 3) / 4;
 
   logic [24*64-1:0] taps;
   logic [15:0]      group_clk;
@@ -42,11 +40,11 @@ module mpr_residual_rf #(
   assign update_taps = taps[96*update_group +: 96];
 
   // BROADCAST
-  // One copy of the broadcast register per group of four lanes. The copies are
-  // kept apart in synthesis so that each can be placed beside its lanes.
+  // Every lane has its own copy of the broadcast register, kept apart in
+  // synthesis, so that each copy drives only the multipliers of one lane.
   assign read_data = taps[24*read_tap +: 24];
 
-  for (genvar c = 0; c < GROUPS; c++) begin : g_broadcast
+  for (genvar c = 0; c < LANES; c++) begin : g_broadcast
     logic [23:0] broadcast_q;
 
     (* keep *)

@@ -29,15 +29,62 @@ module mpr_scale_subtract (
 );
 
   // AMPLITUDE
-  // One multiplier pair scales I in the cycle after the peak and Q in the
-  // next. The gain is split into bytes, and the second stage adds the two
-  // partial products with the rounding constant.
+  // One multiplier scales I in the cycle after the peak and Q in the next.
+  // The gain is held as nine radix-4 Booth digits {negative, double, single}.
+  // The first stage reduces the nine rows, their carry-in bits and the
+  // rounding constant to three vectors, and the second adds them, shifts and
+  // saturates. Sums are kept modulo 2^44, which holds every biased product.
+  function automatic logic [26:0] gain_encode(input logic [15:0] gain_value);
+    logic [18:0] extended;
+    logic [2:0]  bits;
+    logic [8:0]  single;
+    logic [8:0]  double;
+    logic [8:0]  negative;
+    extended = {2'b00, gain_value, 1'b0};
+    for (int k = 0; k < 9; k++) begin
+      bits = extended[2*k +: 3];
+      single[k] = bits[1] ^ bits[0];
+      double[k] = bits == 3'b011 || bits == 3'b100;
+      negative[k] = bits[2];
+    end
+    return {negative, double, single};
+  endfunction
+
+  function automatic logic [87:0] scale_carry_save(input logic [43:0] a, input logic [43:0] b, input logic [43:0] c);
+    return {((a & b) | (a & c) | (b & c)) << 1, a ^ b ^ c};
+  endfunction
+
+  function automatic logic [131:0] scale_rows(input logic signed [25:0] operand, input logic [26:0] digits,
+                                              input logic negative);
+    logic signed [26:0] magnitude [9];
+    logic [43:0]        rows [11];
+    logic [87:0]        level_1 [3];
+    logic [87:0]        level_2 [2];
+    logic [87:0]        level_3 [2];
+    logic [87:0]        level_4;
+    rows[9] = '0;
+    for (int k = 0; k < 9; k++) begin
+      magnitude[k] = digits[k] ? 27'(operand) : digits[9+k] ? {operand, 1'b0} : 27'sd0;
+      rows[k] = 44'($signed(magnitude[k] ^ {27{digits[18+k]}})) << (2 * k);
+      rows[9][2*k] = digits[18+k];
+    end
+    rows[10] = negative ? 44'd1048575 : 44'd1048576;
+    for (int t = 0; t < 3; t++) begin
+      level_1[t] = scale_carry_save(rows[3*t], rows[3*t+1], rows[3*t+2]);
+    end
+    level_2[0] = scale_carry_save(level_1[0][43:0], level_1[0][87:44], level_1[1][43:0]);
+    level_2[1] = scale_carry_save(level_1[1][87:44], level_1[2][43:0], level_1[2][87:44]);
+    level_3[0] = scale_carry_save(level_2[0][43:0], level_2[0][87:44], level_2[1][43:0]);
+    level_3[1] = scale_carry_save(level_2[1][87:44], rows[9], rows[10]);
+    level_4 = scale_carry_save(level_3[0][43:0], level_3[0][87:44], level_3[1][43:0]);
+    return {level_3[1][87:44], level_4};
+  endfunction
+
   logic               scale_first;
   logic               scale_second;
+  logic [26:0]        gain_digits;
   logic signed [25:0] scale_operand;
-  logic signed [33:0] scale_low;
-  logic signed [33:0] scale_high;
-  logic               scale_negative;
+  logic [43:0]        scale_vectors [3];
   logic signed [43:0] scale_sum;
   logic signed [22:0] scale_shifted;
   logic [15:0]        rounded;
@@ -56,17 +103,21 @@ module mpr_scale_subtract (
     end
   end
 
+  // The gain is loaded at the start of a shape, long before its first peak.
+  always_ff @(posedge clk) begin
+    gain_digits <= gain_encode(gain);
+  end
+
   assign scale_operand = scale_first ? peak_q : peak_i;
 
   always_ff @(posedge clk) begin
     if (peak_done || scale_first) begin
-      scale_low <= scale_operand * $signed({1'b0, gain[7:0]});
-      scale_high <= scale_operand * $signed({1'b0, gain[15:8]});
-      scale_negative <= scale_operand[25] && gain != 16'd0;
+      {scale_vectors[2], scale_vectors[1], scale_vectors[0]}
+        <= scale_rows(scale_operand, gain_digits, scale_operand[25] && gain != 16'd0);
     end
   end
 
-  assign scale_sum = 44'(scale_low) + (44'(scale_high) <<< 8) + 44'sd1048576 - 44'(scale_negative);
+  assign scale_sum = scale_vectors[0] + scale_vectors[1] + scale_vectors[2];
   assign scale_shifted = 23'(scale_sum >>> 21);
   assign clamped_scale = scale_shifted > 23'sd32767 || scale_shifted < -23'sd32768;
   assign rounded = scale_shifted > 23'sd32767 ? 16'h7fff
@@ -85,6 +136,9 @@ module mpr_scale_subtract (
   end
 
   // UPDATE SEQUENCE
+  // The multiply takes four samples from the head of the update buffer in
+  // step with its shift and reads the residual group, and the subtract writes
+  // the group back in the next cycle.
   logic       start_1;
   logic       start_2;
   logic       multiply_valid;
@@ -121,21 +175,67 @@ module mpr_scale_subtract (
   assign residual_group = multiply_group;
 
   // UPDATE MULTIPLY
-  // The rounding constant joins the partial products, so the register holds
-  // the rounded update before saturation.
-  function automatic logic [13:0] round_update(input logic signed [7:0] sample, input logic signed [15:0] amplitude,
-                                               input logic amplitude_zero);
-    logic               negative;
-    logic signed [23:0] product;
-    logic signed [24:0] biased;
-    negative = (sample[7] ^ amplitude[15]) && sample != 8'd0 && !amplitude_zero;
-    product = amplitude * sample;
-    biased = 25'(product) + 25'sd512 - 25'(negative);
-    return biased[23:10];
+  // Each sample is recoded into four radix-4 Booth digits {negative, double,
+  // single}, with the sign and a nonzero flag for the rounding. The multiply
+  // reduces the four rows, their carry-in bits and the rounding constant to a
+  // carry-save pair, and the subtract stage adds the pair and saturates. Sums
+  // are kept modulo 2^24, which holds every biased product.
+  function automatic logic [13:0] booth_encode(input logic [7:0] sample);
+    logic [8:0] extended;
+    logic [2:0] bits;
+    logic [3:0] single;
+    logic [3:0] double;
+    logic [3:0] negative;
+    extended = {sample, 1'b0};
+    for (int k = 0; k < 4; k++) begin
+      bits = extended[2*k +: 3];
+      single[k] = bits[1] ^ bits[0];
+      double[k] = bits == 3'b011 || bits == 3'b100;
+      negative[k] = bits[2];
+    end
+    return {sample != 8'd0, sample[7], negative, double, single};
   endfunction
 
-  logic [13:0] update_round_i [4];
-  logic [13:0] update_round_q [4];
+  function automatic logic [47:0] update_carry_save(input logic [23:0] a, input logic [23:0] b, input logic [23:0] c);
+    return {((a & b) | (a & c) | (b & c)) << 1, a ^ b ^ c};
+  endfunction
+
+  // Returns {carry, sum} of amplitude * sample + 512 - negative.
+  function automatic logic [47:0] booth_product(input logic [13:0] operand, input logic signed [15:0] amplitude,
+                                                input logic negative);
+    logic signed [16:0] magnitude [4];
+    logic [23:0]        rows [6];
+    logic [47:0]        first;
+    logic [47:0]        second;
+    logic [47:0]        third;
+    for (int k = 0; k < 4; k++) begin
+      magnitude[k] = operand[k] ? 17'(amplitude) : operand[4+k] ? {amplitude, 1'b0} : 17'sd0;
+      rows[k] = 24'($signed(magnitude[k] ^ {17{operand[8+k]}})) << (2 * k);
+    end
+    rows[4] = 24'({operand[11], 1'b0, operand[10], 1'b0, operand[9], 1'b0, operand[8]});
+    rows[5] = negative ? 24'd511 : 24'd512;
+    first = update_carry_save(rows[0], rows[1], rows[2]);
+    second = update_carry_save(rows[3], rows[4], rows[5]);
+    third = update_carry_save(first[23:0], first[47:24], second[23:0]);
+    return update_carry_save(third[23:0], third[47:24], second[47:24]);
+  endfunction
+
+  function automatic logic [12:0] round_update(input logic [47:0] pair);
+    logic [23:0]        biased;
+    logic signed [13:0] rounded_update;
+    biased = pair[23:0] + pair[47:24];
+    rounded_update = biased[23:10];
+    if (rounded_update > 14'sd2047) begin
+      return {1'b1, 12'h7ff};
+    end else if (rounded_update < -14'sd2048) begin
+      return {1'b1, 12'h800};
+    end
+    return {1'b0, rounded_update[11:0]};
+  endfunction
+
+  logic [13:0] update_digits [4];
+  logic [47:0] update_product_i [4];
+  logic [47:0] update_product_q [4];
   logic [95:0] update_residual_q;
   logic        amplitude_zero_i;
   logic        amplitude_zero_q;
@@ -143,33 +243,32 @@ module mpr_scale_subtract (
   assign amplitude_zero_i = amplitude_i == 16'd0;
   assign amplitude_zero_q = amplitude_q == 16'd0;
 
+  for (genvar q = 0; q < 4; q++) begin : g_digits
+    assign update_digits[q] = booth_encode(update_samples[8*q +: 8]);
+  end
+
   always_ff @(posedge clk) begin
     if (multiply_valid) begin
       update_residual_q <= residual_taps;
       for (int q = 0; q < 4; q++) begin
-        update_round_i[q] <= round_update(update_samples[8*q +: 8], amplitude_i, amplitude_zero_i);
-        update_round_q[q] <= round_update(update_samples[8*q +: 8], amplitude_q, amplitude_zero_q);
+        update_product_i[q] <= booth_product(update_digits[q], amplitude_i,
+                                             (update_digits[q][12] ^ amplitude_i[15]) && update_digits[q][13] && !amplitude_zero_i);
+        update_product_q[q] <= booth_product(update_digits[q], amplitude_q,
+                                             (update_digits[q][12] ^ amplitude_q[15]) && update_digits[q][13] && !amplitude_zero_q);
       end
     end
   end
 
+
   // SUBTRACT
-  // The residual load shares this write path with a zero update.
+  // The residual load shares the group write port but bypasses the subtract,
+  // which keeps the queue SRAM output off the adder.
   logic [7:0]  clamped;
-  logic [95:0] minuend;
+  logic [95:0] update_result;
 
   assign write_enable = load_valid || subtract_valid;
   assign write_group = load_valid ? load_group : subtract_group;
-  assign minuend = load_valid ? load_taps : update_residual_q;
-
-  function automatic logic [12:0] saturate_update(input logic signed [13:0] value);
-    if (value > 14'sd2047) begin
-      return {1'b1, 12'h7ff};
-    end else if (value < -14'sd2048) begin
-      return {1'b1, 12'h800};
-    end
-    return {1'b0, value[11:0]};
-  endfunction
+  assign write_data = load_valid ? load_taps : update_result;
 
   function automatic logic [12:0] subtract(input logic signed [11:0] residual, input logic signed [11:0] update);
     logic signed [12:0] difference;
@@ -188,11 +287,11 @@ module mpr_scale_subtract (
     logic [12:0] result_i;
     logic [12:0] result_q;
 
-    assign update_i = load_valid ? 13'd0 : saturate_update(update_round_i[q]);
-    assign update_q = load_valid ? 13'd0 : saturate_update(update_round_q[q]);
-    assign result_i = subtract(minuend[24*q +: 12], update_i[11:0]);
-    assign result_q = subtract(minuend[24*q + 12 +: 12], update_q[11:0]);
-    assign write_data[24*q +: 24] = {result_q[11:0], result_i[11:0]};
+    assign update_i = round_update(update_product_i[q]);
+    assign update_q = round_update(update_product_q[q]);
+    assign result_i = subtract(update_residual_q[24*q +: 12], update_i[11:0]);
+    assign result_q = subtract(update_residual_q[24*q + 12 +: 12], update_q[11:0]);
+    assign update_result[24*q +: 24] = {result_q[11:0], result_i[11:0]};
     assign clamped[2*q] = update_i[12] || result_i[12];
     assign clamped[2*q+1] = update_q[12] || result_q[12];
   end

@@ -161,11 +161,15 @@ module mpr_template_store #(
   // UPDATE BUFFER
   // Consecutive taps read consecutive samples of one stride-4 phase, so the
   // buffer holds that phase and shifts by four entries for each update group.
-  // Read i fills eight entries from words W0+2i and W0+2i+1 and lands at entry
-  // 4i, because the update has shifted i times by then.
+  // The fill is aligned by the offset of tap 0 within the phase, so the head
+  // of the buffer always holds the four samples of the next group. Read i
+  // lands when the update has shifted i times, so sample n of the read,
+  // shifted by the offset, goes to entry 4i - offset + n. Window slot w holds
+  // the sample for entry 4i - 3 + w.
   logic [127:0]                fetch_first;
   logic [127:0]                fetch_second;
   logic [63:0]                 fetch_samples;
+  logic [87:0]                 fetch_window;
   logic [8*BUFFER_ENTRIES-1:0] update_buffer;
 
   assign fetch_first = fetch_odd ? sram_rdata[1] : sram_rdata[0];
@@ -176,9 +180,15 @@ module mpr_template_store #(
     assign fetch_samples[32 + 8*m +: 8] = fetch_second[32*m + 8*fetch_phase +: 8];
   end
 
+  assign fetch_window = 88'({24'd0, fetch_samples, 24'd0} >> {fetch_offset, 3'b000});
+
   for (genvar e = 0; e < BUFFER_ENTRIES; e++) begin : g_buffer
     logic [7:0] entry;
     logic [7:0] shifted;
+    logic [7:0] leading;
+    logic       fill_leading;
+    logic       fill_first;
+    logic       fill_second;
 
     if (e + 4 < BUFFER_ENTRIES) begin : g_shift
       assign shifted = update_buffer[8*(e+4) +: 8];
@@ -186,11 +196,27 @@ module mpr_template_store #(
       assign shifted = 8'd0;
     end
 
+    // An entry ahead of its read's block takes a sample of the read only when
+    // the offset reaches back that far, because it already holds the sample of
+    // the read before.
+    if (e % 4 != 0) begin : g_leading
+      assign leading = fetch_window[8*(e%4 - 1) +: 8];
+      assign fill_leading = fetch_read_q && fetch_index_q == 4'(e / 4 + 1) && 3'(fetch_offset) >= 3'(4 - e % 4);
+    end else begin : g_aligned
+      assign leading = 8'd0;
+      assign fill_leading = 1'b0;
+    end
+
+    assign fill_first = fetch_read_q && fetch_index_q == 4'(e / 4);
+    assign fill_second = fetch_read_q && fetch_index_q == 4'(e / 4 - 1);
+
     always_ff @(posedge clk) begin
-      if (fetch_read_q && fetch_index_q == 4'(e / 4)) begin
-        entry <= fetch_samples[8*(e%4) +: 8];
-      end else if (fetch_read_q && fetch_index_q == 4'(e / 4 - 1)) begin
-        entry <= fetch_samples[32 + 8*(e%4) +: 8];
+      if (fill_leading) begin
+        entry <= leading;
+      end else if (fill_first) begin
+        entry <= fetch_window[8*(e%4 + 3) +: 8];
+      end else if (fill_second) begin
+        entry <= fetch_window[8*(e%4 + 7) +: 8];
       end else if (update_shift) begin
         entry <= shifted;
       end
@@ -199,7 +225,7 @@ module mpr_template_store #(
     assign update_buffer[8*e +: 8] = entry;
   end
 
-  assign update_samples = update_buffer[8*fetch_offset +: 32];
+  assign update_samples = update_buffer[31:0];
 
   // CHECKS
   always_ff @(posedge clk) begin
