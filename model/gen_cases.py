@@ -207,7 +207,7 @@ def sign_pattern(template, delay):
 def build_phases():
     case = Case("phases", "directed peaks at every delay phase mod 16, delays 0 and 255, "
                 "exact power ties, saturating amplitude, update and subtraction, all-zero "
-                "shapes and residuals, thresholds 0 and 0xFFFF")
+                "shapes and residuals, thresholds 0 and 0xFFFF, a zero gain, low-level noise")
     templates = case.templates
     rng = case.rng
 
@@ -263,6 +263,17 @@ def build_phases():
     taps, clipped = synthesis.synthesize(templates[5], [(77, 900, 400)])
     case.add_shape(taps, case.new_channel(5, 0xFFFF), clipped)
 
+    # A zero gain gives zero amplitudes and leaves the residual as it was.
+    case.gains[9] = 0
+    taps, clipped = synthesis.synthesize(templates[9], [(140, 600, 300)])
+    case.add_shape(taps, case.new_channel(9, 0), clipped)
+
+    # Low-level noise, where powers near 2^25 lie close together and the low bits of each
+    # power decide the peak.
+    for _ in range(4):
+        taps = [(rng.randint(-8, 8), rng.randint(-8, 8)) for _ in range(model.TAPS)]
+        case.add_shape(taps, case.new_channel(rng.choice((1, 8, 10, 11)), 0))
+
     case.finish()
     check_phases(case)
     return case
@@ -286,6 +297,10 @@ def check_phases(case):
         "zero residuals": sum(path.residual_zero for path in accepted),
         "T=0": sum(trace.threshold == 0 for trace in case.traces),
         "T=0xFFFF": sum(trace.threshold == 0xFFFF for trace in case.traces),
+        "zero gain": sum(trace.signal_type == 9 and len(trace.accepted) == 4
+                         and all(path.amplitude == (0, 0) for path in trace.accepted)
+                         for trace in case.traces),
+        "low level": sum(0 < path.power < 1 << 27 for path in accepted),
     }
     require(counts["phases twice"] == 16, f"phases: phase coverage {blocks}")
     for name, count in counts.items():
