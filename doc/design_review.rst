@@ -110,7 +110,9 @@ specification and covered by a test or a run. Bench runs are named by their
      - moderate
      - Open. A gain selected by type and d* needs storage or a divider inside
        the turnaround. The specification states the behaviour and the model
-       follows it bit for bit.
+       follows it bit for bit. The same missing normalization pulls a
+       noiseless path of a triangular template to the nearest d that is a
+       multiple of 4, since those hypotheses read the peak sample.
      - Model test of the edge bias, kept as a listed failing test.
    * - R11
      - The start check counted free result entries but not the words that the

@@ -260,7 +260,10 @@ channel table. Repair, the clock tree and hold buffers add about 15%, so no lane
 count comes near 50,000 placed cells. We set ``LANES`` to 8, the nearest, which
 still gives 123,800 shapes a second. The two columns come from synthesis runs
 of the same RTL a few revisions apart, so the units other than the lanes differ
-by a few hundred cells.
+by a few hundred cells. After the stages were split and rebalanced from the
+first placed run (Pipeline stages), the 8-lane netlist has 66,228 cells: lane
+array 16,013, peak search 11,666, scale and subtract 11,169, residual file
+8,259 and template store 6,988, the rest unchanged.
 
 Sequencer and result path
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -263,15 +263,16 @@ def build_phases():
     taps, clipped = synthesis.synthesize(templates[5], [(77, 900, 400)])
     case.add_shape(taps, case.new_channel(5, 0xFFFF), clipped)
 
-    # A zero gain gives zero amplitudes and leaves the residual as it was.
+    # A zero gain gives zero amplitudes and leaves the residual as it was, also for a
+    # negative correlation, whose Booth correction must vanish with the gain.
     case.gains[9] = 0
-    taps, clipped = synthesis.synthesize(templates[9], [(140, 600, 300)])
+    taps, clipped = synthesis.synthesize(templates[9], [(140, -600, -300)])
     case.add_shape(taps, case.new_channel(9, 0), clipped)
 
-    # Low-level noise, where powers near 2^25 lie close together and the low bits of each
-    # power decide the peak.
-    for _ in range(4):
-        taps = [(rng.randint(-8, 8), rng.randint(-8, 8)) for _ in range(model.TAPS)]
+    # Low-level noise, where peak powers of 2^24 to 2^28 lie close together and the low
+    # bits of each power decide the peak.
+    for level in (16, 16, 24, 24, 32, 32, 20, 28):
+        taps = [(rng.randint(-level, level), rng.randint(-level, level)) for _ in range(model.TAPS)]
         case.add_shape(taps, case.new_channel(rng.choice((1, 8, 10, 11)), 0))
 
     case.finish()
@@ -300,7 +301,7 @@ def check_phases(case):
         "zero gain": sum(trace.signal_type == 9 and len(trace.accepted) == 4
                          and all(path.amplitude == (0, 0) for path in trace.accepted)
                          for trace in case.traces),
-        "low level": sum(0 < path.power < 1 << 27 for path in accepted),
+        "low level": sum(1 << 24 <= path.power < 1 << 28 for path in accepted),
     }
     require(counts["phases twice"] == 16, f"phases: phase coverage {blocks}")
     for name, count in counts.items():

@@ -1,0 +1,24 @@
+Runs
+====
+
+Each row is one run of the flow. WNS, TNS and hold are at SS in ``func`` with
+placement parasitics and ideal clocks (the flow's own report). Overflow is
+global routing's, DRC the router's count, and area that of the standard cells
+and macros after the stage.
+
+=== ======================== ===== ============ ========= ========= ========= ========== ===== ============
+Run Netlist                  Lanes Stage        WNS (ps)  TNS (ns)  Hold (ps) Overflow   DRC   Area (um2)
+=== ======================== ===== ============ ========= ========= ========= ========== ===== ============
+1   earlier RTL, 91,441      12    placement    -223.0    -30.6     +10.4     0          n/a   15,904
+2   9a421ec                  8     global place n/a       n/a       n/a       not run    n/a   14,706
+3   d82c9f4                  8     placement    +36.5     0         -14.1     0          n/a   13,545
+=== ======================== ===== ============ ========= ========= ========= ========== ===== ============
+
+Runs 1 and 3 are recorded in ``r01_first_placement.rst`` and
+``r03_balanced_stages.rst``. Hold in run 3 is from global-route parasitics
+before any hold repair. Run 2 was the flow as CI runs
+it, through legalized global placement, on the committed RTL: 20.5 minutes on
+6 threads (synthesis 7, floorplan stages 2, global placement 18), after which
+the floorplan check passed (utilization 55.4% of a 190.51 x 190.08 um L) and
+``signoff run --early`` ended SIGNOFF PARTIAL with lock, placement (taps),
+constrained, exceptions and sdc passing on 30,606 timed endpoints.
