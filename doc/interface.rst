@@ -120,7 +120,8 @@ through a request and acknowledge handshake, so those accesses take five wait
 states on their own and seven when they follow another core access.
 ``apb_prdata`` is zero except in the cycle that completes a read, and
 ``apb_pslverr`` is zero except in a completing cycle. ``apb_pready`` is low
-while ``presetn`` is asserted.
+while the APB domain is in reset, that is from at most three ``pclk`` edges
+after ``presetn`` falls until its synchronizer releases it.
 
 Register map
 ~~~~~~~~~~~~
@@ -140,7 +141,9 @@ Address     Name             Access Contents
 0x1000+4c   ``CHAN[c]``      RW     [15:0] stop threshold, [19:16] signal type, channel c (0 to 95)
 =========== ================ ====== ===============================================
 
-Bits that the table does not list read as zero and are ignored on writes.
+Bits that the table does not list read as zero and are ignored on writes. A
+shape counts in ``STATUS`` as queued from its last beat until the engine starts
+loading it.
 ``STAGE0`` to ``STAGE3`` are ``pclk`` registers. All other registers are in the
 core domain.
 
@@ -168,8 +171,9 @@ takes effect at the next shape boundary: the shape in progress completes and no
 new shape starts.
 
 An access that is in flight when the core is reset completes with
-``apb_pslverr`` and never hangs. A ``COMMIT`` in flight may still have written
-the template store, which is not cleared by reset.
+``apb_pslverr`` and never hangs. A write in flight may still have taken effect
+if the core executed it before the reset: a ``COMMIT`` in the template store,
+and a ``CHAN`` or ``GAIN`` write in the table, none of which reset clears.
 
 Channel table and gains
 ~~~~~~~~~~~~~~~~~~~~~~~

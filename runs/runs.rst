@@ -12,7 +12,13 @@ Run Netlist                  Lanes Stage        WNS (ps)  TNS (ns)  Hold (ps) Ov
 1   earlier RTL, 91,441      12    placement    -223.0    -30.6     +10.4     0          n/a   15,904
 2   9a421ec                  8     global place n/a       n/a       n/a       not run    n/a   14,706
 3   d82c9f4                  8     placement    +36.5     0         -14.1     0          n/a   13,545
+4   809d44c                  8     global place n/a       n/a       n/a       not run    n/a   13,545
 === ======================== ===== ============ ========= ========= ========= ========== ===== ============
+
+Run 4 is CI's own script (``.ci/run``) on a fresh clone of commit 809d44c with an
+empty HOME: 33 minutes with exit 0 (tests 6, synthesis 5, floorplan stages 2,
+global placement 18, early sign-off 2), the floorplan check passing at 53.03%
+of a 183.38 x 190.08 um L.
 
 Runs 1 and 3 are recorded in ``r01_first_placement.rst`` and
 ``r03_balanced_stages.rst``. Hold in run 3 is from global-route parasitics
@@ -22,3 +28,14 @@ it, through legalized global placement, on the committed RTL: 20.5 minutes on
 the floorplan check passed (utilization 55.4% of a 190.51 x 190.08 um L) and
 ``signoff run --early`` ended SIGNOFF PARTIAL with lock, placement (taps),
 constrained, exceptions and sdc passing on 30,606 timed endpoints.
+
+The checks at the start of global placement were seen to stop the flow once on
+a copy of run 1's scan database in which one input-queue SRAM had been moved to
+(1, 1) um::
+
+    Error: macro u_input_queue/u_even_tap_ram/u_ram lies outside the core
+
+and, on run 1's own scan database, on the tie cells that the scan stage had
+added after its last ``global_connect``::
+
+    Error: 322 supply pins on no net, first u_input_queue/u_even_tap_ram/u_ram_17/VDD

@@ -43,3 +43,39 @@ reason = "registers are word aligned and APB here has no byte strobes"
 
 [power]
 workload = "test=workload"
+
+# OWN CHECKS ON BAD INPUTS
+[[fault]]
+name = "template_sram_unmirrored"
+build = "openroad -exit -no_init tests/faults/unmirrored_template_sram.tcl"
+command = "openroad -exit -no_init -threads 2 scripts/check_floorplan.tcl"
+says = "expected MY or R180"
+needs = ["build/flow/3_place.odb", "build/flow/platform.tcl"]
+
+[[fault]]
+name = "shape_pin_off_notch"
+build = "openroad -exit -no_init tests/faults/pin_off_notch.tcl"
+command = "openroad -exit -no_init -threads 2 scripts/check_floorplan.tcl"
+says = "is not on the notch vertical edge"
+needs = ["build/flow/3_place.odb", "build/flow/platform.tcl"]
+
+[[fault]]
+name = "supply_stripe_on_m5"
+build = "openroad -exit -no_init tests/faults/supply_stripe_m5.tcl"
+command = "openroad -exit -no_init -threads 2 scripts/check_floorplan.tcl"
+says = "supply shapes on M5"
+needs = ["build/flow/3_place.odb", "build/flow/platform.tcl"]
+
+[[fault]]
+name = "stage_pattern_unmatched"
+build = "tclsh tests/faults/unmatched_stage_pattern.tcl"
+command = "openroad -exit -no_init -threads 2 scripts/stage_spread.tcl"
+says = "matches no register"
+needs = ["build/flow/3_place.odb", "build/flow/platform.tcl"]
+
+[[fault]]
+name = "stage_slowed"
+build = "openroad -exit -no_init tests/faults/slow_stage.tcl"
+command = "openroad -exit -no_init -threads 2 scripts/stage_spread.tcl"
+says = "stage spread"
+needs = ["build/flow/3_place.odb", "build/flow/platform.tcl"]

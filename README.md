@@ -28,9 +28,13 @@ built yet.
 | pipeline-stage spread | within 195.5 ps on the routed block | 149.3 ps placed | run 3, d82c9f4 |
 | utilization of the L | 54% at RTL freeze | 53.0% placed (outline not frozen) | run 3, d82c9f4 |
 | global-route overflow | none | 0 (18.6% of tracks) | run 3, d82c9f4 |
+| bench on the RTL, mutants | every run passes; 85% of 30 and 70% of 20 caught | 15 of 15 items; 26 of 30 caught, control bar met | `make test`, 809d44c |
 | setup and hold, both modes, routed | no negative slack | not run | |
 | static IR drop | 3% per rail | not run | |
 | DRC, LVS | clean | not run | |
+
+The block is flat, so the sign-off tool's timing of it is already flat timing
+and no script of ours crosses levels.
 
 What is closed: the specification and interface, the reference model and its
 vectors, the full RTL, the testbench, the constraints of both modes, and the
@@ -40,8 +44,11 @@ and M9 supply mesh and scan flop replacement.
 What is open: scan stitching, the clock tree, routing, GDS and the hand-off
 views, and with them every layout and timing check of `signoff run`; the RTL
 freeze and the frozen outline; the amplitude bias of one gain per signal type
-at the window edges (design review R10, kept as a failing model test). The
-open items are listed in `signoff/pending`, and the runs in `runs/runs.rst`.
+at the window edges (design review R10, kept as a failing model test); five
+surviving mutants; the bench's 11 runs take 45 to 59 s together against the
+40 s aim, most of it in the simulation of the peak search. The open items are
+listed in `signoff/pending`, and the runs in `runs/runs.rst`. CI takes 33
+minutes (run 4), 18 of them in global placement.
 
 ## Layout of the repository
 
@@ -70,6 +77,8 @@ Python 3 with numpy and pytest.
     make test        # model unit tests, then sign-off of lock, design, bench and mutants
     make place       # synthesis and the flow through detailed placement
     make ci-early    # early sign-off of the constraints on the globally placed database
+    make picture     # layout picture of the placed block
+    make vectors     # regenerate tests/cases from the reference model
 
 The test command is `make test`. CI runs `.ci/run`, which adds the flow
 through global placement, early sign-off and the floorplan check.
