@@ -197,12 +197,15 @@ module mpr_apb_regs (
   // The gates stay open during presetn so that the synchronous reset reaches
   // the flops.
   for (genvar word = 0; word < 4; word++) begin : g_stage
+    logic        stage_enable;
     logic        stage_clk;
     logic [31:0] stage_word;
 
+    assign stage_enable = !presetn || (start && sel_stage && pwrite_q && paddr_q[1:0] == word);
+
     mpr_clock_gate u_gate (
       .clk         (pclk),
-      .enable      (!presetn || (start && sel_stage && pwrite_q && paddr_q[1:0] == word)),
+      .enable      (stage_enable),
       .test_enable (scan_en),
       .gclk        (stage_clk)
     );
@@ -360,12 +363,15 @@ module mpr_apb_regs (
 
   // Channel table, one clock gate per entry
   for (genvar entry = 0; entry < 96; entry++) begin : g_chan
+    logic        entry_enable;
     logic        entry_clk;
     logic [19:0] entry_value;
 
+    assign entry_enable = exec && cmd_write && cmd_chan && cmd_index == entry;
+
     mpr_clock_gate u_gate (
       .clk         (clk),
-      .enable      (exec && cmd_write && cmd_chan && cmd_index == entry),
+      .enable      (entry_enable),
       .test_enable (scan_en),
       .gclk        (entry_clk)
     );

@@ -160,8 +160,10 @@ module mpr_peak_search #(
       power_valid_a <= valid_a;
       power_valid_b <= valid_b;
       power_delay <= current_delay[7:0];
-      power_sum <= tree_sum;
-      power_carry <= tree_carry;
+      power_sum[0] <= tree_sum[0];
+      power_sum[1] <= tree_sum[1];
+      power_carry[0] <= tree_carry[0];
+      power_carry[1] <= tree_carry[1];
       power_snapshot_a <= snapshot_a;
       power_snapshot_b <= snapshot_b;
     end

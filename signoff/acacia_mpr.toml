@@ -79,3 +79,10 @@ build = "openroad -exit -no_init tests/faults/slow_stage.tcl"
 command = "openroad -exit -no_init -threads 2 scripts/stage_spread.tcl"
 says = "stage spread"
 needs = ["build/flow/3_place.odb", "build/flow/platform.tcl"]
+
+[[fault]]
+name = "output_valid_reset_removed"
+build = "bash tests/faults/reset_x_register.sh rtl"
+command = "bash scripts/reset_xcheck.sh"
+says = "FAIL output m_axis_tvalid"
+needs = []
