@@ -39,7 +39,7 @@ define run_stage
 	@cat $(FLOW_BUILD)/logs/$(1).time
 endef
 
-.PHONY: FORCE synth floorplan macros pins taps pdn scan global place flow-clean
+.PHONY: FORCE synth floorplan macros pins taps pdn scan global stitch place cts groute route fill final gds flow-clean
 
 # SYNTHESIS
 synth: $(FLOW_BUILD)/1_2_yosys.v
@@ -74,7 +74,13 @@ $(FLOW_BUILD)/stamps/2_4_taps: $(FLOW_BUILD)/2_3_pins.odb flow/taps.tcl
 $(FLOW_BUILD)/stamps/2_5_pdn: $(FLOW_BUILD)/2_4_taps.odb flow/pdn.tcl
 $(FLOW_BUILD)/stamps/2_6_scan: $(FLOW_BUILD)/2_5_pdn.odb flow/scan.tcl
 $(FLOW_BUILD)/stamps/3_1_global: $(FLOW_BUILD)/2_6_scan.odb flow/global.tcl
-$(FLOW_BUILD)/stamps/3_place: $(FLOW_BUILD)/3_1_global.odb flow/place.tcl
+$(FLOW_BUILD)/stamps/3_2_stitch: $(FLOW_BUILD)/3_1_global.odb flow/stitch.tcl
+$(FLOW_BUILD)/stamps/3_place: $(FLOW_BUILD)/3_2_stitch.odb flow/place.tcl
+$(FLOW_BUILD)/stamps/4_cts: $(FLOW_BUILD)/3_place.odb flow/cts.tcl flow/scan_timing.tcl
+$(FLOW_BUILD)/stamps/5_1_groute: $(FLOW_BUILD)/4_cts.odb flow/groute.tcl flow/scan_timing.tcl
+$(FLOW_BUILD)/stamps/5_2_route: $(FLOW_BUILD)/5_1_groute.odb flow/route.tcl flow/scan_timing.tcl
+$(FLOW_BUILD)/stamps/5_3_fill: $(FLOW_BUILD)/5_2_route.odb flow/fill.tcl flow/scan_timing.tcl
+$(FLOW_BUILD)/stamps/6_final: $(FLOW_BUILD)/5_3_fill.odb flow/final.tcl flow/scan_timing.tcl
 
 STAGE_COMMON := flow/session.tcl $(FLOW_BUILD)/platform.tcl constraints/flow.sdc $(wildcard constraints/*.tcl)
 
@@ -91,7 +97,28 @@ taps: $(FLOW_BUILD)/2_4_taps.odb
 pdn: $(FLOW_BUILD)/2_5_pdn.odb
 scan: $(FLOW_BUILD)/2_6_scan.odb
 global: $(FLOW_BUILD)/3_1_global.odb
+stitch: $(FLOW_BUILD)/3_2_stitch.odb
 place: $(FLOW_BUILD)/3_place.odb
+cts: $(FLOW_BUILD)/4_cts.odb
+groute: $(FLOW_BUILD)/5_1_groute.odb
+route: $(FLOW_BUILD)/5_2_route.odb
+fill: $(FLOW_BUILD)/5_3_fill.odb
+final: $(FLOW_BUILD)/6_final.odb
+gds: $(FLOW_BUILD)/6_final.gds
+
+# The final stage also writes the DEF, the netlist and the SPEF.
+$(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/6_final.spef: $(FLOW_BUILD)/6_final.odb
+
+# GDS
+# The stream is merged by the platform's own script and layer map. The fakeram macros ship no layout, so their
+# cells stay empty in the stream.
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.def
+	@mkdir -p $(ORFS_RESULTS) $(FLOW_BUILD)/logs
+	cp $(FLOW_BUILD)/6_final.def $(ORFS_RESULTS)/6_final.def
+	GDS_ALLOW_EMPTY='fakeram.*' /usr/bin/time -f "gds %e s %M kB" -o $(FLOW_BUILD)/logs/gds.time \
+	  $(ORFS) do-gds > $(FLOW_BUILD)/logs/gds.log 2>&1 || { tail -n 30 $(FLOW_BUILD)/logs/gds.log; exit 1; }
+	@cat $(FLOW_BUILD)/logs/gds.time
+	cp $(ORFS_RESULTS)/6_final.gds $@
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)
