@@ -37,7 +37,7 @@ Port                Dir   Clock  Use
 ``scan_en``         in    clk    scan shift enable, 0 in functional mode
 ``test_mode``       in           test mode, 0 in functional mode
 ``scan_in``         in    clk    16 scan chain inputs
-``scan_out``        out   clk    16 scan chain outputs, 0 until the chains are stitched
+``scan_out``        out   clk    16 scan chain outputs, not defined in functional mode
 =================== ===== ====== ======================================================
 
 Every input and output is registered at the block boundary except
@@ -235,5 +235,9 @@ Test
 
 In functional mode ``scan_en`` and ``test_mode`` are 0. In shift mode both are
 1, and ``clk`` and ``pclk`` are driven at 100 MHz from one tester clock. The 16
-chains run from ``scan_in[i]`` to ``scan_out[i]``. Until the chains are stitched,
-``scan_out`` is 0 and ``scan_in`` drives nothing.
+chains run from ``scan_in[i]`` to ``scan_out[i]``.
+
+In functional mode ``scan_out`` is not defined and must be ignored. On the
+stitched block ``scan_out[i]`` is the last flip-flop of chain i, which holds
+functional state while ``scan_en`` is 0. The RTL has no chains, so it drives
+``scan_out`` low and ``scan_in`` reaches no logic.

@@ -86,6 +86,35 @@ class Case:
         return Counter(len(trace.accepted) for trace in self.traces)
 
 
+# CARRY-SAVE POWER
+# The peak search keeps I^2 + Q^2 as a sum and a carry vector, so a test of one carry bit
+# needs the same rows and the same reduction order as mpr_peak_search.
+
+POWER_MASK = (1 << 50) - 1
+
+
+def square_rows(value):
+    """The 14 rows of value^2 formed from the folded value (|value| - 1 when negative)."""
+    negative = value < 0
+    folded = (-value - 1 if negative else value) & ((1 << 25) - 1)
+    rows = [((folded >> (i + 1) << 2 | 1) << 2 * i) & POWER_MASK if folded >> i & 1 else 0
+            for i in range(25)]
+    vectors = [rows[k] | rows[k + 13] for k in range(12)] + [rows[12]]
+    return vectors + [folded << 1 | 1 if negative else 0]
+
+
+def carry_save_power(value_i, value_q):
+    """The (sum, carry) pair of value_i^2 + value_q^2 after the carry-save tree."""
+    rows = square_rows(value_i) + square_rows(value_q)
+    while len(rows) > 2:
+        triples = len(rows) // 3
+        reduced = []
+        for a, b, c in zip(rows[0:3 * triples:3], rows[1:3 * triples:3], rows[2:3 * triples:3]):
+            reduced += [a ^ b ^ c, (a & b | a & c | b & c) << 1 & POWER_MASK]
+        rows = reduced + rows[3 * triples:]
+    return rows[0], rows[1]
+
+
 # THRESHOLDS FROM THE PEAK POWERS
 
 def stop_levels(case, taps, signal_type):
@@ -206,8 +235,9 @@ def sign_pattern(template, delay):
 
 def build_phases():
     case = Case("phases", "directed peaks at every delay phase mod 16, delays 0 and 255, "
-                "exact power ties, saturating amplitude, update and subtraction, all-zero "
-                "shapes and residuals, thresholds 0 and 0xFFFF, a zero gain, low-level noise")
+                "exact power ties (one won by an odd delay), saturating amplitude, update and "
+                "subtraction, all-zero shapes and residuals, thresholds 0 and 0xFFFF, a zero "
+                "gain, low-level noise")
     templates = case.templates
     rng = case.rng
 
@@ -275,9 +305,26 @@ def build_phases():
         taps = [(rng.randint(-level, level), rng.randint(-level, level)) for _ in range(model.TAPS)]
         case.add_shape(taps, case.new_channel(rng.choice((1, 8, 10, 11)), 0))
 
+    # An exact tie won by an odd delay, which lane b reads, with carry bit 24 of its power
+    # set. The stored maximum must keep that bit, or the later copy takes the peak.
+    add_odd_tie(case, 13, 61, 125)
+
     case.finish()
     check_phases(case)
     return case
+
+
+def add_odd_tie(case, signal_type, delay, partner):
+    template = case.templates[signal_type]
+    for _ in range(100):
+        amplitude = synthesis.phasor(case.rng, case.rng.randint(300, 700))
+        taps, clipped = synthesis.synthesize(template, [(delay, *amplitude), (partner, *amplitude)])
+        first = model.fit_trace(taps, template, case.gains[signal_type], 1, 0).paths[0]
+        peak = [model.correlate([tap[part] for tap in taps], template)[delay] for part in (0, 1)]
+        if first.delay == delay and first.ties > 1 and carry_save_power(*peak)[1] >> 24 & 1:
+            case.add_shape(taps, case.new_channel(signal_type, 1), clipped)
+            return
+    raise CaseError(f"{case.name}: no tie at delay {delay} with carry bit 24 set")
 
 
 def check_phases(case):
@@ -291,6 +338,7 @@ def check_phases(case):
         "d0": sum(path.delay == 0 and path.power > 0 for path in accepted),
         "d255": sum(path.delay == 255 and path.power > 0 for path in accepted),
         "ties": sum(path.ties > 1 and path.power > 0 for path in accepted),
+        "odd ties": sum(path.ties > 1 and path.delay % 2 == 1 for path in accepted),
         "amplitude sat": sum(path.amplitude_saturated for path in accepted),
         "update sat": sum(path.update_clamps > 0 for path in accepted),
         "subtract sat": sum(path.subtract_clamps > 0 for path in accepted),

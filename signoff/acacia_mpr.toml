@@ -46,6 +46,12 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock to the other"
 
+# COVERAGE
+[[coverage.exclude]]
+module = "mpr_sequencer"
+text = ["default: begin"]
+reason = "the state register is reset to IDLE and only loaded with its six named codes, so codes 6 and 7 exist only as a power-up value before the first core reset"
+
 [power]
 workload = "test=workload"
 

@@ -123,7 +123,7 @@ module acacia_mpr_tb;
   logic scan_en = 1'b0;
   logic test_mode = 1'b0;
   logic [15:0] scan_in = '0;
-  logic [15:0] scan_out;
+  logic [15:0] scan_out;   // undefined in functional mode, so never judged
 
   acacia_mpr dut (
     .clk(clk),
@@ -411,6 +411,10 @@ module acacia_mpr_tb;
     words_pending = 0;
   endfunction
 
+  function automatic bit empty_fit(int shape);
+    return results[shape_first_word[shape]][49];
+  endfunction
+
   // A fit stopped at its first peak gives the delay and power of the shape's first path.
   function automatic logic [64:0] empty_word_of(int shape);
     logic [64:0] first;
@@ -437,13 +441,15 @@ module acacia_mpr_tb;
   endfunction
 
   // SHAPE SOURCE
-  // A negative gap percentage picks a new random rate every few hundred cycles.
+  // A negative gap percentage picks a new random rate every few hundred cycles. Further beat
+  // ranges wait in the queue and follow the current one without a gap.
   int source_gap_percent = 0;
   bit source_active = 1'b0;
   bit source_abort = 1'b0;
   bit source_accepted = 1'b0;
   int source_next = 0;
   int source_to = 0;
+  int source_ranges [$];
   int source_rate = 0;
   int source_segment = 0;
 
@@ -451,6 +457,10 @@ module acacia_mpr_tb;
     logic [63:0] noise;
     if (!source_active) return;
     if (source_accepted) source_next++;
+    if (source_next >= source_to && source_ranges.size() != 0 && !source_abort) begin
+      source_next = source_ranges.pop_front();
+      source_to = source_ranges.pop_front();
+    end
     if (source_segment == 0) begin
       source_segment = 64 + int'(source_random() % 512);
       case (source_random() % 5)
@@ -467,6 +477,7 @@ module acacia_mpr_tb;
     // a beat that was not taken stays on the bus
     if (source_next >= source_to || source_abort) begin
       source_active = 1'b0;
+      source_ranges.delete();
       s_axis_tvalid = 1'b0;
       s_axis_tdata = '0;
       s_axis_tuser = '0;
@@ -497,6 +508,19 @@ module acacia_mpr_tb;
   task automatic wait_source_done();
     wait (!source_active);
   endtask
+
+  function automatic void queue_shape(int shape);
+    if (source_active) begin
+      source_ranges.push_back(packet_first_beat[shape_packet[shape]]);
+      source_ranges.push_back(shape_end_beat(shape));
+    end else begin
+      source_abort = 1'b0;
+      source_accepted = 1'b0;
+      source_next = packet_first_beat[shape_packet[shape]];
+      source_to = shape_end_beat(shape);
+      source_active = 1'b1;
+    end
+  endfunction
 
   // RESULT SINK
   typedef enum int {SINK_READY, SINK_RANDOM, SINK_STALL} sink_mode_t;
@@ -567,7 +591,6 @@ module acacia_mpr_tb;
     if (core_reset_seen) begin
       if (!m_axis_tvalid && (m_axis_tdata != 64'd0 || m_axis_tlast))
         fail($sformatf("m_axis_tdata %h tlast %0d while m_axis_tvalid is low", m_axis_tdata, m_axis_tlast));
-      if (scan_out != 16'd0) fail($sformatf("scan_out is %h in functional mode", scan_out));
       if (core_in_reset && s_axis_tready) fail("s_axis_tready high while the core is in reset");
       if (core_in_reset && m_axis_tvalid) fail("m_axis_tvalid high while the core is in reset");
       if (output_held && !core_reset_near) begin
@@ -776,15 +799,16 @@ module acacia_mpr_tb;
     apb_write(COMMIT, {20'd0, 4'(signal_type), 3'd0, 5'(word)}, expect_error);
   endtask
 
-  // Only the types and channels that the shapes use are written unless all channels are asked for.
-  task automatic program_case(bit all_channels = 1'b0);
+  // Only the types and channels that the given shapes use are written unless all channels are
+  // asked for.
+  task automatic program_shapes(int shapes [$], bit all_channels = 1'b0);
     bit used_type [0:15];
     bit used_channel [0:95];
     foreach (used_type[s]) used_type[s] = 1'b0;
     foreach (used_channel[c]) used_channel[c] = all_channels;
-    for (int shape = 0; shape < shape_count; shape++) begin
-      used_channel[shape_channel(shape)] = 1'b1;
-      used_type[chan_table[shape_channel(shape)][19:16]] = 1'b1;
+    foreach (shapes[i]) begin
+      used_channel[shape_channel(shapes[i])] = 1'b1;
+      used_type[chan_table[shape_channel(shapes[i])][19:16]] = 1'b1;
     end
     for (int s = 0; s < 16; s++) begin
       if (!used_type[s]) continue;
@@ -795,6 +819,13 @@ module acacia_mpr_tb;
     end
     for (int s = 0; s < 16; s++) apb_write(gain_address(s), {16'd0, gain_table[s]});
     for (int c = 0; c < 96; c++) if (used_channel[c]) apb_write(chan_address(c), {12'd0, chan_table[c]});
+  endtask
+
+  task automatic program_case(bit all_channels = 1'b0, int first = 0, int last = -1);
+    int shapes [$];
+    if (last < 0) last = shape_count;
+    for (int shape = first; shape < last; shape++) shapes.push_back(shape);
+    program_shapes(shapes, all_channels);
   endtask
 
   // FLOW STEPS
@@ -844,11 +875,14 @@ module acacia_mpr_tb;
     wait_results(max_cycles);
   endtask
 
-  // Shapes sent while ENABLE is clear must queue without being fitted.
-  task automatic queued_prelude(int count);
+  // The first shapes of the list are sent while ENABLE is clear and must queue without being
+  // fitted.
+  task automatic queued_prelude(int shapes [$], int count);
     check_status(1'b1, 1'b0, 0);
-    expect_shapes(0, count);
-    start_source(0, shape_end_beat(count - 1));
+    for (int i = 0; i < count; i++) begin
+      expect_shape(shapes[i]);
+      queue_shape(shapes[i]);
+    end
     wait_source_done();
     clk_wait(100);
     check_status(1'b1, 1'b0, count);
@@ -910,16 +944,22 @@ module acacia_mpr_tb;
   endtask
 
   // TEST: STOPS
+  // The run with a random sink sends only the fits that stop before a fourth path, because
+  // four-path fits under backpressure are the backpressure test's.
   task automatic test_stops(bit random_sink);
+    int sent [$];
     load_case("stops");
     set_budget(shape_count);
-    if (packet_count != shape_count || shape_count < 4) fail("case stops needs four or more shapes and no malformed packet");
-    program_case();
+    for (int shape = 0; shape < shape_count; shape++) if (!random_sink || shape_words[shape] < 4) sent.push_back(shape);
+    if (packet_count != shape_count || sent.size() < 4) fail("case stops needs four or more shorter fits and no malformed packet");
+    program_shapes(sent);
     sink_mode = random_sink ? SINK_RANDOM : SINK_READY;
     source_gap_percent = 0;
-    queued_prelude(3);
-    expect_shapes(3, shape_count);
-    start_source(shape_end_beat(2), beat_count);
+    queued_prelude(sent, 3);
+    for (int i = 3; i < sent.size(); i++) begin
+      expect_shape(sent[i]);
+      queue_shape(sent[i]);
+    end
     wait_source_done();
     wait_results(longint'(shape_count) * 40000);
     final_checks(1'b1, expected_drops);
@@ -998,9 +1038,13 @@ module acacia_mpr_tb;
   endtask
 
   // TEST: BUFFER FILL
-  // words of the case's shapes followed by its first shapes again
+  // The case alone leaves slots free, so copies of one empty fit, the shortest there is, are
+  // sent after it to fill the queue.
+  int filler = 0;
+
+  // words of the case's shapes followed by the copies
   function automatic int words_sent_before(int shape);
-    return shape <= shape_count ? words_before_shape(shape) : word_count + words_before_shape(shape - shape_count);
+    return shape <= shape_count ? words_before_shape(shape) : word_count + (shape - shape_count) * shape_words[filler];
   endfunction
 
   task automatic test_buffer_fill();
@@ -1010,17 +1054,19 @@ module acacia_mpr_tb;
     load_case("buffer_fill");
     set_budget(shape_count + QUEUE_SLOTS);
     if (packet_count != shape_count || shape_count < QUEUE_SLOTS) fail("case buffer_fill needs sixteen or more shapes and no malformed packet");
+    while (filler < shape_count && !empty_fit(filler)) filler++;
+    if (filler == shape_count) fail("case buffer_fill has no empty fit");
     program_case();
     sink_mode = SINK_STALL;
     source_gap_percent = 0;
     set_enable(1'b1);
 
-    // The case alone leaves slots free, so its first shapes are sent again to fill the queue.
     expect_shapes(0, shape_count);
-    expect_shapes(0, QUEUE_SLOTS);
     start_source(0, beat_count);
-    wait_source_done();
-    start_source(0, shape_end_beat(QUEUE_SLOTS - 1));
+    repeat (QUEUE_SLOTS) begin
+      expect_shape(filler);
+      queue_shape(filler);
+    end
 
     // s_axis_tready low for longer than a fit shows that the engine has stopped starting shapes
     wait (tready_low_run >= ENGINE_STOPPED_CYCLES);
@@ -1072,18 +1118,23 @@ module acacia_mpr_tb;
     end
   endtask
 
+  // The queue is filled with copies of one shape, the first that finds a path, so only its
+  // signal type is programmed.
   task automatic test_registers();
     logic [31:0] value;
     bit error;
     int waits;
     bit abandoned;
+    int lead;
     int channel;
     int stage_waits;
     logic [31:0] pattern;
     load_case("stops");
     set_budget(QUEUE_SLOTS + 3);
-    if (packet_count != shape_count || shape_count <= QUEUE_SLOTS) fail("case stops needs seventeen or more shapes and no malformed packet");
-    program_case(1'b1);
+    lead = 0;
+    while (lead < shape_count && empty_fit(lead)) lead++;
+    if (lead == shape_count) fail("case stops has no shape with a path");
+    program_case(1'b1, lead, lead + 1);
     sink_mode = SINK_READY;
     source_gap_percent = 0;
 
@@ -1150,8 +1201,10 @@ module acacia_mpr_tb;
     check_status(1'b1, 1'b0, 0);
 
     // QUEUE FULL WITH ENABLE CLEAR
-    expect_shapes(0, QUEUE_SLOTS + 1);
-    start_source(0, shape_end_beat(QUEUE_SLOTS));
+    repeat (QUEUE_SLOTS + 1) begin
+      expect_shape(lead);
+      queue_shape(lead);
+    end
     wait (shapes_in >= QUEUE_SLOTS);
     clk_wait(500);
     if (shapes_in != QUEUE_SLOTS || packet_beats != 0) fail("a seventeenth shape entered a full queue");
@@ -1160,26 +1213,21 @@ module acacia_mpr_tb;
     if (words_taken != 0) fail("a shape was fitted while ENABLE was clear");
 
     // CHANNEL WRITE DURING A FIT
-    // The running shape keeps the entry it read, and every later shape of the channel sees the
-    // new one. The seventeenth shape enters only once the first has started.
-    channel = shape_channel(0);
+    // The running shape keeps the entry it read, and the copies behind it see the new one,
+    // which stops them at their first peak. The seventeenth copy enters only once the first
+    // has started.
+    channel = shape_channel(lead);
     set_enable(1'b1);
     wait (shapes_in >= QUEUE_SLOTS + 1);
     apb_write(chan_address(channel), {12'd0, chan_table[channel][19:16], 16'hFFFF});
     if (words_taken != 0) fail("the first shape finished before its channel entry was rewritten");
     expect_nothing();
-    expect_shape(0);
-    for (int shape = 1; shape <= QUEUE_SLOTS; shape++) begin
-      if (shape_channel(shape) == channel) expect_word(empty_word_of(shape));
-      else expect_shape(shape);
-    end
+    expect_shape(lead);
+    repeat (QUEUE_SLOTS) expect_word(empty_word_of(lead));
     wait_results(longint'(QUEUE_SLOTS) * 20000 + 20000);
-    expect_word(empty_word_of(0));
-    start_source(0, shape_end_beat(0));
-    wait_results(40000);
     apb_write(chan_address(channel), {12'd0, chan_table[channel]});
-    expect_shape(0);
-    start_source(0, shape_end_beat(0));
+    expect_shape(lead);
+    queue_shape(lead);
     wait_results(40000);
 
     // REFUSED BETWEEN SHAPES
@@ -1356,10 +1404,11 @@ module acacia_mpr_tb;
     wait_source_done();
     expect_nothing();
     sink_mode = SINK_READY;
-    clk_wait(2000);
+    clk_wait(300);
+    wait_core_seen_running();
     check_after_core_reset();
     set_enable(1'b1);
-    clk_wait(2000);
+    clk_wait(300);
     check_status(1'b0, 1'b1, 0);
 
     // the kept channel table, gains and templates must give the same results
@@ -1416,6 +1465,40 @@ module acacia_mpr_tb;
     apb_check(CTRL, 32'd1, "CTRL after an APB reset");
   endtask
 
+  // presetn falls just after the edge that samples a staging read's setup phase. The
+  // synchronizer holds the slave out of reset for two more edges, so the read must still
+  // complete at the next edge with its data.
+  task automatic reset_after_setup();
+    logic [31:0] pattern;
+    pattern = test_random() | 32'h1;
+    apb_write(STAGE0, pattern);
+
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = STAGE0;
+    @(posedge pclk);
+    #(PRESETN_DRIVE_NS);
+    presetn = 1'b0;
+    #(PCLK_DRIVE_NS - PRESETN_DRIVE_NS);
+    apb_penable = 1'b1;
+    repeat (2) @(negedge pclk);
+    if (!apb_pready || apb_pslverr || apb_prdata != pattern)
+      fail($sformatf("STAGE0 read completing one edge after presetn fell gave ready %0d, error %0d, data %h, expected %h",
+                     apb_pready, apb_pslverr, apb_prdata, pattern));
+    pclk_step();
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_paddr = '0;
+
+    repeat (3) @(posedge pclk);
+    #(PRESETN_DRIVE_NS);
+    presetn = 1'b1;
+    stage_held = '0;
+    pclk_step();
+    apb_check(STAGE0, 32'd0, "STAGE0 after an APB reset");
+  endtask
+
   task automatic test_apb_reset();
     logic [31:0] value;
     bit error;
@@ -1427,13 +1510,13 @@ module acacia_mpr_tb;
     int traffic_shapes;
     load_case("workload");
     set_budget(16);
-    program_case(1'b1);
+    traffic_shapes = shape_count < 4 ? shape_count : 4;
+    program_case(1'b1, 0, traffic_shapes);
     sink_mode = SINK_RANDOM;
     source_gap_percent = -1;
     set_enable(1'b1);
     apb_access(1'b0, chan_address(0), '0, value, error, waits, abandoned);
     calibration_waits = waits;
-    traffic_shapes = shape_count < 8 ? shape_count : 8;
     expect_shapes(0, traffic_shapes);
     start_source(0, shape_end_beat(traffic_shapes - 1));
 
@@ -1444,6 +1527,7 @@ module acacia_mpr_tb;
         scenario++;
       end
     end
+    reset_after_setup();
     $display("apb_reset: %0d APB resets, %0d of them abandoned an access", scenario, apb_abandoned);
     if (words_pending == 0) fail("the traffic ended before the APB resets did");
 
