@@ -137,22 +137,72 @@ test-model:
 	python3 -B -m pytest -q -p no:cacheprovider model/tests
 
 test-bench:
-	signoff run signoff/acacia_mpr.toml --only lock,design,bench,mutants --out build/signoff/function
+	signoff run signoff/acacia_mpr.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 vectors:
 	python3 -B model/gen_cases.py
 
 # CONTINUOUS INTEGRATION
-# The flow through global placement, early sign-off and the floorplan check on that database.
-.PHONY: ci-place ci-early check-floorplan
-ci-place: $(FLOW_BUILD)/3_1_global.odb
+CHECK_ENV := FLOW_SETTINGS=$(FLOW_BUILD)/platform.tcl
+# The flow through scan stitching, early sign-off and the floorplan and scan checks on the placed database.
+.PHONY: ci-place ci-early check-floorplan ci-scan
+ci-place: $(FLOW_BUILD)/3_2_stitch.odb
 
-ci-early: $(FLOW_BUILD)/3_1_global.odb
-	signoff run signoff/acacia_mpr.toml --early $(FLOW_BUILD)/3_1_global.odb
+ci-scan: $(FLOW_BUILD)/3_2_stitch.odb
+	$(CHECK_ENV) SCAN_DB=$(FLOW_BUILD)/3_2_stitch.odb $(OPENROAD) -exit -no_init -threads 2 scripts/check_scan.tcl
 
-check-floorplan: $(FLOW_BUILD)/3_1_global.odb
-	FLOORPLAN_DB=$(FLOW_BUILD)/3_1_global.odb FLOW_SETTINGS=$(FLOW_BUILD)/platform.tcl \
+ci-early: $(FLOW_BUILD)/3_2_stitch.odb
+	signoff run signoff/acacia_mpr.toml --early $(FLOW_BUILD)/3_2_stitch.odb
+
+check-floorplan: $(FLOW_BUILD)/3_2_stitch.odb
+	FLOORPLAN_DB=$(FLOW_BUILD)/3_2_stitch.odb FLOW_SETTINGS=$(FLOW_BUILD)/platform.tcl \
 	  $(OPENROAD) -exit -no_init -threads 2 scripts/check_floorplan.tcl
+
+# OWN CHECKS
+# The targets that the sign-off tool does not measure, on the scan-inserted floorplan and the final layout.
+OWN_CHECKS := xcheck turnaround check-utilization check-routed check-scan scan-shift slvt-share stage-spread
+FINAL_DB   := $(FLOW_BUILD)/6_final.odb
+.PHONY: own-checks signoff $(OWN_CHECKS)
+
+xcheck:
+	bash scripts/reset_xcheck.sh
+
+turnaround:
+	bash scripts/turnaround.sh
+
+check-utilization: $(FLOW_BUILD)/2_6_scan.odb
+	$(CHECK_ENV) FLOORPLAN_DB=$(FLOW_BUILD)/2_6_scan.odb UTIL_LIMIT=54 FLOORPLAN_CHECKS='outline utilization' \
+	  $(OPENROAD) -exit -no_init -threads 2 scripts/check_floorplan.tcl
+
+check-routed: $(FINAL_DB)
+	$(CHECK_ENV) FLOORPLAN_DB=$(FINAL_DB) FLOORPLAN_ROUTED=1 $(OPENROAD) -exit -no_init -threads 2 scripts/check_floorplan.tcl
+
+check-scan: $(FINAL_DB)
+	$(CHECK_ENV) SCAN_DB=$(FINAL_DB) $(OPENROAD) -exit -no_init -threads 2 scripts/check_scan.tcl
+
+scan-shift: $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/1_2_yosys.v
+	$(CHECK_ENV) SCAN_NETLIST=$(FLOW_BUILD)/6_final.v SCAN_REFERENCE=$(FLOW_BUILD)/1_2_yosys.v bash scripts/scan_shift.sh
+
+slvt-share: $(FINAL_DB)
+	$(CHECK_ENV) SLVT_DB=$(FINAL_DB) $(OPENROAD) -exit -no_init -threads 2 scripts/slvt_share.tcl
+
+stage-spread: $(FINAL_DB) $(FLOW_BUILD)/6_final.spef
+	$(CHECK_ENV) SPREAD_DB=$(FINAL_DB) SPREAD_SPEF=$(FLOW_BUILD)/6_final.spef \
+	  $(OPENROAD) -exit -no_init -threads 2 scripts/stage_spread.tcl
+
+# Every own check runs, and the summary names each one that failed.
+own-checks:
+	@mkdir -p $(FLOW_REPORTS)
+	@for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check > $(FLOW_REPORTS)/own_$$check.log 2>&1; then echo "PASS $$check"; \
+	  else echo "FAIL $$check (see $(FLOW_REPORTS)/own_$$check.log)"; fi; \
+	done | tee $(FLOW_REPORTS)/own_checks.rpt; ! grep -q '^FAIL' $(FLOW_REPORTS)/own_checks.rpt
+
+# SIGN-OFF
+# Every stage from the RTL to the GDS, the own checks, then the whole sign-off run.
+signoff: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/6_final.spef
+	@own=0; $(MAKE) --no-print-directory own-checks || own=1; \
+	  signoff run signoff/acacia_mpr.toml || exit 1; exit $$own
 
 # LAYOUT PICTURE
 .PHONY: picture

@@ -344,6 +344,16 @@ Clock gates (``mpr_clock_gate``, test enable from ``scan_en``) gate the lane
 array, the snapshots, the residual file in groups of four taps, the channel
 table and the template staging register.
 
+The clock tree is built after detailed placement from LVT buffers (BUFx4 to
+BUFx12), with clock wires estimated on M5. Before the build, each clock gate is
+cloned until no copy drives more than 40 registers, and each copy is placed
+among its registers. A gate's clock then arrives close to that of the
+registers that compute its enable. The SRAM clock pins are taken off for the
+build and joined to the nearest leaf of the register tree afterwards, so the
+SRAMs are clocked with their registers and not by a tree of their own. The
+constraints are read again after the tree, so that port budgets count from the
+mean clock arrival at the registers.
+
 Mode ``func`` has ``scan_en`` and ``test_mode`` at 0. Mode ``shift`` has both
 at 1 and ``clk`` and ``pclk`` at 100 MHz from one tester clock. There are 16
 chains from ``scan_in[15:0]`` to ``scan_out[15:0]``, balanced within 2% and
@@ -364,6 +374,52 @@ result buffer       ``fakeram7_128x64``  128 x 64     result FIFO, 32 shapes of 
 Each SRAM is single-ported with a registered read. Read data is used only in
 the cycle after a read with chip enable, and no read and write of one SRAM share
 a cycle.
+
+Floorplan
+---------
+
+The outline is an L: a rectangular die of 184.032 x 190.080 um less its
+top-right quarter, the notch of 92.016 x 95.040 um, which the SoC gives to the
+correlator bank. The notch is blocked for placement and routing and holds no
+rows. The core keeps 1.08 um (20 sites, 4 rows) from every edge, the notch's
+included.
+
+The outline was sized at RTL freeze from the frozen netlist (commit f814aa5)
+at 54% utilization. Utilization is standard cells (taps and scan flops
+included, fill and decap not) plus macros, over the L core:
+
+======================================= ==============
+Item                                    Area (um2)
+======================================= ==============
+standard cells, synthesized             8,482.7
+scan flops, over their plain flops      571.8 (7,843 flops)
+taps, estimated from the rows           96.6
+macros                                  4,574.6
+total                                   13,725.7
+L core at 54%                           25,418
+======================================= ==============
+
+The height is held at 190.08 um (704 rows), so the two 84 um template SRAMs
+stack on the west edge. With the die width W and height H, the L core is
+(W - 2.16)(H - 2.16) - (W/2)(H/2), which gives W = 184.032 um on the
+placement grid and an L core of 25,432.2 um2 (53.97%). The figures are fixed
+in ``flow/outline.tcl``. Later RTL changes need a reason from a report, a
+review or a failing test.
+
+Macros and pins follow the data flow:
+
+- The template SRAMs stand on the west edge, mirrored so that their pins face
+  the lanes, one on each side of the notch height.
+- The input-queue SRAMs sit below the inner corner with pins facing west, each
+  beside the notch edge that carries its half of ``s_axis_tdata``.
+- The result buffer sits on the bottom edge of the east arm, above the result
+  port.
+- APB, clocks and resets, and the result port enter on the bottom edge, the
+  shape port on the two notch edges, and the test ports on the west edge.
+
+The supply grid uses the M1 rails and a mesh of 1.6 um straps at a 12 um pitch
+on M8 and M9, with single-cut stacks from M1 to M9. Signals and clocks route
+on M2 to M7.
 
 Pipeline stages
 ---------------

@@ -4,8 +4,9 @@ open_design $::env(FLOW_BUILD)/5_2_route.odb
 source flow/scan_timing.tcl
 
 # FILL
-# Plain fill only. Decap cells placed after routing can break spacing to the wires.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Plain fill only, of each Vt in use. Decap cells placed after routing can break spacing to the wires.
+set fillers [lsearch -all -inline $::env(FILL_CELLS) FILLER*]
+filler_placement $fillers
 global_connect
 check_placement -verbose
 

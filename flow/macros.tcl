@@ -28,12 +28,15 @@ proc expect_macros {insts count part} {
 }
 
 # TEMPLATE STORE
-# Both SRAMs stand on the west edge, mirrored so that their pins face the lanes, with their common edge at the notch height.
+# Both SRAMs stand on the west edge, mirrored so that their pins face the lanes, the upper one from the notch height
+# up. The lowest read-data pin lies 48 nm above its SRAM's lower edge, so the two SRAMs can't abut: the lower one
+# stands four rows down.
+set template_gap 1.08
 set templates [macros_of fakeram_256x128]
 expect_macros $templates 2 u_template_store
 lassign [macro_size [lindex $templates 0]] template_width template_height
 place_macro -macro_name [[lindex $templates 0] getName] -orientation MY \
-    -location [list $core_x0 [expr {$corner_y - $template_height}]]
+    -location [list $core_x0 [expr {$corner_y - $template_gap - $template_height}]]
 place_macro -macro_name [[lindex $templates 1] getName] -orientation MY \
     -location [list $core_x0 $corner_y]
 

@@ -1,6 +1,3 @@
-# TARGETS
-set utilization 0.54   ;# cells, taps and macros over the L core
-set height_target 190.0
 set margin 1.08        ;# die edge to core, 20 sites and 4 rows
 set tap_distance 25.0
 
@@ -15,7 +12,8 @@ proc master_area {master} {
 }
 
 # CELL AND MACRO AREA
-# The flops are counted at the size of their scan twins, which replace them after the floorplan.
+# The flops are counted at the size of their scan twins, which replace them after the floorplan. The figures go
+# to the report only.
 set cell_area 0.0
 set scan_extra 0.0
 set macro_area 0.0
@@ -35,21 +33,14 @@ foreach inst [$block getInsts] {
 }
 
 # SIZE
-# The die is its bounding box less the top-right quarter, and the core keeps the margin on every edge, the notch's
-# included. The height is held at the target and the width is solved for the core area. The tap count depends on
-# the width, so the width is solved twice. Each row has a tap every two tap distances, staggered against its
-# neighbours, and one endcap at each end.
-set die_height [expr {2 * $row_height * round($height_target / (2 * $row_height))}]
+# The outline was sized at RTL freeze for 54% of the L core and is fixed here. The die is its bounding box less the
+# top-right quarter, and the core keeps the margin on every edge, the notch's included.
+set die_width 184.032
+set die_height 190.080
 set tap_master [[ord::get_db] findMaster $::env(TAP_CELL_NAME)]
-set die_width $height_target
-for {set pass 0} {$pass < 2} {incr pass} {
-    set rows [expr {($die_height - 2 * $margin) / $row_height}]
-    set taps [expr {$rows * (0.75 * $die_width / (2 * $tap_distance) + 2)}]
-    set tap_area [expr {$taps * [master_area $tap_master]}]
-    set core_area [expr {($cell_area + $scan_extra + $tap_area + $macro_area) / $utilization}]
-    set die_width [expr {($core_area + 2 * $margin * ($die_height - 2 * $margin)) / (0.75 * $die_height - 2 * $margin)}]
-}
-set die_width [expr {4 * $site_width * ceil($die_width / (4 * $site_width))}]
+set rows [expr {($die_height - 2 * $margin) / $row_height}]
+set taps [expr {$rows * (0.75 * $die_width / (2 * $tap_distance) + 2)}]
+set tap_area [expr {$taps * [master_area $tap_master]}]
 
 set notch_x [expr {$die_width / 2}]
 set notch_y [expr {$die_height / 2}]
@@ -60,7 +51,7 @@ puts $report [format "standard cells     %9.1f um2" $cell_area]
 puts $report [format "scan replacement   %9.1f um2 (%d flops)" $scan_extra $flop_count]
 puts $report [format "taps (estimate)    %9.1f um2" $tap_area]
 puts $report [format "macros             %9.1f um2" $macro_area]
-puts $report [format "L core             %9.1f um2 at %.0f%%" $core_l_area [expr {100 * ($cell_area + $scan_extra + $tap_area + $macro_area) / $core_l_area}]]
+puts $report [format "L core             %9.1f um2 at %.2f%%" $core_l_area [expr {100 * ($cell_area + $scan_extra + $tap_area + $macro_area) / $core_l_area}]]
 puts $report [format "die                %.3f x %.3f um" $die_width $die_height]
 puts $report [format "notch              %.3f x %.3f um" [expr {$die_width - $notch_x}] [expr {$die_height - $notch_y}]]
 close $report

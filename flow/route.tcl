@@ -2,11 +2,11 @@ set ::clock_tree_built 1
 source flow/session.tcl
 open_design $::env(FLOW_BUILD)/5_1_groute.odb
 source flow/scan_timing.tcl
-source $::env(FASTROUTE_TCL)
 
 # DETAILED ROUTE
 # Signals and clocks stay on M2 to M7, under the supply mesh on M8 and M9.
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 64 -verbose 1 \
+source $::env(FASTROUTE_TCL)
+detailed_route -droute_end_iter 64 -verbose 1 \
     -output_drc $::env(FLOW_REPORTS)/route_drc.rpt \
     -output_maze $::env(FLOW_BUILD)/logs/route_maze.log
 
@@ -17,7 +17,7 @@ for {set round 0} {$round < 3} {incr round} {
         break
     }
     repair_antennas
-    detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 64 -verbose 1 \
+    detailed_route -droute_end_iter 64 -verbose 1 \
         -output_drc $::env(FLOW_REPORTS)/route_drc.rpt
 }
 check_antennas -report_file $::env(FLOW_REPORTS)/route_antennas.rpt

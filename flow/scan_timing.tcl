@@ -4,3 +4,9 @@
 # one-period crossing bound into pclk and draw setup buffers that neither mode needs. Their setup is left to the
 # shift mode's own timing at sign-off.
 set_false_path -setup -from [get_ports {scan_en test_mode}]
+
+# CLOCK CROSSINGS UNDER THE TESTER CLOCK
+# In test one tester clock drives clk and pclk, so a path between them has the hold check of a path inside one
+# clock. The functional constraints drop that check, and the flow puts it back so that hold repair covers it.
+unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks pclk]
+unset_path_exceptions -hold -from [get_clocks pclk] -to [get_clocks clk]

@@ -165,6 +165,7 @@ if {[llength $chains] != $chain_count || $spread > $balance_limit} {
 # STITCH
 # Each SI leaves its own QN for the previous stage's output. A lockup latch sits where a chain changes clock,
 # clocked by the flop before it, and stands on that flop's site until detailed placement moves it aside.
+set port_buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
 set lockups {}
 set report {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -174,10 +175,19 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     if {$in_port eq "NULL" || $out_port eq "NULL"} {
         error "no port scan_in\[$chain\] or scan_out\[$chain\]"
     }
-    set previous_net [$in_port getNet]
-    if {$previous_net eq "NULL" || [llength [$previous_net getITerms]] > 0} {
+    set port_net [$in_port getNet]
+    if {$port_net eq "NULL" || [llength [$port_net getITerms]] > 0} {
         error "scan_in\[$chain\] is on no net or already has loads"
     }
+
+    # The port buffers went in before the chains had loads, so each scan input gets its own here, at its pin.
+    set buffer [odb::dbInst_create $block $port_buffer_master "scan_in_buffer_$chain"]
+    [$buffer findITerm A] connect $port_net
+    set previous_net [odb::dbNet_create $block "scan_in_buffered_$chain"]
+    [$buffer findITerm Y] connect $previous_net
+    set pin_box [[lindex [$in_port getBPins] 0] getBBox]
+    $buffer setLocation [expr {max([$pin_box xMin], [[$block getCoreArea] xMin])}] [$pin_box yMin]
+    $buffer setPlacementStatus PLACED
 
     set previous NULL
     set latch_count 0

@@ -19,6 +19,8 @@ set top_signal       M7
 set supply_layers    {M8 M9}
 set supply_pin       M9
 set chain_count      16
+set groups           [setting FLOORPLAN_CHECKS {outline utilization macros pins supply settings scan routing}]
+set must_be_routed   [setting FLOORPLAN_ROUTED 0]
 
 set failures 0
 
@@ -267,6 +269,7 @@ proc check_utilization {} {
     set square [expr {double($dbu) * $dbu}]
     set percent [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
     set figures "cells [format %.1f [expr {$cell_area / $square}]] um2, macros [format %.1f [expr {$macro_area / $square}]] um2, L core [format %.1f [expr {$core_area / $square}]] um2"
+    puts "FIGURE utilization_pct [format %.2f $percent]"
     if {$util_limit eq ""} {
         note "utilization [format %.2f $percent]% ($figures), no limit before the outline is frozen"
     } elseif {$percent > $util_limit} {
@@ -586,6 +589,23 @@ proc check_supply {} {
         }
     }
 
+    # Notch
+    if {[info exists ::notch] && $::notch ne {}} {
+        set inside 0
+        foreach net $supply_nets {
+            foreach swire [$net getSWires] {
+                foreach sbox [$swire getWires] {
+                    if {[overlap_area [rect $sbox] $::notch] > 0} {
+                        incr inside
+                    }
+                }
+            }
+        }
+        if {$inside > 0} {
+            fail "$inside supply shapes in the notch"
+        }
+    }
+
     # Supply pins
     foreach net $supply_nets {
         set bterms [$net getBTerms]
@@ -887,6 +907,250 @@ proc check_scan {} {
     }
 }
 
+# ROUTING
+proc via_boxes {via layer x y} {
+    set boxes {}
+    foreach box [$via getBoxes] {
+        if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq $layer} {
+            lappend boxes [list [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] \
+                [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}]]
+        }
+    }
+    return $boxes
+}
+
+proc pin_boxes {net layer} {
+    set boxes {}
+    foreach iterm [$net getITerms] {
+        foreach geometry [$iterm getGeometries] {
+            lassign $geometry pin_layer box
+            if {[$pin_layer getName] eq $layer} {
+                lappend boxes [rect $box]
+            }
+        }
+    }
+    return $boxes
+}
+
+# Strict overlap that also holds for a box of zero width, such as a wire's centre line or a point.
+proc crosses {box region} {
+    lassign $box x0 y0 x1 y1
+    lassign $region rx0 ry0 rx1 ry1
+    expr {$x0 < $rx1 && $x1 > $rx0 && $y0 < $ry1 && $y1 > $ry0}
+}
+
+proc crosses_any {box boxes} {
+    foreach other $boxes {
+        if {[crosses $box $other]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc inside_any {box boxes} {
+    foreach other $boxes {
+        if {[contains $other $box]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Shapes of a router wire as {kind layer box via}: wire centre lines, vias at their centre and patches. The Tcl
+# interface gives no extent of a patch, so a patch stands as its anchor point.
+proc wire_shapes {decoder wire} {
+    $decoder begin $wire
+    set shapes {}
+    set points [dict create]
+    set layer NULL
+    set point {}
+    while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+        if {$op == $::odb::dbWireDecoder_PATH} {
+            set layer [$decoder getLayer]
+            set point {}
+        } elseif {$op in [list $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
+            set layer [$decoder getLayer]
+            set point [dict get $points [$decoder getJunctionValue]]
+        } elseif {$op in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]} {
+            if {$op == $::odb::dbWireDecoder_POINT} {
+                set next [$decoder getPoint]
+            } else {
+                set next [lrange [$decoder getPoint_ext] 0 1]
+            }
+            if {$point ne {}} {
+                lassign $point xa ya
+                lassign $next xb yb
+                lappend shapes [list wire $layer [list [expr {min($xa, $xb)}] [expr {min($ya, $yb)}] \
+                    [expr {max($xa, $xb)}] [expr {max($ya, $yb)}]] NULL]
+            }
+            set point $next
+            dict set points [$decoder getJunctionId] $point
+        } elseif {$op in [list $::odb::dbWireDecoder_VIA $::odb::dbWireDecoder_TECH_VIA]} {
+            if {$op == $::odb::dbWireDecoder_VIA} {
+                set via [$decoder getVia]
+            } else {
+                set via [$decoder getTechVia]
+            }
+            lassign $point x y
+            lappend shapes [list via [$decoder getLayer] [list $x $y $x $y] $via]
+            set layer [$decoder getLayer]
+            dict set points [$decoder getJunctionId] $point
+        } elseif {$op == $::odb::dbWireDecoder_RECT} {
+            lassign $point x y
+            lappend shapes [list patch $layer [list $x $y $x $y] NULL]
+        }
+    }
+    return $shapes
+}
+
+proc tally {table key example} {
+    upvar $table found
+    if {[dict exists $found $key]} {
+        lassign [dict get $found $key] count first
+        dict set found $key [list [incr count] $first]
+    } else {
+        dict set found $key [list 1 $example]
+    }
+}
+
+proc box_um {box} {
+    lassign $box x0 y0 x1 y1
+    if {$x0 == $x1 && $y0 == $y1} {
+        return "([um $x0], [um $y0])"
+    }
+    return "([um $x0], [um $y0]) to ([um $x1], [um $y1])"
+}
+
+# On this platform the router draws no M1 wires. It reaches a cell pin with a V1 via whose M1 enclosure overlaps
+# the pin and may reach past it, so on M1 a via passes when its enclosure overlaps a pin of its net, and a wire or
+# a patch only when it lies inside such a pin or at such a via.
+proc check_routing {} {
+    global block top_signal notch must_be_routed
+    if {![info exists notch]} {
+        fail "routing needs the L outline"
+        return
+    }
+    set bottom_level [layer_level $::env(MIN_ROUTING_LAYER)]
+    set top_level [layer_level $top_signal]
+    set bottom_name [[$::tech findRoutingLayer $bottom_level] getName]
+    set pin_name [[$::tech findRoutingLayer [expr {$bottom_level - 1}]] getName]
+
+    set routed 0
+    set unrouted {}
+    set supply_routed {}
+    set stray [dict create]
+    set in_notch [dict create]
+    set pin_vias 0
+    set pin_shapes 0
+    set decoder [odb::dbWireDecoder]
+
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        set name [name_of $net]
+        if {[$net getSigType] in {POWER GROUND}} {
+            if {$wire ne "NULL"} {
+                lappend supply_routed $name
+            }
+            continue
+        }
+        if {$wire eq "NULL"} {
+            if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+                lappend unrouted $name
+            }
+            continue
+        }
+        incr routed
+
+        set pins {}
+        set landings {}
+        set low_shapes {}
+        foreach shape [wire_shapes $decoder $wire] {
+            lassign $shape kind layer box via
+            if {$notch ne {} && [crosses $box $notch]} {
+                tally in_notch $name "$name $kind at [box_um $box]"
+            }
+            if {$kind eq "via"} {
+                set high [$via getTopLayer]
+                if {[$high getRoutingLevel] > $top_level} {
+                    tally stray [$high getName] "$name via [$via getName] at [box_um $box]"
+                }
+                if {[[$via getBottomLayer] getRoutingLevel] >= $bottom_level} continue
+                if {$pins eq {}} {
+                    set pins [pin_boxes $net $pin_name]
+                }
+                lassign $box x y
+                set landed 0
+                foreach enclosure [via_boxes $via $pin_name $x $y] {
+                    if {[crosses_any $enclosure $pins]} {
+                        set landed 1
+                    }
+                }
+                if {$landed} {
+                    incr pin_vias
+                    lappend landings $box
+                } else {
+                    tally stray $pin_name "$name via [$via getName] off its pins at [box_um $box]"
+                }
+                continue
+            }
+            set level [$layer getRoutingLevel]
+            if {$level > $top_level} {
+                tally stray [$layer getName] "$name $kind at [box_um $box]"
+            } elseif {$level < $bottom_level} {
+                lappend low_shapes $shape
+            }
+        }
+
+        foreach shape $low_shapes {
+            lassign $shape kind layer box
+            if {$pins eq {}} {
+                set pins [pin_boxes $net $pin_name]
+            }
+            if {[$layer getName] eq $pin_name && ([inside_any $box $pins] || ($kind eq "patch" && $box in $landings))} {
+                incr pin_shapes
+            } else {
+                tally stray [$layer getName] "$name $kind at [box_um $box] off its pins"
+            }
+        }
+
+        foreach swire [$net getSWires] {
+            foreach sbox [$swire getWires] {
+                if {[$sbox isVia]} continue
+                set layer [$sbox getTechLayer]
+                set level [$layer getRoutingLevel]
+                if {$level < $bottom_level || $level > $top_level} {
+                    tally stray [$layer getName] "$name special wire at [box_um [rect $sbox]]"
+                }
+            }
+        }
+    }
+
+    if {$routed == 0} {
+        if {$must_be_routed} {
+            fail "no net of the database is routed"
+        } else {
+            note "not routed yet"
+        }
+        return
+    }
+    note "$routed signal and clock nets routed, $pin_vias V1 vias and $pin_shapes $pin_name wires or patches on pins"
+    dict for {layer found} $stray {
+        lassign $found count example
+        fail "$count signal or clock shapes on $layer outside $bottom_name to $top_signal, first $example"
+    }
+    if {[dict size $in_notch] > 0} {
+        lassign [lindex [dict values $in_notch] 0] count example
+        fail "[dict size $in_notch] nets are routed into the notch, first $example"
+    }
+    if {[llength $unrouted] > 0} {
+        fail "[llength $unrouted] nets with more than one pin have no routing, first [lindex $unrouted 0]"
+    }
+    if {[llength $supply_routed] > 0} {
+        fail "the router drew wires on supply nets [join $supply_routed {, }], where only the grid belongs"
+    }
+}
+
 # RUN
 puts "check_floorplan: $db_file"
 foreach file [list $db_file $settings_file] {
@@ -902,7 +1166,11 @@ set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
 
-foreach group {outline utilization macros pins supply settings scan} {
+foreach group $groups {
+    if {[info procs check_$group] eq ""} {
+        fail "no check group $group"
+        continue
+    }
     if {[catch {check_$group} message]} {
         fail "$group check stopped: $message"
     }

@@ -38,7 +38,7 @@ proc glob_pattern {pattern} {
 }
 
 # INPUTS
-puts "stage_spread: $db_file, $sdc_file, stage table of $table_file"
+puts "stage_spread: $db_file[expr {$spef_file ne "" ? " with $spef_file" : ""}], $sdc_file, stage table of $table_file"
 foreach file [list $db_file $settings_file $sdc_file $table_file] {
     if {![file readable $file]} {
         give_up "$file not found"
@@ -72,13 +72,56 @@ foreach iterm [[$clock_port getNet] getITerms] {
     }
 }
 
+# A routed database is timed only with its extracted parasitics and the built clock tree.
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+if {$routed && $spef_file eq ""} {
+    give_up "$db_file is routed, so its SPEF must be given (SPREAD_SPEF)"
+}
+if {$spef_file ne "" && !($routed && $::clock_tree_built)} {
+    give_up "$spef_file given for a database without routing or without a clock tree"
+}
+
 if {[catch {read_sdc $sdc_file} message]} {
     give_up "$sdc_file: $message"
 }
 source $::env(SET_RC_TCL)
 if {$spef_file ne ""} {
-    read_spef $spef_file
-    set parasitics "extracted"
+    set_propagated_clock [all_clocks]
+    if {[catch {read_spef $spef_file} message]} {
+        give_up "$spef_file: $message"
+    }
+
+    # Outputs that are open or drive no other pin, such as the tree's dummy loads, have nothing to annotate.
+    with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+    if {![regexp {Found (\d+) unannotated drivers\.(.*)Found (\d+) partially unannotated drivers} $annotation -> \
+            count listed partial]} {
+        give_up "parasitic annotation report not understood: $annotation"
+    }
+    set missing {}
+    set open_outputs 0
+    foreach name [split [string trim $listed] "\n"] {
+        set name [string trim $name]
+        if {$name eq ""} continue
+        if {[catch {get_nets -quiet -of_objects [get_pins $name]} net]} {
+            lappend missing $name
+        } elseif {$net ne "" && $net ne "NULL"
+                && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
+            lappend missing $name
+        } else {
+            incr open_outputs
+        }
+    }
+    if {[llength $missing] + $partial > 0} {
+        give_up "[llength $missing] drivers without parasitics (first [lindex $missing 0]) and $partial partly annotated in $spef_file"
+    }
+    puts "INFO: every driver annotated but $open_outputs outputs that drive no other pin"
+    set parasitics "extracted from $spef_file"
 } else {
     estimate_parasitics -placement
     set parasitics "placement estimate"

@@ -97,3 +97,73 @@ build = "bash tests/faults/reset_x_register.sh rtl"
 command = "bash scripts/reset_xcheck.sh"
 says = "FAIL output m_axis_tvalid"
 needs = []
+
+[[fault]]
+name = "scan_crossing_unlocked"
+build = "openroad -exit -no_init tests/faults/scan_crossing_unlocked.tcl"
+command = "openroad -exit -no_init -threads 2 scripts/check_scan.tcl"
+says = "with 0 lockup latches"
+needs = ["build/flow/6_final.odb", "build/flow/platform.tcl"]
+
+[[fault]]
+name = "scan_si_on_own_output"
+build = "python3 tests/faults/scan_si_on_own_output.py"
+command = "scripts/scan_shift.sh"
+says = "breaks after"
+needs = ["build/flow/6_final.v", "build/flow/1_2_yosys.v", "build/flow/platform.tcl"]
+
+[[fault]]
+name = "scan_enable_tied_low"
+build = "python3 tests/faults/scan_enable_tied_low.py"
+command = "scripts/scan_shift.sh"
+says = "SCAN SHIFT FAIL"
+needs = ["build/flow/6_final.v", "build/flow/1_2_yosys.v", "build/flow/platform.tcl"]
+
+[[fault]]
+name = "capture_gates_inverted"
+build = "python3 tests/faults/capture_gates_inverted.py"
+command = "scripts/scan_shift.sh"
+says = "SCAN CAPTURE FAIL"
+needs = ["build/flow/6_final.v", "build/flow/1_2_yosys.v", "build/flow/platform.tcl"]
+
+[[fault]]
+name = "utilization_above_floorplan_limit"
+build = "FLOORPLAN_DB=build/flow/2_6_scan.odb openroad -exit -no_init tests/faults/utilization_over.tcl"
+command = "FLOORPLAN_DB=build/flow/2_6_scan.odb UTIL_LIMIT=54 FLOORPLAN_CHECKS='outline utilization' openroad -exit -no_init -threads 2 scripts/check_floorplan.tcl"
+says = "above 54%"
+needs = ["build/flow/2_6_scan.odb", "build/flow/platform.tcl"]
+
+[[fault]]
+name = "slvt_share_above_limit"
+build = "SLVT_DB=build/flow/6_final.odb openroad -exit -no_init tests/faults/slvt_heavy.tcl"
+command = "SLVT_DB=build/flow/6_final.odb openroad -exit -no_init -threads 2 scripts/slvt_share.tcl"
+says = "above 35.0%"
+needs = ["build/flow/6_final.odb"]
+
+[[fault]]
+name = "turnaround_too_long"
+build = "tclsh tests/faults/slow_turnaround.tcl"
+command = "bash scripts/turnaround.sh"
+says = "turnaround of 29 cycles above 28"
+needs = []
+
+[[fault]]
+name = "stage_slowed_routed"
+build = "SPREAD_SPEF=build/flow/6_final.spef tclsh tests/faults/slow_stage_wire.tcl"
+command = "SPREAD_DB=build/flow/6_final.odb SPREAD_SPEF=build/flow/6_final.spef openroad -exit -no_init -threads 2 scripts/stage_spread.tcl"
+says = "stage spread"
+needs = ["build/flow/6_final.odb", "build/flow/6_final.spef", "build/flow/platform.tcl"]
+
+[[fault]]
+name = "signal_wire_on_m8"
+build = "FLOORPLAN_DB=build/flow/6_final.odb openroad -exit -no_init tests/faults/signal_wire_m8.tcl"
+command = "FLOORPLAN_DB=build/flow/6_final.odb FLOORPLAN_ROUTED=1 openroad -exit -no_init -threads 2 scripts/check_floorplan.tcl"
+says = "on M8 outside M2 to M7"
+needs = ["build/flow/6_final.odb", "build/flow/platform.tcl"]
+
+[[fault]]
+name = "signal_patch_on_m1"
+build = "FLOORPLAN_DB=build/flow/6_final.odb openroad -exit -no_init tests/faults/signal_patch_m1.tcl"
+command = "FLOORPLAN_DB=build/flow/6_final.odb FLOORPLAN_ROUTED=1 openroad -exit -no_init -threads 2 scripts/check_floorplan.tcl"
+says = "on M1 outside M2 to M7"
+needs = ["build/flow/6_final.odb", "build/flow/platform.tcl"]
