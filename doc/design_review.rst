@@ -81,8 +81,10 @@ specification and covered by a test or a run. Bench runs are named by their
      - Power rails on M2 and straps on M5 and M6 took about 13% of M2 and 14%
        of M6 tracks above the rotator and lanes, on layers given to signals.
      - serious
-     - Mesh on M8 and M9 only, supply pins on M9, via stacks down to the M1
-       rails and the SRAM M4 pins, only via landings on M2 to M7.
+     - Straps on M9 only, supply pins on M9, via stacks down to the M1
+       rails and the SRAM M4 pins, only via landings on M2 to M7. An M8
+       mesh in the first routed block (run 5) shorted against the stacks of
+       the other net and was dropped.
      - Floorplan check of supply shapes by layer on the placed database.
        Static IR drop in sign-off.
    * - R8

@@ -417,9 +417,15 @@ Macros and pins follow the data flow:
 - APB, clocks and resets, and the result port enter on the bottom edge, the
   shape port on the two notch edges, and the test ports on the west edge.
 
-The supply grid uses the M1 rails and a mesh of 1.6 um straps at a 12 um pitch
-on M8 and M9, with single-cut stacks from M1 to M9. Signals and clocks route
-on M2 to M7.
+The supply grid uses the M1 rails and 1.6 um straps on M9, a VDD and a VSS
+strap in every 6 um, joined by single-cut stacks from M1 to M9, whose landing
+pads are the only supply shapes on M2 to M7. The supply pins are the M9
+straps. Signals and clocks route on M2 to M7. The first routed block (run 5)
+had an M8 mesh as well, in a grid of its own: its straps shorted against the
+stacks of the other net, and in one grid with the rails pdngen could not reach
+the rails under them, so the grid has no M8. At a 12 um pitch that block
+dropped 3.6% at rail ends beside the macros and the notch, against the 3%
+budget, hence the 6 um pitch.
 
 Pipeline stages
 ---------------

@@ -8,24 +8,19 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # RAILS TO M9
-# Supplies use the M1 rails, M8 and M9 only. Each stack from M1 to M9 has one cut a level, so its landing pads block
-# few signal tracks on M2 to M7, and no V6 pair stands closer than the deck allows.
+# Supplies use the M1 rails and M9 only. Each stack from M1 to M9 has one cut a level, so its landing pads block few
+# signal tracks on M2 to M7, and no V6 pair stands closer than the deck allows. The straps stand 6 um apart, so no
+# rail end beside a macro or the notch lies more than 6 um from a stack: at 12 um the first routed block dropped
+# 3.6%. An M8 mesh in a grid of its own shorted against the stacks of the other net, and in this grid pdngen can't
+# reach the rails under its straps (PDN-0179), so there is none.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 12.0 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 6.0 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M9} -max_rows 1 -max_columns 1
 
-# M8 AND M9 MESH
-# M8 runs parallel to the rails, so it goes in a grid of its own. In the rails grid pdngen takes the gaps between
-# M8 straps for channels that it cannot repair (PDN-0179).
-define_pdn_grid -name mesh -voltage_domains CORE
-add_pdn_stripe -grid mesh -layer M8 -width 1.6 -pitch 12.0 -offset 4.0
-add_pdn_stripe -grid mesh -layer M9 -width 1.6 -pitch 12.0 -offset 4.0
-add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch 0.114
-
 # SRAMS
-# Every SRAM has its supplies on horizontal M4 stripes across its width. At a same-net pitch of 12 um, at least one
-# VDD and one VSS strap on M9 crosses each 16.72 um wide SRAM.
+# Every SRAM has its supplies on horizontal M4 stripes across its width. At a same-net pitch of 6 um, at least two
+# VDD and two VSS straps on M9 cross each 16.72 um wide SRAM.
 define_pdn_grid -macro -name sram -voltage_domains CORE -cells {fakeram_256x64 fakeram_256x128 fakeram7_128x64}
 add_pdn_connect -grid sram -layers {M4 M9} -max_rows 1 -max_columns 1
 

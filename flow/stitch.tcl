@@ -95,6 +95,40 @@ foreach pattern $first_stages {
 }
 puts "synchronizer first stages: [dict size $first_stage]"
 
+# SYNCHRONIZER SECOND STAGES
+# A first stage may feed nothing but its second stage, scan path included, so the second stage always follows it
+# in its chain. It is the scan flop whose D the first stage drives, directly or through the reset gating.
+set second_stage [dict create]
+set is_second [dict create]
+dict for {first unused} $first_stage {
+    set found {}
+    set nets [list [[$first findITerm QN] getNet]]
+    for {set depth 0} {$depth < 3 && [llength $nets]} {incr depth} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "D"} {
+                    lappend found $inst
+                } elseif {![[$inst getMaster] isSequential] && [$iterm isInputSignal]} {
+                    foreach output [$inst getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                            lappend next [$output getNet]
+                        }
+                    }
+                }
+            }
+        }
+        set nets $next
+    }
+    if {[llength $found] != 1} {
+        error "synchronizer [plain_name $first] drives [llength $found] scan flops"
+    }
+    dict set second_stage $first [lindex $found 0]
+    dict set is_second [lindex $found 0] 1
+}
+
 # ORDER
 # The core is cut into horizontal stripes, walked left to right and right to left in turn, and the walk is cut
 # into equal chains.
@@ -112,14 +146,16 @@ foreach inst $flops {
 set keyed [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]]
 set walk {}
 foreach item $keyed {
-    lappend walk [lindex $item 3]
+    if {![dict exists $is_second [lindex $item 3]]} {
+        lappend walk [lindex $item 3]
+    }
 }
 
 # Within a chain the flops of each domain stay together, in walk order, and the domain met first leads.
 set chains {}
 set start 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set end [expr {($chain + 1) * $flop_count / $chain_count}]
+    set end [expr {($chain + 1) * [llength $walk] / $chain_count}]
     set segment [lrange $walk $start [expr {$end - 1}]]
     set start $end
     set runs [dict create]
@@ -150,7 +186,15 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         lset ordered $swap [lindex $ordered $last]
         lset ordered $last $moved
     }
-    lappend chains $ordered
+
+    set paired {}
+    foreach inst $ordered {
+        lappend paired $inst
+        if {[dict exists $second_stage $inst]} {
+            lappend paired [dict get $second_stage $inst]
+        }
+    }
+    lappend chains $paired
 }
 
 # BALANCE

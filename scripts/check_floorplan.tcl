@@ -16,7 +16,8 @@ set corner_um        [setting CORNER_DISTANCE 30.0]   ;# queue SRAMs and s_axis 
 set halo_um          2.0
 set pin_tolerance_um 0.5
 set top_signal       M7
-set supply_layers    {M8 M9}
+set supply_layers    {M9}
+set rail_layers      {M1}
 set supply_pin       M9
 set chain_count      16
 set groups           [setting FLOORPLAN_CHECKS {outline utilization macros pins supply settings scan routing}]
@@ -571,7 +572,7 @@ proc check_supply {} {
         if {$type eq "STRIPE"} {
             lappend layers_seen $layer
         }
-        if {$layer in $supply_layers || ($layer eq "M1" && $type eq "FOLLOWPIN")} continue
+        if {$layer in $supply_layers || ($layer in $::rail_layers && $type eq "FOLLOWPIN")} continue
         set level [[$tech findLayer $layer] getRoutingLevel]
         if {$level > 1 && $level <= $top_level && [dict exists $landing $layer]} {
             lassign $box x0 y0 x1 y1
@@ -666,7 +667,7 @@ proc check_settings {} {
             if {[string match {*$*} $layer]} {
                 fail "PDN script: layer '$layer' cannot be read in '$line'"
             } elseif {[regexp -- {-followpins} $line]} {
-                if {$layer ne "M1"} {
+                if {$layer ni $::rail_layers} {
                     fail "PDN script: followpin rails on $layer"
                 }
             } elseif {$layer ni $supply_layers} {

@@ -42,9 +42,51 @@ names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "registers are word aligned and APB here has no byte strobes"
 
 [[allow]]
+what = "constant_output"
+names = ["m_axis_tdata[51]"]
+reason = "bit 51 of the result word is reserved and always 0"
+
+[[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock to the other"
+
+# CROSSINGS
+# Where a chain ends on a pclk register, scan_out meets a clk-timed port. In shift one tester clock drives both.
+[[crossing]]
+scheme = "other"
+from = ["u_apb_regs.*"]
+to = ["scan_out"]
+reason = "scan_out is defined only in shift mode, where clk and pclk come from one tester clock; in the functional mode it is not defined"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stages"]
+modes = ["func"]
+reason = "the core reset is released through its own synchronizer in clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset.stages"]
+modes = ["func"]
+reason = "the APB reset is released through its own synchronizer in pclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.req", "u_apb_regs.running", "u_apb_regs.ack"]
+reason = "request into clk, and acknowledge and the core running flag into pclk, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.hold_*", "u_apb_regs.g_stage[*].stage_word"]
+reason = "address, write flag, write data and staging words are held in pclk while the request is high, and clk takes them only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.core_done", "u_apb_regs.core_rdata"]
+reason = "done bit and read data are held in clk while the acknowledge is high, and pclk takes them only after the synchronized acknowledge"
 
 # COVERAGE
 [[coverage.exclude]]
