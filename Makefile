@@ -158,9 +158,29 @@ check-floorplan: $(FLOW_BUILD)/3_2_stitch.odb
 	FLOORPLAN_DB=$(FLOW_BUILD)/3_2_stitch.odb FLOW_SETTINGS=$(FLOW_BUILD)/platform.tcl \
 	  $(OPENROAD) -exit -no_init -threads 2 scripts/check_floorplan.tcl
 
+# HAND-OFF VIEWS
+# Abstract LEF, netlist, SPEF and SDC in one session, and each Liberty view in a session of its own with one corner
+# loaded, since with several loaded the fast view takes the slow clock-to-output.
+VIEWS        := $(FLOW_BUILD)/views
+VIEW_CORNERS := slow typical fast
+.PHONY: views check-views
+
+views: $(VIEWS)/acacia_mpr.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/acacia_mpr_$(corner).lib)
+
+$(VIEWS)/acacia_mpr.lef $(VIEWS)/acacia_mpr.v $(VIEWS)/acacia_mpr.spef $(VIEWS)/acacia_mpr.sdc &: \
+    $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/6_final.spef flow/views.tcl constraints/func.sdc $(STAGE_COMMON)
+	$(call run_stage,views,views)
+
+$(VIEWS)/acacia_mpr_%.lib: export VIEW_CORNER = $*
+$(VIEWS)/acacia_mpr_%.lib: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.spef flow/timing_view.tcl constraints/views.sdc $(STAGE_COMMON)
+	$(call run_stage,views_$*,timing_view)
+
+check-views: views
+	VIEWS_DIR=$(VIEWS) python3 scripts/check_views.py
+
 # OWN CHECKS
 # The targets that the sign-off tool does not measure, on the scan-inserted floorplan and the final layout.
-OWN_CHECKS := xcheck turnaround check-utilization check-routed check-scan scan-shift slvt-share stage-spread
+OWN_CHECKS := xcheck turnaround check-utilization check-routed check-scan scan-shift slvt-share stage-spread check-views
 FINAL_DB   := $(FLOW_BUILD)/6_final.odb
 .PHONY: own-checks signoff $(OWN_CHECKS)
 

@@ -209,3 +209,12 @@ build = "FLOORPLAN_DB=build/flow/6_final.odb openroad -exit -no_init tests/fault
 command = "FLOORPLAN_DB=build/flow/6_final.odb FLOORPLAN_ROUTED=1 openroad -exit -no_init -threads 2 scripts/check_floorplan.tcl"
 says = "on M1 outside M2 to M7"
 needs = ["build/flow/6_final.odb", "build/flow/platform.tcl"]
+
+[[fault]]
+name = "views_lef_pin_removed"
+build = "python3 tests/faults/views_lef_pin_removed.py"
+command = "python3 scripts/check_views.py"
+says = "LEF has no pin s_axis_tdata[0]"
+needs = ["build/flow/views/acacia_mpr.lef", "build/flow/views/acacia_mpr.v", "build/flow/views/acacia_mpr.spef",
+         "build/flow/views/acacia_mpr.sdc", "build/flow/views/acacia_mpr_slow.lib",
+         "build/flow/views/acacia_mpr_typical.lib", "build/flow/views/acacia_mpr_fast.lib"]
