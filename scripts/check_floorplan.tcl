@@ -509,12 +509,14 @@ proc check_pins {} {
 }
 
 # SUPPLY SHAPES
-# Between M2 and M7 a supply shape may only be a via landing. pdngen joins the enclosures of a stack and stretches
-# a narrow one to the layer's minimum area, so a shape passes when neither side is longer than the longest
-# enclosure side of the supply vias on its layer, or than the narrowest enclosure stretched to the minimum area.
+# Between M2 and the lowest supply layer a supply shape may only be a via landing. pdngen joins the enclosures of a
+# stack and stretches a narrow one to the layer's minimum area, so a shape passes when neither side is longer than
+# the longest enclosure side of the supply vias on its layer, or than the narrowest enclosure stretched to the
+# minimum area.
 proc check_supply {} {
     global block tech top_signal supply_layers supply_pin
     set top_level [layer_level $top_signal]
+    set landing_top [expr {[layer_level [lindex $supply_layers 0]] - 1}]
     set supply_nets [lmap net [$block getNets] {
         if {[$net getSigType] ni {POWER GROUND}} continue
         set net
@@ -574,7 +576,7 @@ proc check_supply {} {
         }
         if {$layer in $supply_layers || ($layer in $::rail_layers && $type eq "FOLLOWPIN")} continue
         set level [[$tech findLayer $layer] getRoutingLevel]
-        if {$level > 1 && $level <= $top_level && [dict exists $landing $layer]} {
+        if {$level > 1 && $level <= $landing_top && [dict exists $landing $layer]} {
             lassign $box x0 y0 x1 y1
             if {max($x1 - $x0, $y1 - $y0) <= [dict get $landing $layer]} continue
         }
