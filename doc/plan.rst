@@ -403,7 +403,10 @@ The height is held at 190.08 um (704 rows), so the two 84 um template SRAMs
 stack on the west edge. With the die width W and height H, the L core is
 (W - 2.16)(H - 2.16) - (W/2)(H/2), which gives W = 184.032 um on the
 placement grid and an L core of 25,432.2 um2 (53.97%). The figures are fixed
-in ``flow/outline.tcl``. Later RTL changes need a reason from a report, a
+in ``flow/outline.tcl``. The scan-inserted netlist at floorplan came to
+54.005% (run 6), since the scan stage gives every tie-cell load a tie cell of
+its own, which the estimate left out. The outline grows by four sites at the
+next RTL change. Later RTL changes need a reason from a report, a
 review or a failing test.
 
 Macros and pins follow the data flow:

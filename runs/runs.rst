@@ -1,10 +1,13 @@
 Runs
 ====
 
-Each row is one run of the flow. WNS, TNS and hold are at SS in ``func`` with
-placement parasitics and ideal clocks (the flow's own report). Overflow is
-global routing's, DRC the router's count, and area that of the standard cells
-and macros after the stage.
+Each row is one run of the flow. Up to run 4, WNS, TNS and hold are at SS in
+``func`` with placement parasitics and ideal clocks (the flow's own report).
+From run 5, they are the sign-off tool's, on its own extraction of the routed
+block with propagated clocks: WNS and TNS the worst setup of both modes at
+every corner, hold the worst hold. Overflow is global routing's, DRC the
+router's count at the end of detailed routing, and area that of the standard
+cells and macros after the stage.
 
 === ======================== ===== ============ ========= ========= ========= ========== ===== ============
 Run Netlist                  Lanes Stage        WNS (ps)  TNS (ns)  Hold (ps) Overflow   DRC   Area (um2)
@@ -13,6 +16,8 @@ Run Netlist                  Lanes Stage        WNS (ps)  TNS (ns)  Hold (ps) Ov
 2   9a421ec                  8     global place n/a       n/a       n/a       not run    n/a   14,706
 3   d82c9f4                  8     placement    +36.5     0         -14.1     0          n/a   13,545
 4   809d44c                  8     global place n/a       n/a       n/a       not run    n/a   13,545
+5   f814aa5, flow c4c6375    8     GDS          +16.0     0         -115.4    0          1     14,445
+6   f814aa5, flow 2768cc4    8     GDS          +25.0     0         -20.9     0          0     14,543
 === ======================== ===== ============ ========= ========= ========= ========== ===== ============
 
 Run 4 is CI's own script (``.ci/run``) on a fresh clone of commit 809d44c with an
@@ -20,8 +25,11 @@ empty HOME: 33 minutes with exit 0 (tests 6, synthesis 5, floorplan stages 2,
 global placement 18, early sign-off 2), the floorplan check passing at 53.03%
 of a 183.38 x 190.08 um L.
 
-Runs 1 and 3 are recorded in ``r01_first_placement.rst`` and
-``r03_balanced_stages.rst``. Hold in run 3 is from global-route parasitics
+Runs 1, 3, 5 and 6 are recorded in ``r01_first_placement.rst``,
+``r03_balanced_stages.rst``, ``r05_first_routed.rst`` and
+``r06_second_routed.rst``. Runs 5 and 6 each end in a whole sign-off run;
+``signoff.csv`` holds run 6's main figures, written by ``signoff run
+--record``. Hold in run 3 is from global-route parasitics
 before any hold repair. Run 2 was the flow as CI runs
 it, through legalized global placement, on the committed RTL: 20.5 minutes on
 6 threads (synthesis 7, floorplan stages 2, global placement 18), after which

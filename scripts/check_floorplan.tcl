@@ -192,10 +192,13 @@ proc check_outline {} {
     }
 
     # Blockages over the notch
+    # The placement blockage also covers the core's margin along the notch edges, so it bounds the L core.
     set blocked 0
+    set core_notch $notch
     foreach box [hard_blockages] {
         if {[contains $box $notch]} {
             set blocked 1
+            set core_notch $box
         }
     }
     if {!$blocked} {
@@ -243,7 +246,7 @@ proc check_outline {} {
     lassign $core cx0 cy0 cx1 cy1
     set core_area [polygon_area [polygon_points [$block getCoreAreaPolygon]]]
     if {$core_area == wide($cx1 - $cx0) * ($cy1 - $cy0)} {
-        set core_area [expr {$core_area - [overlap_area $core $notch]}]
+        set core_area [expr {$core_area - [overlap_area $core $core_notch]}]
     }
 }
 
