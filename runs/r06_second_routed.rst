@@ -30,6 +30,8 @@ Sign-off
 --------
 
 ``SIGNOFF FAIL``: 25 checks passed; rtl, drc, slack and electrical failed.
+The open items went into ``signoff/pending`` while the run was going; a rerun
+of ``drc`` alone then read ``OPEN  drc  3 of 4 items passed``.
 Routing, LVS, IR drop (1.38%, 9.6 mV), grid, crossings, structure,
 equivalence, gate-level simulation, the 17 faults and every timing check but
 hold now pass.

@@ -21,7 +21,9 @@ fixed from it. The whole flow runs from the RTL to the GDS and the hand-off
 views, and one whole `signoff run` (run 6) has judged the result:
 SIGNOFF FAIL, with 25 checks passing and hold, slew, one DRC rule and the
 RTL comparison failing. Every miss is listed in `signoff/pending` with its
-figure, and `runs/r06_second_routed.rst` records the run.
+figure, and `runs/r06_second_routed.rst` records the run. The list was
+written after the run had started; a rerun of `drc` alone with it reads
+SIGNOFF PARTIAL with drc OPEN.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
