@@ -144,18 +144,18 @@ vectors:
 
 # CONTINUOUS INTEGRATION
 CHECK_ENV := FLOW_SETTINGS=$(FLOW_BUILD)/platform.tcl
-# The flow through scan stitching, early sign-off and the floorplan and scan checks on the placed database.
+# The flow through detailed placement, early sign-off and the floorplan and scan checks on the placed database.
 .PHONY: ci-place ci-early check-floorplan ci-scan
-ci-place: $(FLOW_BUILD)/3_2_stitch.odb
+ci-place: $(FLOW_BUILD)/3_place.odb
 
-ci-scan: $(FLOW_BUILD)/3_2_stitch.odb
-	$(CHECK_ENV) SCAN_DB=$(FLOW_BUILD)/3_2_stitch.odb $(OPENROAD) -exit -no_init -threads 2 scripts/check_scan.tcl
+ci-scan: $(FLOW_BUILD)/3_place.odb
+	$(CHECK_ENV) SCAN_DB=$(FLOW_BUILD)/3_place.odb $(OPENROAD) -exit -no_init -threads 2 scripts/check_scan.tcl
 
-ci-early: $(FLOW_BUILD)/3_2_stitch.odb
-	signoff run signoff/acacia_mpr.toml --early $(FLOW_BUILD)/3_2_stitch.odb
+ci-early: $(FLOW_BUILD)/3_place.odb
+	signoff run signoff/acacia_mpr.toml --early $(FLOW_BUILD)/3_place.odb
 
-check-floorplan: $(FLOW_BUILD)/3_2_stitch.odb
-	FLOORPLAN_DB=$(FLOW_BUILD)/3_2_stitch.odb FLOW_SETTINGS=$(FLOW_BUILD)/platform.tcl \
+check-floorplan: $(FLOW_BUILD)/3_place.odb
+	FLOORPLAN_DB=$(FLOW_BUILD)/3_place.odb FLOW_SETTINGS=$(FLOW_BUILD)/platform.tcl \
 	  $(OPENROAD) -exit -no_init -threads 2 scripts/check_floorplan.tcl
 
 # HAND-OFF VIEWS

@@ -129,5 +129,5 @@ ASAP7 platform, Verilator 5, Icarus Verilog 13, KLayout's Python module
     make vectors     # regenerate tests/cases from the reference model
 
 The test command is `make test`. CI runs `.ci/run`, which adds the reset and
-turnaround checks, the flow through scan stitching, early sign-off and the
-floorplan and scan checks on the stitched database.
+turnaround checks, the flow through detailed placement, early sign-off and the
+floorplan and scan checks on the placed database.
