@@ -61,6 +61,7 @@
       "+test=stops",
       "+test=stops_random",
       "+test=phases",
+      "+test=edges",
       "+test=template_write",
       "+test=core_reset",
       "+test=apb_reset",

@@ -4,9 +4,12 @@ Design review
 The plan was reviewed before design work by readers who had no part in it and
 were given only the requirements and the plan. They worked concrete cases
 through it and reported the faults they could show. A second reading of the
-plan against the requirements added R10 to R12. Each fault below is fixed in the
-specification and covered by a test or a run. Bench runs are named by their
-``+test`` argument.
+plan against the requirements added R10 to R12. The least-squares amplitude,
+which replaced the per-type gain to close R10, changed the architecture and was
+reviewed in the same way by a reader given only the requirements, the
+specification and the change (R13 to R17). Each fault below is fixed in the
+specification and covered by a test or a run, or its reason for no fix is
+given. Bench runs are named by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -81,10 +84,11 @@ specification and covered by a test or a run. Bench runs are named by their
      - Power rails on M2 and straps on M5 and M6 took about 13% of M2 and 14%
        of M6 tracks above the rotator and lanes, on layers given to signals.
      - serious
-     - Straps on M9 only, supply pins on M9, via stacks down to the M1
-       rails and the SRAM M4 pins, only via landings on M2 to M7. An M8
-       mesh in the first routed block (run 5) shorted against the stacks of
-       the other net and was dropped.
+     - Straps on M8 and M9 only, supply pins on M9, via stacks down to the
+       M1 rails and the SRAM M4 pins, only via landings on M2 to M7. An M8
+       mesh of wide straps in the first routed block (run 5) shorted against
+       the stacks of the other net. The M8 straps are now narrow and lie
+       between rails, clear of every stack.
      - Floorplan check of supply shapes by layer on the placed database.
        Static IR drop in sign-off.
    * - R8
@@ -110,12 +114,13 @@ specification and covered by a test or a run. Bench runs are named by their
        search peaks near d = 16), the matching amplitude is about 18% low and
        the remainder can be reported as a further echo.
      - moderate
-     - Open. A gain selected by type and d* needs storage or a divider inside
-       the turnaround. The specification states the behaviour and the model
-       follows it bit for bit. The same missing normalization pulls a
-       noiseless path of a triangular template to the nearest d that is a
-       multiple of 4, since those hypotheses read the peak sample.
-     - Model test of the edge bias, kept as a listed failing test.
+     - Each lane accumulates the energy E[d] of the samples that it reads, and
+       the amplitude is rdiv16(C * 2^10, E[d*]) by restoring division, the
+       least-squares projection onto those samples. The GAIN registers are
+       removed. The peak itself is still chosen on I^2 + Q^2 (R13).
+     - Model tests against a floating-point least-squares reference at every
+       d* for two template widths, and the divider against exact rounding.
+       Bench run ``edges`` (paths at d = 0 to 20 and 236 to 255).
    * - R11
      - The start check counted free result entries but not the words that the
        previous shape still had in the amplitude pipeline. With 121 entries
@@ -137,3 +142,52 @@ specification and covered by a test or a run. Bench runs are named by their
        reset alone changes no core register.
      - Bench run ``core_reset`` (mid-traffic reset, then enable only, results
        against the model with the old table and gains) and ``apb_reset``.
+   * - R13
+     - The peak is chosen on P = C^2, which ignores E[d]. E[d] falls steeply
+       near the range ends (48,588 at d = 0 against 81,047 at d = 128 for a
+       triangle of half width 30), so an exact path at d = 0 with a = 8 is
+       found at d* = 8 with AI = 6448 rather than 8192. It leaves 11.6% of the
+       residual energy, which returns as a false echo at d = 30. A late echo
+       at d = 252 is found at d* = 244.
+     - moderate
+     - No change. The requirements define the search as the strongest
+       correlation on I^2 + Q^2, and a search on P / E[d] would be a
+       different algorithm. The amplitude at the d* that the search returns
+       is exact, and the specification states the pull toward the centre.
+     - Model test ``test_amplitude_near_window_edge`` (d* near 16 for a path
+       at d = 0, and a path at d = 252, amplitude within one unit of the
+       projection at d*). Bench run ``edges``.
+   * - R14
+     - The measured turnaround table still showed 15 + G (19, 21, 23 cycles)
+       after the schedule became 16 + G.
+     - moderate
+     - The table is measured again from simulation of the changed RTL and
+       names its run.
+     - ``make turnaround`` and the 28-cycle RTL assertion in every bench run.
+   * - R15
+     - The stage table's figures at 8 lanes came from before the change and
+       listed the amplitude 1 and 2 stages, which are gone. The new amplitude
+       stage chains the last restoring step, the rounding add and a negation.
+     - moderate
+     - The figures are taken again on the routed block. The sign can be
+       folded into the rounding, since -((q + 2) >> 2) = (~q + 2) >>> 2 for
+       every q below 2^18.
+     - Stage-spread check on the routed block with the ``divide_*`` and
+       ``amplitude_*`` patterns.
+   * - R16
+     - Eight equal index registers are merged back into one by synthesis
+       unless the flop cells are kept, and the slew miss of run 6 then
+       returns without warning.
+     - moderate
+     - The copies are kept on the register cells, as the broadcast copies
+       are, and the specification says so.
+     - Count of the index flops in the synthesized residual file, and the
+       sign-off electrical check on the extracted block.
+   * - R17
+     - "AI = a * 2^10 at every d*" holds only while the result fits 16 bits.
+       With samples of 63, a = 32 gives taps of 2,016, which are legal, but AI
+       saturates to 32767 with the flag set.
+     - minor
+     - The specification gives the range, -32 <= a < 32, and the condition
+       that d* is the path's own delay.
+     - Model test of the divider's saturation boundaries.

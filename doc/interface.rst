@@ -137,7 +137,6 @@ Address     Name             Access Contents
 0x0018      ``STAGE2``       RW     template staging bits [95:64]
 0x001C      ``STAGE3``       RW     template staging bits [127:96]
 0x0020      ``COMMIT``       WO     [4:0] word, [11:8] signal type; reads as 0
-0x0100+4s   ``GAIN[s]``      RW     [15:0] gain of signal type s (0 to 15)
 0x1000+4c   ``CHAN[c]``      RW     [15:0] stop threshold, [19:16] signal type, channel c (0 to 95)
 =========== ================ ====== ===============================================
 
@@ -158,7 +157,7 @@ An access completes with ``apb_pslverr`` set, and has no effect, when:
 
 - the address is unmapped (a read returns zero);
 - it writes ``STATUS`` or ``DROPS``;
-- it writes ``COMMIT`` or a ``GAIN`` register while the engine is not idle;
+- it writes ``COMMIT`` while the engine is not idle;
 - it reaches a core register while the core is not seen running (in reset or
   within 64 cycles after it), or the core is reset before it completes;
 - the request was already high when the core left reset.
@@ -166,25 +165,27 @@ An access completes with ``apb_pslverr`` set, and has no effect, when:
 ``STATUS.IDLE`` is set when ``CTRL.ENABLE`` is clear and the engine has written
 the last word of every shape that it started into the result buffer. The core
 decides whether it is idle in the cycle in which it executes the request, so a
-template or gain write never changes a fit in progress. Clearing ``ENABLE``
+template write never changes a fit in progress. Clearing ``ENABLE``
 takes effect at the next shape boundary: the shape in progress completes and no
 new shape starts.
 
 An access that is in flight when the core is reset completes with
 ``apb_pslverr`` and never hangs. A write in flight may still have taken effect
 if the core executed it before the reset: a ``COMMIT`` in the template store,
-and a ``CHAN`` or ``GAIN`` write in the table, none of which reset clears.
+and a ``CHAN`` write in the table, neither of which reset clears.
 
-Channel table and gains
-~~~~~~~~~~~~~~~~~~~~~~~
+Channel table
+~~~~~~~~~~~~~
 
 ``CHAN`` entries can be written at any time. The engine reads a channel's entry
 once, when it starts that channel's shape. A write that the core executes in
 the same cycle as the start is seen by the next shape of the channel, not by the
 shape that starts.
 
-The gains and the channel table have no reset value. They must be written
-before the first shape of a channel is fitted.
+The channel table has no reset value. An entry must be written before the
+first shape of its channel is fitted. The amplitude needs no per-type setting,
+because the engine divides by the energy of the template samples that each
+path reads (the specification, Algorithm).
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -192,8 +193,8 @@ Requests that meet
 =============================================== =====================================================
 Case                                            Outcome
 =============================================== =====================================================
-``COMMIT`` or ``GAIN`` write during a fit       PSLVERR, no effect; the fit is unchanged
-``COMMIT`` or ``GAIN`` write with ENABLE set    PSLVERR, no effect, even between shapes
+``COMMIT`` write during a fit                   PSLVERR, no effect; the fit is unchanged
+``COMMIT`` write with ENABLE set                PSLVERR, no effect, even between shapes
 ``CHAN[c]`` write while channel c's shape runs  the running shape keeps the entry it read at its start
 ``CHAN[c]`` write in the start cycle            the starting shape uses the old entry
 ``CTRL`` write clearing ENABLE during a fit     the fit completes, no new shape starts, then IDLE
@@ -214,11 +215,11 @@ Event                      Effect
 ``rst_n`` (core) alone     ``s_axis_tready`` and ``m_axis_tvalid`` low; every queued
                            shape, partial packet, fit in progress and result is
                            discarded; ``CTRL.ENABLE`` and ``DROPS`` cleared. The channel
-                           table, the gains and the template store keep their contents.
+                           table and the template store keep their contents.
                            APB accesses to core registers complete with PSLVERR.
 ``presetn`` (APB) alone    the staging register is cleared and any access in flight is
                            abandoned. The core keeps running, and its enable, channel
-                           table, gains and template store are unchanged.
+                           table and template store are unchanged.
 ========================== ============================================================
 
 The core raises its running flag 64 ``clk`` cycles after ``rst_n`` ends, so

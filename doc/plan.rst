@@ -28,8 +28,7 @@ so delay hypothesis d (0 to 255) reads sample
     j(k, d) = 4k - d + 256
 
 which stays within 1 to 508. For each path n = 1 to 4 of a shape on channel c,
-with signal type s = CHAN[c].TYPE, threshold T = CHAN[c].THRESHOLD and gain
-G = GAIN[s]:
+with signal type s = CHAN[c].TYPE and threshold T = CHAN[c].THRESHOLD:
 
 1. Correlation, for d = 0 to 255, separately for I and Q::
 
@@ -40,10 +39,12 @@ G = GAIN[s]:
    P. Among equal powers the lowest d wins.
 3. Stop test. If ``P[d*] >> 34`` is below T, the fit stops. When this happens
    at n = 1 the shape returns one empty word. Otherwise path n is accepted.
-4. Amplitude of an accepted path::
+4. Amplitude of an accepted path, the least-squares projection of the
+   residual onto the 64 template samples that the fit reads at d*::
 
-       AI = rsat16((CI[d*] * G) >> 21)
-       AQ = rsat16((CQ[d*] * G) >> 21)
+       E[d*] = sum over k of t[j(k, d*)]^2
+       AI    = rdiv16(CI[d*] * 2^10, E[d*])
+       AQ    = rdiv16(CQ[d*] * 2^10, E[d*])
 
 5. Update, for n = 1 to 3 only, for every k::
 
@@ -54,7 +55,9 @@ G = GAIN[s]:
 6. After path 4 the fit ends without a further search.
 
 Here ``(x >> m)`` followed by rsat means rounding to nearest with ties away
-from zero, then saturation. ``sat12`` saturates without rounding.
+from zero, then saturation. ``rdiv16(x, e)`` is the exact quotient x / e
+rounded to nearest with ties away from zero and saturated to 16 bits, and is 0
+when e = 0. ``sat12`` saturates without rounding.
 
 Number formats
 --------------
@@ -68,7 +71,8 @@ product tap x sample         signed 20 bits          exact
 CI, CQ accumulators          signed 26 bits          exact, 64 products never overflow
 P                            unsigned 50 bits        at most 2^49
 threshold T                  unsigned 16 bits        compared with P[49:34]
-gain G                       unsigned 16 bits        2^31 / template energy
+template energy E[d]         unsigned 21 bits        at most 64 x 128^2 = 2^20
+quotient q                   unsigned 18 bits        floor(abs(C) x 2^12 / E)
 AI, AQ                       signed 16 bits          amplitude x 2^10
 update uI, uQ                signed 12 bits          rounded, saturated
 residual                     signed 12 bits          saturated after the subtract
@@ -86,18 +90,47 @@ Threshold alignment. ``P < T * 2^34`` is the same test as ``P[49:34] < T``
 because ``T * 2^34`` has 34 zero low bits. T = 0 never stops a fit. T = 0xFFFF
 stops every fit at the first peak, since P never exceeds 2^49.
 
-Gain. The amplitude format carries 10 fractional bits, so a residual that is
-exactly a times the template gives AI = a * 2^10 when G = 2^31 / E, where E is
-the energy of the 64 template samples that the peak hypothesis reads. Software
-computes one G for each type from the samples at d = 128,
-``G = round(2^31 / sum over k of t[4k + 128]^2)``, clamped to 65535. A template
-of peak 127 and about 30 grid steps half width has E near 2^17.5 and G near
-11,000.
+Amplitude. The amplitude format carries 10 fractional bits, so a residual that
+is exactly a times the template samples read at d*, for -32 <= a < 32, gives
+AI = a * 2^10 at every d*, including the window edges, where the 64 taps see
+only part of the template. The hardware computes rdiv16 by restoring division, bit for bit as
+follows, for C = CI[d*] or CQ[d*] and E = E[d*]:
 
-For a peak near the ends of the hypothesis range the template's 64 samples
-cover less of its energy, and one gain per type then gives a low amplitude and
-a small remainder after the update. The design review lists this as open
-(R10). The reference model uses exactly the formula above.
+1. If E = 0, the amplitude is 0 and does not saturate. This happens only for a
+   template whose 64 samples at d* are all zero, where C is 0 as well.
+2. N = abs(C), at most 2^24.
+3. If N >= 64 * E, the quotient exceeds 16 bits, and the amplitude saturates to
+   32767 for C >= 0 and to -32768 for C < 0.
+4. Otherwise the quotient q = floor(N * 2^12 / E) is below 2^18. The remainder
+   starts at R = floor(N / 64), which is below E. For i = 17 down to 0, R
+   becomes 2R plus bit i of N * 2^12 (bits 17 to 12 are N[5:0], the rest are
+   zero), and when R >= E, R is reduced by E and bit i of q is set.
+5. m = (q + 2) >> 2 is the magnitude rounded to nearest with ties away from
+   zero, at most 2^16.
+6. The amplitude is m for C >= 0 and -m for C < 0, saturated to 16 bits. It
+   saturates when m exceeds 32767 for C >= 0 or 32768 for C < 0.
+
+Two quotient bits beyond the result make the rounding exact, because
+floor(x + 1/2) = floor((floor(4x) + 2) / 4) for every x >= 0. The amplitude is
+therefore within half a unit of the floating-point projection
+C * 2^10 / E whenever it does not saturate. Bit 0 of q never changes m, since
+(q + 2) >> 2 = (q[17:1] + 1) >> 1, so the hardware forms only bits 17 to 1,
+and it folds the sign into the rounding add: -((h + 1) >> 1) = (~h + 1) >>> 1.
+2R plus a bit stays below 2^21, so each step is a 21-bit compare and
+subtract.
+
+Each lane accumulates E[d] for its hypothesis beside CI and CQ, from the same
+samples, and the peak search keeps E[d*] with the peak. E[d] depends only on
+the template and d, so the energy of a hypothesis is the same in every scan of
+a shape.
+
+The peak is still chosen on P, which ignores E[d]. Near the range ends E[d]
+falls steeply, so the strongest P lies inward of a path's own delay: an exact
+path at d = 0 of a triangular template is found near d* = 16 (half width 64)
+with the amplitude of its projection there, and the part of it that the
+template at d* cannot hold remains in the residual, where a later path may
+pick it up. A search on P / E[d] would remove this but is not the specified
+matching pursuit, which takes the strongest correlation.
 
 Result word
 -----------
@@ -137,16 +170,17 @@ input queue       ``mpr_input_queue``       AXI4-Stream slave, 16 shape slots in
                                             SRAMs, slot channels and framing in flops
 template store    ``mpr_template_store``    two 256x128 SRAMs, scan window read and rotator,
                                             update fetch into a 512-bit update buffer
-lane array        ``mpr_lane_array``,       ``LANES`` lanes, each two 12x8 multipliers, two
-                  ``mpr_lane``              26-bit accumulators and a snapshot register
+lane array        ``mpr_lane_array``,       ``LANES`` lanes, each two 12x8 multipliers, a
+                  ``mpr_lane``              sample squarer, two 26-bit accumulators, a 21-bit
+                                            energy accumulator and a snapshot register
 peak search       ``mpr_peak_search``       two lanes a cycle, four folded squarers, running
-                                            maximum with the lower-delay rule
-scale, subtract   ``mpr_scale_subtract``,   amplitude scaling and rounding, four update lanes,
+                                            maximum with the lower-delay rule and its energy
+scale, subtract   ``mpr_scale_subtract``,   two amplitude dividers, four update lanes,
                   ``mpr_residual_rf``       64-tap residual register file
 sequencer         ``mpr_sequencer``         shape, scan, pass and tap control, held result
                                             word, 128x64 result buffer, two-entry output stage
 registers         ``mpr_apb_regs``          APB slave, request and acknowledge crossing,
-                                            channel table, gains, staging, control, status
+                                            channel table, staging, control, status
 ================= ========================= =================================================
 
 Wrappers hold every macro and special cell: ``mpr_sram_256x64``,
@@ -190,12 +224,22 @@ Scan
 
 One pass evaluates hypotheses d0 to d0 + LANES - 1 over the 64 taps, one tap a
 cycle. The residual register file reads tap k into the broadcast register,
-which feeds every lane. Lane l needs sample 4k - d0 - l + 256, so the lanes take
+which feeds every lane. The tap index that selects the read is registered in
+the file in eight copies, each selecting three of the 24 bits of a tap and kept
+on its register cells so that synthesis does not merge them,
+because a single index register drove 768 multiplexer inputs through a buffer
+tree whose last stage missed the slew limit once extracted (run 6). Other
+selects and enables of that size are copied in the same way: the group index
+of the update read (eight copies), the rotator select (one copy a lane), the
+lanes' restart and snapshot-load controls (one copy a lane) and the update
+buffer's shift enable (eight copies). With these the largest fan-out of a
+register in the synthesized netlist is 371 inputs, where it was over 1,500. Lane l needs sample 4k - d0 - l + 256, so the lanes take
 ``LANES`` consecutive samples from a 32-sample window of two adjacent template
 words, which the rotator shifts by the low four bits of the base index. The
 window moves four samples a tap, so the scan needs a new word every fourth tap.
 A scan is ceil(256 / LANES) passes (22 at 12 lanes), back to back. The last
-pass masks lanes beyond d = 255. The last accumulate of a pass loads the
+pass masks lanes beyond d = 255. Each lane also squares its template sample
+and accumulates E[d] over the pass. The last accumulate of a pass loads the
 snapshot registers, and the accumulators restart with the next pass's first
 tap. The peak search reads the snapshots two lanes a cycle while the next pass
 runs.
@@ -204,22 +248,14 @@ Turnaround
 ~~~~~~~~~~
 
 The turnaround runs from the last tap of one scan to the first tap of the next
-and must be at most 28 cycles. The plan at 12 lanes is 20 cycles:
-
-==================================================== =======
-Step                                                 Cycles
-==================================================== =======
-multiply, accumulate into the snapshots              2
-peak search over the last pass, square and compare   7
-stop test and update fetch address                   1
-update fetch, nine reads, amplitude in parallel      9
-first window read and tap 0 read of the next scan    1
-==================================================== =======
-
-The update then writes taps 4g to 4g+3 in cycle 14 + g after the last tap,
-while the next scan reads tap k in cycle 20 + k, so the scan never reads a tap
-ahead of its update. An RTL assertion holds the turnaround to 28 cycles and a
-measured figure is reported from simulation.
+and must be at most 28 cycles. The amplitude division takes ten cycles after
+the stop test, in parallel with the nine update fetch reads, and the update of
+the residual file can only start once the amplitude is known. The next scan
+waits for the update of tap group 0, so the turnaround grows by the cycles that
+the division adds beyond the fetch. The cycle-by-cycle schedule and the
+measured figures are in Turnaround cycles (Pipeline stages). An RTL assertion
+holds the turnaround to 28 cycles and a measured figure is reported from
+simulation.
 
 Throughput
 ~~~~~~~~~~
@@ -258,19 +294,23 @@ Both lie far above the 43,000 that the first size estimate gave, mostly in the
 multipliers and squarers, which the settings map without ABC, and in the
 channel table. Repair, the clock tree and hold buffers add about 15%, so no lane
 count comes near 50,000 placed cells. We set ``LANES`` to 8, the nearest, which
-still gives 123,800 shapes a second. The two columns come from synthesis runs
+still gives 123,632 shapes a second. The two columns come from synthesis runs
 of the same RTL a few revisions apart, so the units other than the lanes differ
 by a few hundred cells. After the stages were split and rebalanced from the
 first placed run (Pipeline stages), the 8-lane netlist has 66,228 cells: lane
 array 16,013, peak search 11,666, scale and subtract 11,169, residual file
-8,259 and template store 6,988, the rest unchanged.
+8,259 and template store 6,988, the rest unchanged. The least-squares
+amplitude brought it to 68,172: lanes 19,072 (about 390 cells a lane for the
+energy), peak search 12,010, scale and subtract 9,791 (two dividers in place of
+the multiplier), residual file 8,392, template store 8,586, registers 7,303
+(without the gains), sequencer 1,537 and input queue 1,229.
 
 Sequencer and result path
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The sequencer starts a shape when ``CTRL.ENABLE`` is set, the queue holds a
 shape and four result-buffer entries are neither filled nor reserved. It then
-reads the channel's table entry and the type's gain once. It reserves four
+reads the channel's table entry once. It reserves four
 entries at the start and releases the unused ones after the shape's last word
 is written, which keeps a stalled output from overrunning the 128-word buffer
 when a previous shape still has words in the amplitude pipeline.
@@ -317,14 +357,13 @@ queue pointers, slot state        ``clk``    empty
 engine state, result buffer state ``clk``    idle, empty
 output stage                      ``clk``    empty
 channel table                     ``clk``    no reset, kept
-gains                             ``clk``    no reset, kept
 template store SRAMs              ``clk``    no reset, kept
 staging register                  ``pclk``   0
 request, APB state                ``pclk``   idle
 ================================= ========== ===========================
 
 A core reset clears the enable, so after it no shape is fitted until software
-sets ``CTRL.ENABLE`` again. The table and gains are configuration and survive a
+sets ``CTRL.ENABLE`` again. The table is configuration and survives a
 core reset, so software need not write them again. A reset of the APB domain
 alone changes none of the core's registers.
 
@@ -349,10 +388,32 @@ BUFx12), with clock wires estimated on M5. Before the build, each clock gate is
 cloned until no copy drives more than 40 registers, and each copy is placed
 among its registers. A gate's clock then arrives close to that of the
 registers that compute its enable. The SRAM clock pins are taken off for the
-build and joined to the nearest leaf of the register tree afterwards, so the
-SRAMs are clocked with their registers and not by a tree of their own. The
-constraints are read again after the tree, so that port budgets count from the
-mean clock arrival at the registers.
+build, so that the SRAMs get no tree of their own, and each is then clocked
+through a buffer of its own from three levels above the register leaf nearest
+to it. The SRAMs then see the clock about 50 ps before their registers, which
+pays their 50 ps input hold from setup slack that their paths have (145 ps or
+more at SS in run 6) instead of from a hold buffer on every input bit.
+
+In test one tester clock drives both clock ports, so any latency difference
+between the two trees is hold that the paths between ``pclk`` and ``clk``
+registers would buy with buffers. Delay buffers at the ``pclk`` root bring its
+mean register latency up to that of ``clk`` at SS. The functional mode treats
+the two clocks as asynchronous, so the delay costs nothing there.
+
+After the tree, each chain is ordered again by clock arrival: each run of one
+clock in a chain is cut into windows of 12 flops in chain order, and each
+window runs from the latest clock to the earliest, so that a shift hop seldom
+captures later than it launches. Synchronizer pairs stay together, each
+lockup latch stays at its clock change, and the last stage of a chain stays
+last, because the buffers between it and ``scan_out`` can also drive its
+functional loads. Hold is repaired to a 10 ps margin at the tree and at
+global route, and once more on extracted parasitics after detailed routing,
+in an ECO stage of its own. Most hold buffers that remain sit on scan hops
+between flops on equal clocks, whose hold slack at FF is about 12 ps before
+any margin.
+
+The constraints are read again after the tree, so that port budgets count from
+the mean clock arrival at the registers.
 
 Mode ``func`` has ``scan_en`` and ``test_mode`` at 0. Mode ``shift`` has both
 at 1 and ``clk`` and ``pclk`` at 100 MHz from one tester clock. There are 16
@@ -378,36 +439,39 @@ a cycle.
 Floorplan
 ---------
 
-The outline is an L: a rectangular die of 184.032 x 190.080 um less its
-top-right quarter, the notch of 92.016 x 95.040 um, which the SoC gives to the
+The outline is an L: a rectangular die of 188.028 x 190.080 um less its
+top-right quarter, the notch of 94.014 x 95.040 um, which the SoC gives to the
 correlator bank. The notch is blocked for placement and routing and holds no
 rows. The core keeps 1.08 um (20 sites, 4 rows) from every edge, the notch's
 included.
 
-The outline was sized at RTL freeze from the frozen netlist (commit f814aa5)
-at 54% utilization. Utilization is standard cells (taps and scan flops
-included, fill and decap not) plus macros, over the L core:
+The outline was sized at the RTL freeze (commit 258dd2c) for 54% utilization of
+the L core by the scan-inserted netlist at floorplan (``2_6_scan``), counting
+every cell that it holds. Utilization is standard cells (taps, scan flops and
+the scan stage's tie cells included, fill and decap not) plus macros, over the
+L core:
 
 ======================================= ==============
 Item                                    Area (um2)
 ======================================= ==============
-standard cells, synthesized             8,482.7
-scan flops, over their plain flops      571.8 (7,843 flops)
-taps, estimated from the rows           96.6
+standard cells, synthesized             8,722.9
+scan flops, over their plain flops      612.2 (8,398 flops)
+taps and the scan stage's tie cells     108.3
 macros                                  4,574.6
-total                                   13,725.7
-L core at 54%                           25,418
+total                                   14,018.0
+L core at 54%                           25,959
 ======================================= ==============
 
 The height is held at 190.08 um (704 rows), so the two 84 um template SRAMs
 stack on the west edge. With the die width W and height H, the L core is
-(W - 2.16)(H - 2.16) - (W/2)(H/2), which gives W = 184.032 um on the
-placement grid and an L core of 25,432.2 um2 (53.97%). The figures are fixed
-in ``flow/outline.tcl``. The scan-inserted netlist at floorplan came to
-54.005% (run 6), since the scan stage gives every tie-cell load a tie cell of
-its own, which the estimate left out. The outline grows by four sites at the
-next RTL change. Later RTL changes need a reason from a report, a
-review or a failing test.
+(W - 2.16)(H - 2.16) - (W/2)(H/2) = 140.4 W - 405.9 um2 at this height. W must
+be an even number of sites so that the notch edge lies on a site, and
+W = 188.028 um (3,482 sites) is the smallest that reaches 25,959 um2. It gives
+an L core of 25,993.2 um2, and the scan-inserted netlist fills 53.93% of it.
+The figures are fixed in ``flow/outline.tcl``. The first freeze (f814aa5) had
+an outline 184.032 um wide, sized from an estimate that left out the tie cells,
+at which run 6 came to 54.005%. Later RTL changes need a reason from a report,
+a review or a failing test.
 
 Macros and pins follow the data flow:
 
@@ -420,15 +484,19 @@ Macros and pins follow the data flow:
 - APB, clocks and resets, and the result port enter on the bottom edge, the
   shape port on the two notch edges, and the test ports on the west edge.
 
-The supply grid uses the M1 rails and 1.6 um straps on M9, a VDD and a VSS
-strap in every 6 um, joined by single-cut stacks from M1 to M9, whose landing
-pads are the only supply shapes on M2 to M7. The supply pins are the M9
-straps. Signals and clocks route on M2 to M7. The first routed block (run 5)
-had an M8 mesh as well, in a grid of its own: its straps shorted against the
-stacks of the other net, and in one grid with the rails pdngen could not reach
-the rails under them, so the grid has no M8. At a 12 um pitch that block
-dropped 3.6% at rail ends beside the macros and the notch, against the 3%
-budget, hence the 6 um pitch.
+The supply grid is one grid of the M1 rails, horizontal straps on M8 and
+vertical 1.6 um straps on M9. The M9 straps, a VDD and a VSS strap in every
+6 um, are the supply pins. Single-cut stacks join each rail to every M9 strap
+of its net, and their landing pads are the only supply shapes on M2 to M7,
+where signals and clocks route. M8 runs along the rails, and a stack can't
+pass an M8 strap that lies over its rail, so the M8 straps are 0.1 um wide and
+lie between two rails, clear of the landings on both. Each net has one every
+22 rows (5.94 um), joined to the M9 straps of its net by via arrays. They tie
+the M9 straps together but feed no rail, so the drop is set by the stacks and
+the M9 pitch. The first routed block (run 5) had 1.6 um M8 straps in a grid of
+their own, which shorted against the stacks of the other net. At a 12 um M9
+pitch that block dropped 3.6% at rail ends beside the macros and the notch,
+against the 3% budget, hence the 6 um pitch.
 
 Pipeline stages
 ---------------
@@ -458,10 +526,12 @@ power               ``u_peak_search/power_*``                              squar
                                                                            each lane reduced to a carry-save pair
 compare             ``u_peak_search/peak_*``                               sum of each pair, three signed comparisons, tie
                                                                            rule, running maximum
-amplitude 1         ``u_scale_subtract/scale_*``                           I or Q of the peak times the Booth-coded gain,
-                                                                           nine rows reduced to three vectors
-amplitude 2         ``u_scale_subtract/amplitude_*``,                      sum of the three vectors, shift, saturation to 16
-                    ``u_scale_subtract/saturated_i``                       bits
+divide              ``u_scale_subtract/divide_*``                          absolute value, zero and overflow tests and the
+                                                                           first restoring step, or two restoring steps,
+                                                                           each a 21-bit compare and subtract; I and Q in
+                                                                           two dividers
+amplitude           ``u_scale_subtract/amplitude_*``                       rounding with the sign folded in, saturation to
+                                                                           16 bits
 update fetch        ``u_template_store/g_buffer*.entry*``,                 template SRAM read, selection of the stride-4
                     ``u_template_store/g_buffer*.shifted*``                phase, alignment to the first tap, buffer fill
                                                                            or shift
@@ -476,9 +546,11 @@ update subtract     ``u_residual_rf/g_group*.group_taps*``                 sum o
 Counters, valid bits and SRAM addresses are control and are not stages. Each
 template SRAM address is registered after its adder
 (``u_template_store/sram_addr*``), and the result buffer is addressed from its
-pointer registers, so no adder drives an SRAM pin. The Booth digits of the gain
-(``u_scale_subtract/gain_digits``) follow the shape's gain register and settle
-long before the first peak, so they are not a stage either.
+pointer registers, so no adder drives an SRAM pin. The divider iterates in its
+own registers, so the divide stage's figure is the worst of its first step and
+its two-step cycle. Two steps a cycle keep it inside the band of the other
+stages, where one step would leave it 400 ps short and three would exceed the
+period.
 
 The first placed run, at 12 lanes, missed the clock by 223 ps, with the power
 stage at 1,200 ps and five more stages above 975 ps. The long paths were cut as
@@ -495,9 +567,10 @@ follows:
   compare stage, which adds two values as before, takes the pair. The lanes
   fold their snapshots, so the sign bit no longer fans out to every row of the
   squarers.
-- The amplitude multiplier now takes the gain as Booth digits and stops at
-  three vectors that already include the rounding constant, and the second
-  amplitude stage adds them.
+- The amplitude multiplier took the gain as Booth digits and stopped at
+  three vectors that already included the rounding constant, and the second
+  amplitude stage added them. The division that gives the least-squares
+  amplitude has since replaced the multiplier and the gain.
 - The update multiply took its samples through a select by the offset of the
   first tap and added all rows with a full adder. The update buffer is now
   filled aligned to the first tap, so its head feeds the multiply directly,
@@ -538,7 +611,7 @@ Turnaround cycles
 ~~~~~~~~~~~~~~~~~
 
 The peak search reads two lanes a cycle, so a pass takes G = ceil(LANES / 2)
-reads, and the turnaround is 15 + G cycles. The cycles at 12 lanes count from
+reads, and the turnaround is 16 + G cycles. The cycles at 12 lanes count from
 the last tap of a scan in the sample and broadcast registers, and each row
 gives the cycles in which the registers of that step hold their result:
 
@@ -550,26 +623,32 @@ Cycle       Step
 3 to 8      power of reads 0 to 5
 9           running maximum final, stop decision
 10 to 18    nine update fetch addresses
-10 to 12    amplitude of I (cycles 10 and 11) and of Q (11 and 12)
-13 to 28    update products and residual reads of tap groups 0 to 15
-14 to 29    updated tap group g in the residual file from cycle 14 + g
-19          template address of tap 0 of the next scan
-21          tap 0 in the sample and broadcast registers
+10          divider operands, zero and overflow tests, quotient bit 17
+11 to 18    quotient bits 16 to 1, two a cycle
+19          rounding, sign and saturation, AI and AQ
+20 to 35    update products and residual reads of tap groups 0 to 15
+21 to 36    updated tap group g in the residual file from cycle 21 + g
+20          template address of tap 0 of the next scan
+22          tap 0 in the sample and broadcast registers
 =========== =============================================================
 
-The next scan reads tap 4g from the file in cycle 20 + 4g, at least six cycles
-after group g was updated. The update steps follow the decision, so the margin
-is the same at every ``LANES``. An RTL assertion in the sequencer fails when a
+The next scan reads tap 4g from the file in cycle 21 + 4g, in the first cycle
+in which group 0 holds its update and 3g cycles after group g does. The update
+steps follow the decision, so the margin is the same at every ``LANES``. An RTL assertion in the sequencer fails when a
 turnaround exceeds 28 cycles, and another in the template store fails when a
 scan read is issued during the update fetch.
 
-We measured the turnaround and the interval between shape starts in a
-simulation of the vector cases at the top level, with shapes queued:
+We measured the turnaround and the interval between shape starts with the
+turnaround harness (``make turnaround``) on the vector cases ``workload``,
+``stops`` and ``edges``, with shapes queued, on the RTL of the least-squares
+amplitude at each lane count:
 
 ======== =========== ============================= =======================
 LANES    Turnaround  Cycles per four-path shape    Shapes a second
 ======== =========== ============================= =======================
-8        19          8,264                         123,800
-12       21          5,712                         179,100
-16       23          4,184                         244,500
+8        20          8,274                         123,632
+12       22          5,722                         178,764
+16       24          4,194                         243,882
 ======== =========== ============================= =======================
+
+With one gain per type (RTL f814aa5) the figures were 19, 21 and 23 cycles.

@@ -21,6 +21,7 @@ SEEDS = {
     "template_update": 1005,
     "random": 1006,
     "buffer_fill": 1007,
+    "edges": 1008,
 }
 
 
@@ -41,7 +42,6 @@ class Case:
         self.description = description
         self.rng = random.Random(SEEDS[name])
         self.templates = synthesis.make_templates()
-        self.gains = [model.template_gain(template) for template in self.templates]
         self.channels = [(channel % model.TYPES, 0) for channel in range(model.CHANNELS)]
         self.free_channels = list(range(model.CHANNELS))
         self.rng.shuffle(self.free_channels)
@@ -68,17 +68,14 @@ class Case:
     def add_packet(self, beats):
         self.beats += beats
 
-    def fit(self, taps, channel, templates=None, gains=None):
+    def fit(self, taps, channel, templates=None):
         signal_type, threshold = self.channels[channel]
         templates = templates or self.templates
-        gains = gains or self.gains
-        return model.fit_trace(taps, templates[signal_type], gains[signal_type],
-                               threshold, channel, signal_type)
+        return model.fit_trace(taps, templates[signal_type], threshold, channel, signal_type)
 
     def finish(self):
         self.traces = [self.fit(taps, channel) for taps, channel in self.shapes]
-        self.words, self.drops = model.run_stream(self.beats, self.templates, self.gains,
-                                                  self.channels)
+        self.words, self.drops = model.run_stream(self.beats, self.templates, self.channels)
         require(self.words == [word for trace in self.traces for word in trace.words],
                 f"{self.name}: stream and per-shape fits disagree")
 
@@ -118,7 +115,7 @@ def carry_save_power(value_i, value_q):
 # THRESHOLDS FROM THE PEAK POWERS
 
 def stop_levels(case, taps, signal_type):
-    trace = model.fit_trace(taps, case.templates[signal_type], case.gains[signal_type], 0, 0)
+    trace = model.fit_trace(taps, case.templates[signal_type], 0, 0)
     return [path.power >> model.STOP_SHIFT for path in trace.paths]
 
 
@@ -236,8 +233,8 @@ def sign_pattern(template, delay):
 def build_phases():
     case = Case("phases", "directed peaks at every delay phase mod 16, delays 0 and 255, "
                 "exact power ties (one won by an odd delay), saturating amplitude, update and "
-                "subtraction, all-zero shapes and residuals, thresholds 0 and 0xFFFF, a zero "
-                "gain, low-level noise")
+                "subtraction, all-zero shapes and residuals, thresholds 0 and 0xFFFF, an "
+                "all-zero template, low-level noise")
     templates = case.templates
     rng = case.rng
 
@@ -293,10 +290,10 @@ def build_phases():
     taps, clipped = synthesis.synthesize(templates[5], [(77, 900, 400)])
     case.add_shape(taps, case.new_channel(5, 0xFFFF), clipped)
 
-    # A zero gain gives zero amplitudes and leaves the residual as it was, also for a
-    # negative correlation, whose Booth correction must vanish with the gain.
-    case.gains[9] = 0
+    # An all-zero template has zero energy at every delay, which gives zero amplitudes
+    # and leaves the residual as it was. The shape itself is the one of type 9.
     taps, clipped = synthesis.synthesize(templates[9], [(140, -600, -300)])
+    templates[9] = [0] * model.TEMPLATE_SAMPLES
     case.add_shape(taps, case.new_channel(9, 0), clipped)
 
     # Low-level noise, where peak powers of 2^24 to 2^28 lie close together and the low
@@ -319,7 +316,7 @@ def add_odd_tie(case, signal_type, delay, partner):
     for _ in range(100):
         amplitude = synthesis.phasor(case.rng, case.rng.randint(300, 700))
         taps, clipped = synthesis.synthesize(template, [(delay, *amplitude), (partner, *amplitude)])
-        first = model.fit_trace(taps, template, case.gains[signal_type], 1, 0).paths[0]
+        first = model.fit_trace(taps, template, 1, 0).paths[0]
         peak = [model.correlate([tap[part] for tap in taps], template)[delay] for part in (0, 1)]
         if first.delay == delay and first.ties > 1 and carry_save_power(*peak)[1] >> 24 & 1:
             case.add_shape(taps, case.new_channel(signal_type, 1), clipped)
@@ -346,7 +343,7 @@ def check_phases(case):
         "zero residuals": sum(path.residual_zero for path in accepted),
         "T=0": sum(trace.threshold == 0 for trace in case.traces),
         "T=0xFFFF": sum(trace.threshold == 0xFFFF for trace in case.traces),
-        "zero gain": sum(trace.signal_type == 9 and len(trace.accepted) == 4
+        "zero template": sum(trace.signal_type == 9 and len(trace.accepted) == 4
                          and all(path.amplitude == (0, 0) for path in trace.accepted)
                          for trace in case.traces),
         "low level": sum(1 << 24 <= path.power < 1 << 28 for path in accepted),
@@ -394,8 +391,8 @@ def build_malformed():
 # TEMPLATE UPDATE
 
 def build_template_update():
-    case = Case("template_update", "a small workload in which word 16 of type 0 and its "
-                "gain are replaced after the first six shapes")
+    case = Case("template_update", "a small workload in which word 16 of type 0 is "
+                "replaced after the first six shapes")
     rng = case.rng
     updated_type, updated_word = 0, 16
     types = [0, 5, 0, 10, 0, 2, 0, 5, 0, 12, 0, 0]
@@ -412,18 +409,14 @@ def build_template_update():
     new_template[span] = case.templates[10][span]
     new_templates = list(case.templates)
     new_templates[updated_type] = new_template
-    new_gains = list(case.gains)
-    new_gains[updated_type] = model.template_gain(new_template)
 
     case.traces = [case.fit(taps, channel) for taps, channel in case.shapes[:before]]
-    case.traces += [case.fit(taps, channel, new_templates, new_gains)
+    case.traces += [case.fit(taps, channel, new_templates)
                     for taps, channel in case.shapes[before:]]
     case.words = [word for trace in case.traces for word in trace.words]
     split = before * model.PACKET_BEATS
-    first_words, _ = model.run_stream(case.beats[:split], case.templates, case.gains,
-                                      case.channels)
-    later_words, case.drops = model.run_stream(case.beats[split:], new_templates, new_gains,
-                                               case.channels)
+    first_words, _ = model.run_stream(case.beats[:split], case.templates, case.channels)
+    later_words, case.drops = model.run_stream(case.beats[split:], new_templates, case.channels)
     require(first_words + later_words == case.words,
             "template_update: stream and per-shape fits disagree")
     changed = sum(case.fit(taps, channel).words != trace.words
@@ -433,8 +426,7 @@ def build_template_update():
 
     word_value = sum((sample & 0xFF) << (8 * i) for i, sample in enumerate(new_template[span]))
     case.extra_files["update.hex"] = [f"{updated_type << 8 | updated_word:03x}",
-                                      f"{word_value:032x}",
-                                      f"{new_gains[updated_type]:04x}"]
+                                      f"{word_value:032x}"]
     case.extra_counts = [before]
     return case
 
@@ -495,6 +487,38 @@ def build_buffer_fill():
     return case
 
 
+# EDGES
+# Paths near either end of the hypothesis range, where the 64 taps read only part of the
+# template and the amplitude must come from the energy of the samples read at d*.
+
+def build_edges():
+    case = Case("edges", "one to four paths at delays 0 to 20 and 236 to 255 on every type, "
+                "with and without noise, against the least-squares amplitude")
+    rng = case.rng
+    low = list(range(0, 21))
+    high = list(range(236, 256))
+    for index in range(32):
+        signal_type = index % model.TYPES
+        count = index % 4 + 1
+        delays = rng.sample(low, (count + 1) // 2) + rng.sample(high, count // 2)
+        if index % 2:
+            delays.reverse()
+        paths = [(delay, *synthesis.phasor(rng, rng.randint(300, 900))) for delay in delays]
+        taps, clipped = synthesis.synthesize(case.templates[signal_type], paths, rng,
+                                             rng.randint(0, 4) if index % 3 else 0)
+        case.add_shape(taps, case.new_channel(signal_type, 0), clipped)
+    case.finish()
+    accepted = [path for trace in case.traces for path in trace.accepted]
+    counts = {
+        "d 0 to 20": sum(path.delay <= 20 for path in accepted),
+        "d 236 to 255": sum(path.delay >= 236 for path in accepted),
+    }
+    for name, count in counts.items():
+        require(count > 0, f"edges: no accepted path at {name}")
+    case.conditions = counts
+    return case
+
+
 # OUTPUT
 
 def hex_lines(case):
@@ -502,7 +526,6 @@ def hex_lines(case):
     files["templates.hex"] = [
         f"{sum((template[16 * word + i] & 0xFF) << (8 * i) for i in range(16)):032x}"
         for template in case.templates for word in range(32)]
-    files["gains.hex"] = [f"{gain:04x}" for gain in case.gains]
     files["channels.hex"] = [f"{signal_type << 16 | threshold:05x}"
                              for signal_type, threshold in case.channels]
     files["beats.hex"] = [f"{int(last) << 55 | user << 48 | data:014x}"
@@ -536,8 +559,7 @@ def readme(cases):
         "",
         "Every folder holds one case for the testbench, written by the bit-exact reference",
         "model from fixed seeds. The templates are our own synthetic correlation curves of",
-        "16 signal types, and the gains follow the formula in the Acacia-MPR plan, section",
-        "Number formats. All files are plain hex with one value a line, read with",
+        "16 signal types. All files are plain hex with one value a line, read with",
         "``$readmemh``.",
         "",
         "Files",
@@ -547,12 +569,11 @@ def readme(cases):
         "File             Lines",
         "================ ==========================================================",
         "templates.hex    word w of type s on line 32s + w, sample 16w + i in bits [8i+7:8i]",
-        "gains.hex        GAIN[s] of the 16 types",
         "channels.hex     {type[3:0], threshold[15:0]} of the 96 channels",
         "beats.hex        input beats in send order, [47:0] tdata, [54:48] tuser, [55] tlast",
         "results.hex      expected words in order, [63:0] tdata, [64] tlast",
         "counts.hex       beats, words, well-formed shapes, DROPS, packets",
-        "update.hex       template_update only: {type, word}, the new word, the new gain",
+        "update.hex       template_update only: {type, word}, the new word",
         "================ ==========================================================",
         "",
         "In ``template_update`` line 5 of ``counts.hex`` is the number of shapes fitted",
@@ -574,7 +595,7 @@ def readme(cases):
 
 
 BUILDERS = [build_workload, build_stops, build_phases, build_malformed, build_template_update,
-            build_random, build_buffer_fill]
+            build_random, build_buffer_fill, build_edges]
 
 
 def write_cases(output, quiet=False):

@@ -13,10 +13,10 @@ PATHS = 4
 TYPES = 16
 CHANNELS = 96
 PACKET_BEATS = 32
-GAIN_MAX = 0xFFFF
 DROPS_MAX = 0xFFFF
 
-AMPLITUDE_SHIFT = 21
+AMPLITUDE_FRACTION = 10
+QUOTIENT_BITS = 18
 UPDATE_SHIFT = 10
 STOP_SHIFT = 34
 POWER_FIELD_SHIFT = 38
@@ -47,13 +47,28 @@ def to_signed(value, bits):
     return value - (1 << bits) if value >> (bits - 1) else value
 
 
-# GAIN
+# AMPLITUDE
+# Restoring division as the hardware does it: the quotient carries two bits below the
+# amplitude's last fractional bit, so that (q + 2) >> 2 rounds half away from zero.
 
-def template_gain(template):
-    energy = sum(template[4 * k + 128] ** 2 for k in range(TAPS))
+def divide_amplitude(correlation, energy):
+    """rdiv16(correlation * 2^10, energy) and whether it saturated."""
     if energy == 0:
-        return GAIN_MAX
-    return min(GAIN_MAX, ((1 << 32) + energy) // (2 * energy))
+        return 0, False
+    magnitude = abs(correlation)
+    if magnitude >= energy << 6:
+        return (32767, True) if correlation >= 0 else (-32768, True)
+    dividend = magnitude << (QUOTIENT_BITS - 6)
+    remainder = magnitude >> 6
+    quotient = 0
+    for bit in range(QUOTIENT_BITS - 1, -1, -1):
+        remainder = 2 * remainder + (dividend >> bit & 1)
+        quotient <<= 1
+        if remainder >= energy:
+            remainder -= energy
+            quotient |= 1
+    rounded = (quotient + 2) >> 2
+    return saturate(rounded if correlation >= 0 else -rounded, 16)
 
 
 # RESULT WORD
@@ -124,11 +139,23 @@ def correlate(residual, template):
     return [int(value) for value in products]
 
 
-def fit_trace(taps, template, gain, threshold, channel, signal_type=None):
+@lru_cache(maxsize=64)
+def _energies(template):
+    samples = _sample_matrix(template)
+    return tuple(int(value) for value in (samples * samples).sum(axis=1))
+
+
+def energies(template):
+    """E[d], the energy of the 64 samples that hypothesis d reads, for every d."""
+    return list(_energies(tuple(template)))
+
+
+def fit_trace(taps, template, threshold, channel, signal_type=None):
     trace = FitTrace(channel, signal_type, threshold)
     residual_i = [tap[0] for tap in taps]
     residual_q = [tap[1] for tap in taps]
     held = None
+    energy = energies(template)
 
     for path in range(PATHS):
         # correlation and peak
@@ -152,8 +179,8 @@ def fit_trace(taps, template, gain, threshold, channel, signal_type=None):
         record.accepted = True
 
         # amplitude
-        amplitude_i, clamp_i = rsat(corr_i[delay] * gain, AMPLITUDE_SHIFT, 16)
-        amplitude_q, clamp_q = rsat(corr_q[delay] * gain, AMPLITUDE_SHIFT, 16)
+        amplitude_i, clamp_i = divide_amplitude(corr_i[delay], energy[delay])
+        amplitude_q, clamp_q = divide_amplitude(corr_q[delay], energy[delay])
         record.amplitude = (amplitude_i, amplitude_q)
         record.amplitude_saturated = clamp_i or clamp_q
 
@@ -176,8 +203,8 @@ def fit_trace(taps, template, gain, threshold, channel, signal_type=None):
     return trace
 
 
-def fit_shape(taps, template, gain, threshold, channel, signal_type=None):
-    return fit_trace(taps, template, gain, threshold, channel, signal_type).words
+def fit_shape(taps, template, threshold, channel, signal_type=None):
+    return fit_trace(taps, template, threshold, channel, signal_type).words
 
 
 # PACKET FRAMING
@@ -224,7 +251,7 @@ def well_formed(packet):
     return len(packet) == PACKET_BEATS and packet_channel(packet) < CHANNELS
 
 
-def run_stream(beats, templates, gains, channels):
+def run_stream(beats, templates, channels):
     """channels is a list of 96 (type, threshold) pairs."""
     words = []
     drops = 0
@@ -234,6 +261,6 @@ def run_stream(beats, templates, gains, channels):
             continue
         channel = packet_channel(packet)
         signal_type, threshold = channels[channel]
-        words += fit_shape(decode_taps(packet), templates[signal_type], gains[signal_type],
-                           threshold, channel, signal_type)
+        words += fit_shape(decode_taps(packet), templates[signal_type], threshold, channel,
+                           signal_type)
     return words, drops

@@ -84,8 +84,6 @@ module acacia_mpr #(
   logic [6:0]   chan_index;
   logic [3:0]   chan_type;
   logic [15:0]  chan_threshold;
-  logic [3:0]   gain_type;
-  logic [15:0]  gain;
   logic         engine_busy;
   logic         tpl_write;
   logic [3:0]   tpl_type;
@@ -110,8 +108,6 @@ module acacia_mpr #(
     .chan_index     (chan_index),
     .chan_type      (chan_type),
     .chan_threshold (chan_threshold),
-    .gain_type      (gain_type),
-    .gain           (gain),
     .engine_busy    (engine_busy),
     .queued_count   (queued_count),
     .drop_count     (drop_count),
@@ -123,12 +119,11 @@ module acacia_mpr #(
 
   // SEQUENCER
   logic [3:0]  signal_type;
-  logic [15:0] shape_gain;
   logic        scan_valid;
   logic [5:0]  scan_tap;
   logic [7:0]  scan_delay;
+  logic [5:0]  address_tap;
   logic        tap_valid;
-  logic [5:0]  tap_index;
   logic        tap_first;
   logic        tap_last;
   logic        tap_first_pass;
@@ -137,6 +132,7 @@ module acacia_mpr #(
   logic [7:0]  peak_delay;
   logic [25:0] peak_i;
   logic [25:0] peak_q;
+  logic [20:0] peak_energy;
   logic        update_start;
   logic        amplitude_valid;
   logic [15:0] amplitude_i;
@@ -154,19 +150,16 @@ module acacia_mpr #(
     .chan_index          (chan_index),
     .chan_type           (chan_type),
     .chan_threshold      (chan_threshold),
-    .gain_type           (gain_type),
-    .gain                (gain),
     .shape_valid         (shape_valid),
     .shape_channel       (shape_channel),
     .load_start          (load_start),
     .load_valid          (load_valid),
     .signal_type         (signal_type),
-    .shape_gain          (shape_gain),
     .scan_valid          (scan_valid),
     .scan_tap            (scan_tap),
     .scan_delay          (scan_delay),
+    .address_tap         (address_tap),
     .tap_valid           (tap_valid),
-    .tap_index           (tap_index),
     .tap_first           (tap_first),
     .tap_last            (tap_last),
     .tap_first_pass      (tap_first_pass),
@@ -226,8 +219,9 @@ module acacia_mpr #(
     .write_enable (write_enable),
     .write_group  (write_group),
     .write_data   (write_data),
+    .update_start (update_start),
     .read_enable  (tap_valid),
-    .read_tap     (tap_index),
+    .read_tap     (address_tap),
     .broadcast    (broadcast),
     .update_group (residual_group),
     .update_taps  (residual_taps)
@@ -236,8 +230,8 @@ module acacia_mpr #(
   // LANE ARRAY
   logic        snapshot_ready;
   logic        snapshot_first_pass;
-  logic [51:0] snapshot_a;
-  logic [51:0] snapshot_b;
+  logic [72:0] snapshot_a;
+  logic [72:0] snapshot_b;
 
   mpr_lane_array #(
     .LANES (LANES)
@@ -271,7 +265,8 @@ module acacia_mpr #(
     .peak_power          (peak_power),
     .peak_delay          (peak_delay),
     .peak_i              (peak_i),
-    .peak_q              (peak_q)
+    .peak_q              (peak_q),
+    .peak_energy         (peak_energy)
   );
 
   // SCALE AND SUBTRACT
@@ -281,7 +276,7 @@ module acacia_mpr #(
     .peak_done           (peak_done),
     .peak_i              (peak_i),
     .peak_q              (peak_q),
-    .gain                (shape_gain),
+    .peak_energy         (peak_energy),
     .amplitude_valid     (amplitude_valid),
     .amplitude_i         (amplitude_i),
     .amplitude_q         (amplitude_q),

@@ -17,8 +17,6 @@ module mpr_apb_regs (
   input  logic [6:0]   chan_index,
   output logic [3:0]   chan_type,
   output logic [15:0]  chan_threshold,
-  input  logic [3:0]   gain_type,
-  output logic [15:0]  gain,
   input  logic         engine_busy,
   input  logic [4:0]   queued_count,
   input  logic [15:0]  drop_count,
@@ -53,7 +51,6 @@ module mpr_apb_regs (
   logic sel_drops;
   logic sel_stage;
   logic sel_commit;
-  logic sel_gain;
   logic sel_chan;
   logic sel_core;
 
@@ -62,9 +59,8 @@ module mpr_apb_regs (
   assign sel_drops  = paddr_q == 14'h0002;
   assign sel_stage  = paddr_q[13:2] == 12'h001;
   assign sel_commit = paddr_q == 14'h0008;
-  assign sel_gain   = paddr_q[13:4] == 10'h004;
   assign sel_chan   = paddr_q[13:7] == 7'h08 && paddr_q[6:0] < CHANNELS;
-  assign sel_core   = sel_ctrl || sel_commit || sel_gain || sel_chan
+  assign sel_core   = sel_ctrl || sel_commit || sel_chan
                       || ((sel_status || sel_drops) && !pwrite_q);
 
   // Core status seen through synchronizers
@@ -114,7 +110,7 @@ module mpr_apb_regs (
   logic [31:0]  respond_data;
   logic [127:0] stage;
   logic         core_done;
-  logic [31:0]  core_rdata;
+  logic [19:0]  core_rdata;
 
   assign start = !arming && !req && psel_q && (!penable_q || fresh);
 
@@ -133,7 +129,7 @@ module mpr_apb_regs (
     end else if (req && ack_seen) begin
       respond       = 1'b1;
       respond_error = !core_done;
-      respond_data  = core_rdata;
+      respond_data  = 32'(core_rdata);
     end
   end
 
@@ -176,7 +172,6 @@ module mpr_apb_regs (
   logic        hold_status;
   logic        hold_drops;
   logic        hold_commit;
-  logic        hold_gain;
   logic        hold_chan;
 
   always_ff @(posedge pclk) begin
@@ -188,7 +183,6 @@ module mpr_apb_regs (
       hold_status <= sel_status;
       hold_drops  <= sel_drops;
       hold_commit <= sel_commit;
-      hold_gain   <= sel_gain;
       hold_chan   <= sel_chan;
     end
   end
@@ -281,7 +275,6 @@ module mpr_apb_regs (
   logic         cmd_status;
   logic         cmd_drops;
   logic         cmd_commit;
-  logic         cmd_gain;
   logic         cmd_chan;
   logic [127:0] cmd_stage;
 
@@ -300,7 +293,6 @@ module mpr_apb_regs (
     cmd_status <= hold_status;
     cmd_drops  <= hold_drops;
     cmd_commit <= hold_commit;
-    cmd_gain   <= hold_gain;
     cmd_chan   <= hold_chan;
     cmd_stage  <= stage;
   end
@@ -308,29 +300,25 @@ module mpr_apb_regs (
   // Execution
   logic        idle;
   logic        ctrl_write;
-  logic        gain_write;
-  logic [31:0] read_value;
-  logic [15:0] gains [16];
+  logic [19:0] read_value;
   logic [19:0] chan_table [96];
   logic [19:0] read_entry;
   logic [19:0] lookup_entry;
 
   assign idle       = !enable && !engine_busy;
   assign ctrl_write = exec && cmd_write && cmd_ctrl;
-  assign gain_write = exec && cmd_write && cmd_gain && idle;
 
-  assign read_value = ({32{cmd_ctrl}}   & {31'd0, enable})
-                    | ({32{cmd_status}} & {23'd0, queued_count, 2'd0, enable, idle})
-                    | ({32{cmd_drops}}  & {16'd0, drop_count})
-                    | ({32{cmd_gain}}   & {16'd0, gains[cmd_index[3:0]]})
-                    | ({32{cmd_chan}}   & {12'd0, read_entry});
+  assign read_value = ({20{cmd_ctrl}}   & {19'd0, enable})
+                    | ({20{cmd_status}} & {11'd0, queued_count, 2'd0, enable, idle})
+                    | ({20{cmd_drops}}  & {4'd0, drop_count})
+                    | ({20{cmd_chan}}   & read_entry);
 
   // No reset here, so the answer to a request stays put when a core reset
   // drops the acknowledge before pclk has sampled it.
   always_ff @(posedge clk) begin
     if (exec) begin
       core_rdata <= read_value;
-      core_done  <= !(cmd_write && (cmd_gain || cmd_commit) && !idle);
+      core_done  <= !(cmd_write && cmd_commit && !idle);
     end else if (refuse) begin
       core_done <= 1'b0;
     end
@@ -350,16 +338,6 @@ module mpr_apb_regs (
   assign tpl_type = cmd_wdata[11:8];
   assign tpl_word = cmd_wdata[4:0];
   assign tpl_data = cmd_stage;
-
-  // Gains
-  always_ff @(posedge clk) begin
-    if (gain_write)
-      gains[cmd_index[3:0]] <= cmd_wdata[15:0];
-  end
-
-  always_ff @(posedge clk) begin
-    gain <= gains[gain_type];
-  end
 
   // Channel table, one clock gate per entry
   for (genvar entry = 0; entry < 96; entry++) begin : g_chan

@@ -1,4 +1,4 @@
-// Correlator lane for one delay hypothesis: tap times template sample, summed over a pass.
+// Correlator lane for one delay hypothesis: correlation and template energy over a pass.
 module mpr_lane (
   input  logic        lane_clk,       // gated while the scan pipeline runs
   input  logic        snapshot_clk,   // gated on snapshot load and shift
@@ -6,19 +6,24 @@ module mpr_lane (
   input  logic [23:0] broadcast,      // {Q, I} of the current tap
   input  logic        restart,
   input  logic        snapshot_load,
-  input  logic [51:0] shift_in,
-  output logic [51:0] snapshot        // {Q, I}, each folded
+  input  logic [72:0] shift_in,
+  output logic [72:0] snapshot        // {E, Q, I}, I and Q folded
 );
 
-  logic [11:0]        sample_q;
+  logic [19:0]        sample_q;       // {sample, Booth digits}
   logic signed [19:0] product_i;
   logic signed [19:0] product_q;
+  logic [13:0]        product_e;      // square of the sample without bit 1
   logic signed [25:0] accum_i;
   logic signed [25:0] accum_q;
+  logic [20:0]        accum_e;
   logic signed [25:0] accum_next_i;
   logic signed [25:0] accum_next_q;
+  logic [20:0]        accum_next_e;
+  logic [14:0]        square;
   logic signed [25:0] snapshot_i;
   logic signed [25:0] snapshot_q;
+  logic [20:0]        snapshot_e;
 
   // OPERAND AND MULTIPLY
   // The sample is held as four radix-4 Booth digits {negative, double,
@@ -51,19 +56,28 @@ module mpr_lane (
          + 20'({digits[11], 1'b0, digits[10], 1'b0, digits[9], 1'b0, digits[8]});
   endfunction
 
+  // The sample squared is the Booth product of the sample with its own
+  // digits, at most 2^14. Bit 1 of a square is always zero, so the register
+  // leaves it out.
+  assign square = 15'(booth_product(12'($signed(sample_q[19:12])), sample_q[11:0]));
+
   always_ff @(posedge lane_clk) begin
-    sample_q <= booth_encode(sample_in);
-    product_i <= booth_product(broadcast[11:0], sample_q);
-    product_q <= booth_product(broadcast[23:12], sample_q);
+    sample_q <= {sample_in, booth_encode(sample_in)};
+    product_i <= booth_product(broadcast[11:0], sample_q[11:0]);
+    product_q <= booth_product(broadcast[23:12], sample_q[11:0]);
+    product_e <= {square[14:2], square[0]};
   end
 
   // ACCUMULATE
   assign accum_next_i = restart ? 26'(product_i) : accum_i + 26'(product_i);
   assign accum_next_q = restart ? 26'(product_q) : accum_q + 26'(product_q);
+  assign accum_next_e = restart ? 21'({product_e[13:1], 1'b0, product_e[0]})
+                                : accum_e + 21'({product_e[13:1], 1'b0, product_e[0]});
 
   always_ff @(posedge lane_clk) begin
     accum_i <= accum_next_i;
     accum_q <= accum_next_q;
+    accum_e <= accum_next_e;
   end
 
   // SNAPSHOT
@@ -75,12 +89,14 @@ module mpr_lane (
     if (snapshot_load) begin
       snapshot_i <= {accum_next_i[25], accum_next_i[24:0] ^ {25{accum_next_i[25]}}};
       snapshot_q <= {accum_next_q[25], accum_next_q[24:0] ^ {25{accum_next_q[25]}}};
+      snapshot_e <= accum_next_e;
     end else begin
       snapshot_i <= $signed(shift_in[25:0]);
       snapshot_q <= $signed(shift_in[51:26]);
+      snapshot_e <= shift_in[72:52];
     end
   end
 
-  assign snapshot = {snapshot_q, snapshot_i};
+  assign snapshot = {snapshot_e, snapshot_q, snapshot_i};
 
 endmodule

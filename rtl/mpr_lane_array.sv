@@ -13,8 +13,8 @@ module mpr_lane_array #(
   input  logic [24*LANES-1:0]  broadcast,        // one copy a lane
   output logic                 snapshot_ready,   // first cycle of a new pass in the snapshots
   output logic                 snapshot_first_pass,
-  output logic [51:0]          snapshot_a,       // lane 0 of the shift chain
-  output logic [51:0]          snapshot_b        // lane 1 of the shift chain
+  output logic [72:0]          snapshot_a,       // lane 0 of the shift chain
+  output logic [72:0]          snapshot_b        // lane 1 of the shift chain
 );
 
   localparam int GROUPS = (LANES + 3) / 4;
@@ -32,12 +32,12 @@ module mpr_lane_array #(
   logic       lane_enable;
   logic       snapshot_enable;
 
-  logic [GROUPS-1:0] restart_p;
-  logic [GROUPS-1:0] load_p;
+  logic [LANES-1:0] restart_p;
+  logic [LANES-1:0] load_p;
 
   logic [GROUPS-1:0]   lane_clk;
   logic [GROUPS-1:0]   snapshot_clk;
-  logic [52*LANES-1:0] snapshots;
+  logic [73*LANES-1:0] snapshots;
 
   // CONTROL PIPELINE
   always_ff @(posedge clk) begin
@@ -60,17 +60,17 @@ module mpr_lane_array #(
     end
   end
 
-  // Each lane group has its own copy of the accumulate controls, kept apart in
+  // Each lane has its own copy of the accumulate controls, kept apart in
   // synthesis like the broadcast registers.
-  for (genvar g = 0; g < GROUPS; g++) begin : g_control
+  for (genvar l = 0; l < LANES; l++) begin : g_control
     (* keep *)
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        restart_p[g] <= 1'b0;
-        load_p[g] <= 1'b0;
+        restart_p[l] <= 1'b0;
+        load_p[l] <= 1'b0;
       end else begin
-        restart_p[g] <= first_x;
-        load_p[g] <= last_x;
+        restart_p[l] <= first_x;
+        load_p[l] <= last_x;
       end
     end
   end
@@ -116,10 +116,10 @@ module mpr_lane_array #(
 
   // LANES
   for (genvar l = 0; l < LANES; l++) begin : g_lane
-    logic [51:0] shift_in;
+    logic [72:0] shift_in;
 
     if (l + 2 < LANES) begin : g_chain
-      assign shift_in = snapshots[52*(l+2) +: 52];
+      assign shift_in = snapshots[73*(l+2) +: 73];
     end else begin : g_end
       assign shift_in = '0;
     end
@@ -129,14 +129,14 @@ module mpr_lane_array #(
       .snapshot_clk  (snapshot_clk[l/4]),
       .sample_in     (lane_samples[8*l +: 8]),
       .broadcast     (broadcast[24*l +: 24]),
-      .restart       (restart_p[l/4]),
-      .snapshot_load (load_p[l/4]),
+      .restart       (restart_p[l]),
+      .snapshot_load (load_p[l]),
       .shift_in      (shift_in),
-      .snapshot      (snapshots[52*l +: 52])
+      .snapshot      (snapshots[73*l +: 73])
     );
   end
 
-  assign snapshot_a = snapshots[51:0];
-  assign snapshot_b = snapshots[103:52];
+  assign snapshot_a = snapshots[72:0];
+  assign snapshot_b = snapshots[145:73];
 
 endmodule

@@ -6,13 +6,14 @@ module mpr_peak_search #(
   input  logic        rst_n,
   input  logic        snapshot_ready,
   input  logic        snapshot_first_pass,
-  input  logic [51:0] snapshot_a,     // {Q, I} of lane 2r, folded
-  input  logic [51:0] snapshot_b,     // {Q, I} of lane 2r+1, folded
+  input  logic [72:0] snapshot_a,     // {E, Q, I} of lane 2r, I and Q folded
+  input  logic [72:0] snapshot_b,     // {E, Q, I} of lane 2r+1, I and Q folded
   output logic        peak_done,      // the running maximum holds the scan's peak
   output logic [49:0] peak_power,
   output logic [7:0]  peak_delay,
   output logic [25:0] peak_i,
-  output logic [25:0] peak_q
+  output logic [25:0] peak_q,
+  output logic [20:0] peak_energy
 );
 
   localparam int READS = (LANES + 1) / 2;
@@ -82,18 +83,10 @@ module mpr_peak_search #(
     return vectors;
   endfunction
 
-  function automatic int tree_count(input int level);
-    int count;
-    count = TREE_ROWS;
-    for (int l = 0; l < level; l++) begin
-      count = 2 * (count / 3) + count % 3;
-    end
-    return count;
-  endfunction
-
   // The power registers hold I^2 + Q^2 of each lane in carry-save form. No
   // vector overflows 50 bits, because all of them are positive and sum to
-  // at most 2^49.
+  // at most 2^49. Bits 1:0 of the carry vector are always zero and are
+  // not stored.
   logic        power_valid;
   logic        power_first;
   logic        power_final;
@@ -101,46 +94,59 @@ module mpr_peak_search #(
   logic        power_valid_b;
   logic [7:0]  power_delay;
   logic [49:0] power_sum [2];
-  logic [49:0] power_carry [2];
-  logic [51:0] power_snapshot_a;
-  logic [51:0] power_snapshot_b;
+  logic [49:2] power_carry [2];
+  logic [72:0] power_snapshot_a;
+  logic [72:0] power_snapshot_b;
   logic [49:0] tree_sum [2];
-  logic [49:0] tree_carry [2];
+  logic [49:2] tree_carry [2];
+
+  // The tree is written as one function rather than a generate array of
+  // levels, which Verilator evaluated as a whole on every pass and which took
+  // about 45% of the bench's simulation time. Returns {carry, sum}.
+  function automatic logic [99:0] carry_save_tree(input logic [50*TREE_ROWS-1:0] vectors);
+    logic [49:0] rows [TREE_ROWS];
+    logic [49:0] next [TREE_ROWS];
+    int          count;
+    int          triples;
+
+    for (int r = 0; r < TREE_ROWS; r++) begin
+      rows[r] = vectors[50*r +: 50];
+    end
+    count = TREE_ROWS;
+
+    for (int v = 0; v < TREE_LEVELS; v++) begin
+      triples = count / 3;
+      for (int r = 0; r < TREE_ROWS; r++) begin
+        next[r] = rows[r];
+      end
+      for (int t = 0; t < triples; t++) begin
+        next[2*t] = rows[3*t] ^ rows[3*t+1] ^ rows[3*t+2];
+        next[2*t+1] = ((rows[3*t] & rows[3*t+1]) | (rows[3*t] & rows[3*t+2]) | (rows[3*t+1] & rows[3*t+2])) << 1;
+      end
+      for (int t = 3 * triples; t < count; t++) begin
+        next[t - triples] = rows[t];
+      end
+      for (int r = 0; r < TREE_ROWS; r++) begin
+        rows[r] = next[r];
+      end
+      count = 2 * triples + count % 3;
+    end
+
+    return {rows[1], rows[0]};
+  endfunction
 
   for (genvar s = 0; s < 2; s++) begin : g_tree
-    wire [49:0]       level_rows [TREE_LEVELS + 1][TREE_ROWS];
     logic [51:0]      snapshot;
     logic [50*14-1:0] vectors_i;
     logic [50*14-1:0] vectors_q;
+    logic [99:0]      tree;
 
-    assign snapshot = s == 0 ? snapshot_a : snapshot_b;
+    assign snapshot = s == 0 ? snapshot_a[51:0] : snapshot_b[51:0];
     assign vectors_i = square_vectors(snapshot[25:0]);
     assign vectors_q = square_vectors(snapshot[51:26]);
-
-    for (genvar r = 0; r < 14; r++) begin : g_rows
-      assign level_rows[0][r] = vectors_i[50*r +: 50];
-      assign level_rows[0][14 + r] = vectors_q[50*r +: 50];
-    end
-
-    for (genvar v = 0; v < TREE_LEVELS; v++) begin : g_level
-      localparam int COUNT = tree_count(v);
-      localparam int TRIPLES = COUNT / 3;
-
-      for (genvar t = 0; t < TRIPLES; t++) begin : g_csa
-        wire [49:0] a = level_rows[v][3*t];
-        wire [49:0] b = level_rows[v][3*t+1];
-        wire [49:0] c = level_rows[v][3*t+2];
-        assign level_rows[v+1][2*t] = a ^ b ^ c;
-        assign level_rows[v+1][2*t+1] = ((a & b) | (a & c) | (b & c)) << 1;
-      end
-
-      for (genvar t = 3 * TRIPLES; t < COUNT; t++) begin : g_pass
-        assign level_rows[v+1][t - TRIPLES] = level_rows[v][t];
-      end
-    end
-
-    assign tree_sum[s] = level_rows[TREE_LEVELS][0];
-    assign tree_carry[s] = level_rows[TREE_LEVELS][1];
+    assign tree = carry_save_tree({vectors_q, vectors_i});
+    assign tree_sum[s] = tree[49:0];
+    assign tree_carry[s] = tree[99:52];
   end
 
   always_ff @(posedge clk) begin
@@ -182,12 +188,12 @@ module mpr_peak_search #(
   logic               take_a;
   logic               take_b;
 
-  assign power_a = power_sum[0] + power_carry[0];
-  assign power_b = power_sum[1] + power_carry[1];
-  assign margin_a = $signed({2'b00, peak_power}) - $signed({2'b00, power_sum[0]}) - $signed({2'b00, power_carry[0]});
-  assign margin_b = $signed({2'b00, peak_power}) - $signed({2'b00, power_sum[1]}) - $signed({2'b00, power_carry[1]});
-  assign margin_ab = $signed({2'b00, power_sum[0]}) + $signed({2'b00, power_carry[0]})
-                   - $signed({2'b00, power_sum[1]}) - $signed({2'b00, power_carry[1]});
+  assign power_a = power_sum[0] + {power_carry[0], 2'b00};
+  assign power_b = power_sum[1] + {power_carry[1], 2'b00};
+  assign margin_a = $signed({2'b00, peak_power}) - $signed({2'b00, power_sum[0]}) - $signed({2'b00, power_carry[0], 2'b00});
+  assign margin_b = $signed({2'b00, peak_power}) - $signed({2'b00, power_sum[1]}) - $signed({2'b00, power_carry[1], 2'b00});
+  assign margin_ab = $signed({2'b00, power_sum[0]}) + $signed({2'b00, power_carry[0], 2'b00})
+                   - $signed({2'b00, power_sum[1]}) - $signed({2'b00, power_carry[1], 2'b00});
 
   function automatic logic [25:0] unfold(input logic [25:0] value);
     return {value[25], value[24:0] ^ {25{value[25]}}};
@@ -210,11 +216,13 @@ module mpr_peak_search #(
       peak_delay <= power_delay + 8'd1;
       peak_i <= unfold(power_snapshot_b[25:0]);
       peak_q <= unfold(power_snapshot_b[51:26]);
+      peak_energy <= power_snapshot_b[72:52];
     end else if (power_valid && take_a) begin
       peak_power <= power_a;
       peak_delay <= power_delay;
       peak_i <= unfold(power_snapshot_a[25:0]);
       peak_q <= unfold(power_snapshot_a[51:26]);
+      peak_energy <= power_snapshot_a[72:52];
     end
   end
 

@@ -1,4 +1,4 @@
-// Amplitude scaling of the peak and the residual update, four taps a cycle.
+// Amplitude division of the peak and the residual update, four taps a cycle.
 module mpr_scale_subtract (
   input  logic        clk,
   input  logic        rst_n,
@@ -6,16 +6,16 @@ module mpr_scale_subtract (
   input  logic        peak_done,
   input  logic [25:0] peak_i,
   input  logic [25:0] peak_q,
-  input  logic [15:0] gain,
+  input  logic [20:0] peak_energy,
   output logic        amplitude_valid,
   output logic [15:0] amplitude_i,
   output logic [15:0] amplitude_q,
   output logic        amplitude_saturated,
 
   input  logic        update_start,
-  output logic        update_shift,       // update buffer advances by four taps
+  output logic        update_shift,       // update buffer advances by four taps, one cycle ahead
   input  logic [31:0] update_samples,
-  output logic [3:0]  residual_group,     // residual file read
+  output logic [3:0]  residual_group,     // residual file read, one cycle ahead
   input  logic [95:0] residual_taps,
   output logic        update_saturated,   // any clamp in the update of the current path
 
@@ -29,140 +29,141 @@ module mpr_scale_subtract (
 );
 
   // AMPLITUDE
-  // One multiplier scales I in the cycle after the peak and Q in the next.
-  // The gain is held as nine radix-4 Booth digits {negative, double, single}.
-  // The first stage reduces the nine rows, their carry-in bits and the
-  // rounding constant to three vectors, and the second adds them, shifts and
-  // saturates. Sums are kept modulo 2^44, which holds every biased product.
-  function automatic logic [26:0] gain_encode(input logic [15:0] gain_value);
-    logic [18:0] extended;
-    logic [2:0]  bits;
-    logic [8:0]  single;
-    logic [8:0]  double;
-    logic [8:0]  negative;
-    extended = {2'b00, gain_value, 1'b0};
-    for (int k = 0; k < 9; k++) begin
-      bits = extended[2*k +: 3];
-      single[k] = bits[1] ^ bits[0];
-      double[k] = bits == 3'b011 || bits == 3'b100;
-      negative[k] = bits[2];
-    end
-    return {negative, double, single};
+  // Two restoring dividers, for I and Q, form rdiv16(C * 2^10, E). The cycle
+  // after the peak takes N = |C|, tests E = 0 and N >= 64 E and forms
+  // quotient bit 17 from the remainder N >> 6. Eight cycles of two steps each
+  // give bits 16 to 1, and the last cycle rounds, applies the sign and
+  // saturates. The peak registers hold C and E until the next scan's peak.
+  localparam int DOUBLE_STEPS = 8;
+
+  // Returns {quotient bit, remainder} of one restoring step.
+  function automatic logic [20:0] divide_step(input logic [19:0] remainder, input logic next_bit,
+                                              input logic [20:0] energy);
+    logic [20:0] partial;
+    logic [21:0] difference;
+    partial = {remainder, next_bit};
+    difference = {1'b0, partial} - {1'b0, energy};
+    return difference[21] ? {1'b0, partial[19:0]} : {1'b1, difference[19:0]};
   endfunction
 
-  function automatic logic [87:0] scale_carry_save(input logic [43:0] a, input logic [43:0] b, input logic [43:0] c);
-    return {((a & b) | (a & c) | (b & c)) << 1, a ^ b ^ c};
-  endfunction
+  logic [3:0]  division_count;
+  logic        division_steps;
+  logic        division_last;
+  logic        divide_zero;
+  logic        divide_overflow [2];
+  logic [19:0] divide_remainder [2];
+  logic [4:0]  divide_dividend [2];   // N[4:0], taken from the top
+  logic [16:0] divide_quotient [2];   // quotient bits 17 to 1
+  logic [25:0] correlation [2];
+  logic [24:0] numerator [2];
+  logic [20:0] first_step [2];
+  logic [20:0] upper_step [2];
+  logic [20:0] lower_step [2];
+  logic [15:0] rounded [2];
+  logic [1:0]  clamped_amplitude;
 
-  function automatic logic [131:0] scale_rows(input logic signed [25:0] operand, input logic [26:0] digits,
-                                              input logic negative);
-    logic signed [26:0] magnitude [9];
-    logic [43:0]        rows [11];
-    logic [87:0]        level_1 [3];
-    logic [87:0]        level_2 [2];
-    logic [87:0]        level_3 [2];
-    logic [87:0]        level_4;
-    rows[9] = '0;
-    for (int k = 0; k < 9; k++) begin
-      magnitude[k] = digits[k] ? 27'(operand) : digits[9+k] ? {operand, 1'b0} : 27'sd0;
-      rows[k] = 44'($signed(magnitude[k] ^ {27{digits[18+k]}})) << (2 * k);
-      rows[9][2*k] = digits[18+k];
-    end
-    rows[10] = negative ? 44'd1048575 : 44'd1048576;
-    for (int t = 0; t < 3; t++) begin
-      level_1[t] = scale_carry_save(rows[3*t], rows[3*t+1], rows[3*t+2]);
-    end
-    level_2[0] = scale_carry_save(level_1[0][43:0], level_1[0][87:44], level_1[1][43:0]);
-    level_2[1] = scale_carry_save(level_1[1][87:44], level_1[2][43:0], level_1[2][87:44]);
-    level_3[0] = scale_carry_save(level_2[0][43:0], level_2[0][87:44], level_2[1][43:0]);
-    level_3[1] = scale_carry_save(level_2[1][87:44], rows[9], rows[10]);
-    level_4 = scale_carry_save(level_3[0][43:0], level_3[0][87:44], level_3[1][43:0]);
-    return {level_3[1][87:44], level_4};
-  endfunction
-
-  logic               scale_first;
-  logic               scale_second;
-  logic [26:0]        gain_digits;
-  logic signed [25:0] scale_operand;
-  logic [43:0]        scale_vectors [3];
-  logic signed [43:0] scale_sum;
-  logic signed [22:0] scale_shifted;
-  logic [15:0]        rounded;
-  logic               clamped_scale;
-  logic               saturated_i;
+  assign correlation[0] = peak_i;
+  assign correlation[1] = peak_q;
+  assign division_steps = division_count != 4'd0 && division_count <= 4'(DOUBLE_STEPS);
+  assign division_last = division_count == 4'(DOUBLE_STEPS + 1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      scale_first <= 1'b0;
-      scale_second <= 1'b0;
+      division_count <= '0;
       amplitude_valid <= 1'b0;
     end else begin
-      scale_first <= peak_done;
-      scale_second <= scale_first;
-      amplitude_valid <= scale_second;
+      if (peak_done) begin
+        division_count <= 4'd1;
+      end else if (division_last) begin
+        division_count <= '0;
+      end else if (division_count != 4'd0) begin
+        division_count <= division_count + 4'd1;
+      end
+      amplitude_valid <= division_last;
     end
   end
 
-  // The gain is loaded at the start of a shape, long before its first peak.
-  always_ff @(posedge clk) begin
-    gain_digits <= gain_encode(gain);
+  // Quotient bit 0 is not formed, because (q + 2) >> 2 equals
+  // (q[17:1] + 1) >> 1 and bit 0 never changes the rounded magnitude. The
+  // sign is folded into the rounding: -((h + 1) >> 1) is (~h + 1) >>> 1.
+  for (genvar c = 0; c < 2; c++) begin : g_divider
+    logic [18:0] biased;
+    logic [17:0] signed_magnitude;
+
+    assign numerator[c] = 25'(correlation[c][25] ? -correlation[c] : correlation[c]);
+    assign first_step[c] = divide_step({1'b0, numerator[c][24:6]}, numerator[c][5], peak_energy);
+    assign upper_step[c] = divide_step(divide_remainder[c], divide_dividend[c][4], peak_energy);
+    assign lower_step[c] = divide_step(upper_step[c][19:0], divide_dividend[c][3], peak_energy);
+
+    assign biased = ({2'b00, divide_quotient[c]} ^ {19{correlation[c][25]}}) + 19'd1;
+    assign signed_magnitude = biased[18:1];
+    assign clamped_amplitude[c] = !divide_zero
+                               && (divide_overflow[c] || signed_magnitude[17:15] != {3{signed_magnitude[17]}});
+    assign rounded[c] = divide_zero ? 16'd0
+                      : clamped_amplitude[c] ? (correlation[c][25] ? 16'h8000 : 16'h7fff)
+                      : signed_magnitude[15:0];
   end
 
-  assign scale_operand = scale_first ? peak_q : peak_i;
-
   always_ff @(posedge clk) begin
-    if (peak_done || scale_first) begin
-      {scale_vectors[2], scale_vectors[1], scale_vectors[0]}
-        <= scale_rows(scale_operand, gain_digits, scale_operand[25] && gain != 16'd0);
+    if (peak_done) begin
+      divide_zero <= peak_energy == 21'd0;
+    end
+    for (int c = 0; c < 2; c++) begin
+      if (peak_done) begin
+        divide_overflow[c] <= {2'b00, numerator[c]} >= {peak_energy, 6'd0};
+        divide_remainder[c] <= first_step[c][19:0];
+        divide_dividend[c] <= numerator[c][4:0];
+        divide_quotient[c] <= {16'd0, first_step[c][20]};
+      end else if (division_steps) begin
+        divide_remainder[c] <= lower_step[c][19:0];
+        divide_dividend[c] <= {divide_dividend[c][2:0], 2'b00};
+        divide_quotient[c] <= {divide_quotient[c][14:0], upper_step[c][20], lower_step[c][20]};
+      end
     end
   end
 
-  assign scale_sum = scale_vectors[0] + scale_vectors[1] + scale_vectors[2];
-  assign scale_shifted = 23'(scale_sum >>> 21);
-  assign clamped_scale = scale_shifted > 23'sd32767 || scale_shifted < -23'sd32768;
-  assign rounded = scale_shifted > 23'sd32767 ? 16'h7fff
-                 : scale_shifted < -23'sd32768 ? 16'h8000
-                 : scale_shifted[15:0];
-
   always_ff @(posedge clk) begin
-    if (scale_first) begin
-      amplitude_i <= rounded;
-      saturated_i <= clamped_scale;
-    end
-    if (scale_second) begin
-      amplitude_q <= rounded;
-      amplitude_saturated <= saturated_i || clamped_scale;
+    if (division_last) begin
+      amplitude_i <= rounded[0];
+      amplitude_q <= rounded[1];
+      amplitude_saturated <= clamped_amplitude != 2'b00;
     end
   end
 
   // UPDATE SEQUENCE
   // The multiply takes four samples from the head of the update buffer in
   // step with its shift and reads the residual group, and the subtract writes
-  // the group back in the next cycle.
-  logic       start_1;
-  logic       start_2;
+  // the group back in the next cycle. It starts in the cycle in which the
+  // amplitude is first held, once the update fetch has filled the buffer.
+  logic       update_armed;
+  logic       multiply_start;
   logic       multiply_valid;
+  logic       multiply_valid_next;
   logic [3:0] multiply_group;
+  logic [3:0] multiply_group_next;
   logic       subtract_valid;
   logic [3:0] subtract_group;
 
+  assign multiply_start = division_last && update_armed;
+  assign multiply_valid_next = multiply_start || (multiply_valid && multiply_group != 4'd15);
+  assign multiply_group_next = multiply_start ? 4'd0
+                             : multiply_valid ? multiply_group + 4'd1
+                             : multiply_group;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      start_1 <= 1'b0;
-      start_2 <= 1'b0;
+      update_armed <= 1'b0;
       multiply_valid <= 1'b0;
       multiply_group <= '0;
       subtract_valid <= 1'b0;
     end else begin
-      start_1 <= update_start;
-      start_2 <= start_1;
-      if (start_2) begin
-        multiply_valid <= 1'b1;
-        multiply_group <= '0;
-      end else if (multiply_valid) begin
-        multiply_valid <= multiply_group != 4'd15;
-        multiply_group <= multiply_group + 4'd1;
+      if (update_start) begin
+        update_armed <= 1'b1;
+      end else if (division_last) begin
+        update_armed <= 1'b0;
       end
+      multiply_valid <= multiply_valid_next;
+      multiply_group <= multiply_group_next;
       subtract_valid <= multiply_valid;
     end
   end
@@ -171,8 +172,8 @@ module mpr_scale_subtract (
     subtract_group <= multiply_group;
   end
 
-  assign update_shift = multiply_valid;
-  assign residual_group = multiply_group;
+  assign update_shift = multiply_valid_next;
+  assign residual_group = multiply_group_next;
 
   // UPDATE MULTIPLY
   // Each sample is recoded into four radix-4 Booth digits {negative, double,
@@ -200,14 +201,17 @@ module mpr_scale_subtract (
     return {((a & b) | (a & c) | (b & c)) << 1, a ^ b ^ c};
   endfunction
 
-  // Returns {carry, sum} of amplitude * sample + 512 - negative.
-  function automatic logic [47:0] booth_product(input logic [13:0] operand, input logic signed [15:0] amplitude,
+  // Returns {carry, sum} of amplitude * sample + 512 - negative, without
+  // bits 1:0 of either vector. The carry vector is zero there, so the sum's
+  // low bits never carry into the rounded result.
+  function automatic logic [43:0] booth_product(input logic [13:0] operand, input logic signed [15:0] amplitude,
                                                 input logic negative);
     logic signed [16:0] magnitude [4];
     logic [23:0]        rows [6];
     logic [47:0]        first;
     logic [47:0]        second;
     logic [47:0]        third;
+    logic [47:0]        fourth;
     for (int k = 0; k < 4; k++) begin
       magnitude[k] = operand[k] ? 17'(amplitude) : operand[4+k] ? {amplitude, 1'b0} : 17'sd0;
       rows[k] = 24'($signed(magnitude[k] ^ {17{operand[8+k]}})) << (2 * k);
@@ -217,14 +221,15 @@ module mpr_scale_subtract (
     first = update_carry_save(rows[0], rows[1], rows[2]);
     second = update_carry_save(rows[3], rows[4], rows[5]);
     third = update_carry_save(first[23:0], first[47:24], second[23:0]);
-    return update_carry_save(third[23:0], third[47:24], second[47:24]);
+    fourth = update_carry_save(third[23:0], third[47:24], second[47:24]);
+    return {fourth[47:26], fourth[23:2]};
   endfunction
 
-  function automatic logic [12:0] round_update(input logic [47:0] pair);
-    logic [23:0]        biased;
+  function automatic logic [12:0] round_update(input logic [43:0] pair);
+    logic [21:0]        biased;
     logic signed [13:0] rounded_update;
-    biased = pair[23:0] + pair[47:24];
-    rounded_update = biased[23:10];
+    biased = pair[21:0] + pair[43:22];
+    rounded_update = biased[21:8];
     if (rounded_update > 14'sd2047) begin
       return {1'b1, 12'h7ff};
     end else if (rounded_update < -14'sd2048) begin
@@ -234,8 +239,8 @@ module mpr_scale_subtract (
   endfunction
 
   logic [13:0] update_digits [4];
-  logic [47:0] update_product_i [4];
-  logic [47:0] update_product_q [4];
+  logic [43:0] update_product_i [4];
+  logic [43:0] update_product_q [4];
   logic [95:0] update_residual_q;
   logic        amplitude_zero_i;
   logic        amplitude_zero_q;
@@ -247,15 +252,16 @@ module mpr_scale_subtract (
     assign update_digits[q] = booth_encode(update_samples[8*q +: 8]);
   end
 
+  // The products and the residual group are registered in every cycle, so
+  // that no enable fans out to their 448 registers. The subtract uses them
+  // only while subtract_valid is set.
   always_ff @(posedge clk) begin
-    if (multiply_valid) begin
-      update_residual_q <= residual_taps;
-      for (int q = 0; q < 4; q++) begin
-        update_product_i[q] <= booth_product(update_digits[q], amplitude_i,
-                                             (update_digits[q][12] ^ amplitude_i[15]) && update_digits[q][13] && !amplitude_zero_i);
-        update_product_q[q] <= booth_product(update_digits[q], amplitude_q,
-                                             (update_digits[q][12] ^ amplitude_q[15]) && update_digits[q][13] && !amplitude_zero_q);
-      end
+    update_residual_q <= residual_taps;
+    for (int q = 0; q < 4; q++) begin
+      update_product_i[q] <= booth_product(update_digits[q], amplitude_i,
+                                           (update_digits[q][12] ^ amplitude_i[15]) && update_digits[q][13] && !amplitude_zero_i);
+      update_product_q[q] <= booth_product(update_digits[q], amplitude_q,
+                                           (update_digits[q][12] ^ amplitude_q[15]) && update_digits[q][13] && !amplitude_zero_q);
     end
   end
 

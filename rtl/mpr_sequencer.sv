@@ -10,8 +10,6 @@ module mpr_sequencer #(
   output logic [6:0]  chan_index,
   input  logic [3:0]  chan_type,
   input  logic [15:0] chan_threshold,
-  output logic [3:0]  gain_type,
-  input  logic [15:0] gain,
 
   input  logic        shape_valid,
   input  logic [6:0]  shape_channel,
@@ -19,13 +17,12 @@ module mpr_sequencer #(
   input  logic        load_valid,
 
   output logic [3:0]  signal_type,
-  output logic [15:0] shape_gain,
 
   output logic        scan_valid,        // tap command for the template address
   output logic [5:0]  scan_tap,
   output logic [7:0]  scan_delay,
+  output logic [5:0]  address_tap,       // same tap one cycle later
   output logic        tap_valid,         // same command two cycles later
-  output logic [5:0]  tap_index,
   output logic        tap_first,
   output logic        tap_last,
   output logic        tap_first_pass,
@@ -47,7 +44,7 @@ module mpr_sequencer #(
 );
 
   localparam int PASSES = (256 + LANES - 1) / LANES;
-  localparam int FETCH_READS = 9;
+  localparam int SCAN_WAIT = 9;
   localparam int BUFFER_WORDS = 128;
   localparam int TURNAROUND_LIMIT = 28;
 
@@ -64,7 +61,6 @@ module mpr_sequencer #(
   logic        busy;
   logic        start;
   logic        lookup_1;
-  logic        lookup_2;
   logic [6:0]  channel;
   logic [15:0] threshold;
   logic [1:0]  path;
@@ -74,7 +70,6 @@ module mpr_sequencer #(
   logic        scan_valid_q;
   logic [5:0]  tap;
   logic [5:0]  pass;
-  logic [7:0]  delay;
   logic        scan_begin;
   logic        scan_end;
 
@@ -113,15 +108,12 @@ module mpr_sequencer #(
   assign engine_busy = busy || start;
   assign load_start = start;
   assign chan_index = shape_channel;
-  assign gain_type = chan_type;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lookup_1 <= 1'b0;
-      lookup_2 <= 1'b0;
     end else begin
       lookup_1 <= start;
-      lookup_2 <= lookup_1;
     end
   end
 
@@ -133,20 +125,19 @@ module mpr_sequencer #(
       signal_type <= chan_type;
       threshold <= chan_threshold;
     end
-    if (lookup_2) begin
-      shape_gain <= gain;
-    end
   end
 
   // FIT CONTROL
-  // The next scan reads the template SRAMs in the cycle after the last of the
-  // nine update fetch reads, which the template store issues from the cycle
-  // after the decision.
+  // The amplitude is held from the tenth cycle after the decision and tap
+  // group 0 holds its update two cycles later. The next scan issues its
+  // first tap command in that tenth cycle, so that it reads tap 0 from the
+  // residual file in the first cycle in which group 0 holds its update, and
+  // its first template read comes after the last update fetch read.
   assign stop = peak_power[49:34] < threshold;
   assign decide = state == PEAK && peak_done;
   assign update_start = decide && !stop && path != 2'd3;
   assign scan_begin = (state == LOAD && load_valid)
-                   || (state == TURN && turn_count == 4'(FETCH_READS - 2));
+                   || (state == TURN && turn_count == 4'(SCAN_WAIT - 1));
   assign scan_end = scan_valid_q && tap == 6'd63 && pass == 6'(PASSES - 1);
 
   always_ff @(posedge clk) begin
@@ -215,17 +206,14 @@ module mpr_sequencer #(
       scan_valid_q <= 1'b0;
       tap <= '0;
       pass <= '0;
-      delay <= '0;
     end else if (scan_begin) begin
       scan_valid_q <= 1'b1;
       tap <= '0;
       pass <= '0;
-      delay <= '0;
     end else if (scan_valid_q) begin
       tap <= tap + 6'd1;
       if (tap == 6'd63) begin
         pass <= pass + 6'd1;
-        delay <= delay + 8'(LANES);
         if (pass == 6'(PASSES - 1)) begin
           scan_valid_q <= 1'b0;
         end
@@ -235,12 +223,12 @@ module mpr_sequencer #(
 
   assign scan_valid = scan_valid_q;
   assign scan_tap = tap;
-  assign scan_delay = delay;
+  assign scan_delay = 8'(pass * LANES);
 
   // TAP PIPELINE
   logic       address_valid;
-  logic [5:0] address_tap;
   logic       address_first_pass;
+  logic [5:0] tap_index;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -19,13 +19,12 @@ module mpr_template_store #(
 
   input  logic                 fetch_start,
   input  logic [7:0]           peak_delay,
-  input  logic                 update_shift,
+  input  logic                 update_shift,    // one cycle ahead of the shift
   output logic [31:0]          update_samples   // t[j(k, d*)] for the next four taps
 );
 
-  localparam int GROUPS = (LANES + 3) / 4;
   localparam int FETCH_READS = 9;
-  localparam int BUFFER_ENTRIES = 36;
+  localparam int BUFFER_ENTRIES = 64;
 
   // ADDRESS STAGE
   logic [8:0]   scan_base;
@@ -137,40 +136,55 @@ module mpr_template_store #(
 
   // ROTATOR
   // Sample j sits at bit 8*j[4:0] of the pair {odd word, even word}, so lane l
-  // takes window entry (base - l) mod 32. The select is cloned per lane group.
+  // takes window entry (base - l) mod 32. Each lane has its own copy of the
+  // select, kept apart in synthesis, so that a select bit drives the
+  // multiplexers of one lane only, 128 for bit 0.
   logic [255:0] window;
 
   assign window = {sram_rdata[1], sram_rdata[0]};
 
-  for (genvar g = 0; g < GROUPS; g++) begin : g_rotate
-    logic [4:0]   rotate_select;
-    logic [511:0] rotated;
+  for (genvar l = 0; l < LANES; l++) begin : g_rotate
+    logic [4:0] rotate_select;
+    logic [7:0] window_samples [32];
 
     (* keep *)
     always_ff @(posedge clk) begin
       rotate_select <= rotate_q;
     end
 
-    assign rotated = {window, window} >> {rotate_select, 3'b000};
-
-    for (genvar l = 4 * g; l < 4 * g + 4 && l < LANES; l++) begin : g_lane
-      assign lane_samples[8*l +: 8] = rotated[8*(31-l) +: 8];
+    for (genvar e = 0; e < 32; e++) begin : g_entry
+      assign window_samples[e] = window[8*((e + 31 - l) % 32) +: 8];
     end
+
+    assign lane_samples[8*l +: 8] = window_samples[rotate_select];
   end
 
   // UPDATE BUFFER
   // Consecutive taps read consecutive samples of one stride-4 phase, so the
-  // buffer holds that phase and shifts by four entries for each update group.
-  // The fill is aligned by the offset of tap 0 within the phase, so the head
-  // of the buffer always holds the four samples of the next group. Read i
-  // lands when the update has shifted i times, so sample n of the read,
-  // shifted by the offset, goes to entry 4i - offset + n. Window slot w holds
-  // the sample for entry 4i - 3 + w.
+  // buffer holds that phase for the 64 taps and shifts by four entries for
+  // each update group. Window slot w of read i holds the sample of tap
+  // 8i - 3 + w, aligned by the offset of tap 0 within the phase, so reads 0
+  // to 7 fill entry 8i - 3 + w before the update starts. The last read lands
+  // with the first shift, so its three leading slots go four entries lower.
   logic [127:0]                fetch_first;
   logic [127:0]                fetch_second;
   logic [63:0]                 fetch_samples;
   logic [87:0]                 fetch_window;
   logic [8*BUFFER_ENTRIES-1:0] update_buffer;
+  logic [7:0]                  shift_enable;
+
+  // The shift enable is registered in one copy for each eight entries, kept
+  // apart in synthesis, so that no copy drives more than 64 entry registers.
+  for (genvar b = 0; b < 8; b++) begin : g_shift_enable
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        shift_enable[b] <= 1'b0;
+      end else begin
+        shift_enable[b] <= update_shift;
+      end
+    end
+  end
 
   assign fetch_first = fetch_odd ? sram_rdata[1] : sram_rdata[0];
   assign fetch_second = fetch_odd ? sram_rdata[0] : sram_rdata[1];
@@ -186,9 +200,8 @@ module mpr_template_store #(
     logic [7:0] entry;
     logic [7:0] shifted;
     logic [7:0] leading;
+    logic       fill_own;
     logic       fill_leading;
-    logic       fill_first;
-    logic       fill_second;
 
     if (e + 4 < BUFFER_ENTRIES) begin : g_shift
       assign shifted = update_buffer[8*(e+4) +: 8];
@@ -196,28 +209,28 @@ module mpr_template_store #(
       assign shifted = 8'd0;
     end
 
-    // An entry ahead of its read's block takes a sample of the read only when
-    // the offset reaches back that far, because it already holds the sample of
-    // the read before.
-    if (e % 4 != 0) begin : g_leading
-      assign leading = fetch_window[8*(e%4 - 1) +: 8];
-      assign fill_leading = fetch_read_q && fetch_index_q == 4'(e / 4 + 1) && 3'(fetch_offset) >= 3'(4 - e % 4);
+    // The first slots of a read hold samples only as far as the offset
+    // reaches back, and an entry that a read before has already filled must
+    // not take an empty slot.
+    if (e % 8 >= 5 && e < 56) begin : g_leading
+      assign leading = fetch_window[8*(e%8 - 5) +: 8];
+      assign fill_leading = fetch_read_q && fetch_index_q == 4'(e / 8 + 1) && 4'(fetch_offset) >= 4'(8 - e % 8);
+    end else if (e >= 57 && e <= 59) begin : g_last
+      assign leading = fetch_window[8*(e - 57) +: 8];
+      assign fill_leading = fetch_read_q && fetch_index_q == 4'(FETCH_READS - 1) && 4'(fetch_offset) >= 4'(60 - e);
     end else begin : g_aligned
       assign leading = 8'd0;
       assign fill_leading = 1'b0;
     end
 
-    assign fill_first = fetch_read_q && fetch_index_q == 4'(e / 4);
-    assign fill_second = fetch_read_q && fetch_index_q == 4'(e / 4 - 1);
+    assign fill_own = fetch_read_q && fetch_index_q == 4'(e / 8);
 
     always_ff @(posedge clk) begin
       if (fill_leading) begin
         entry <= leading;
-      end else if (fill_first) begin
-        entry <= fetch_window[8*(e%4 + 3) +: 8];
-      end else if (fill_second) begin
-        entry <= fetch_window[8*(e%4 + 7) +: 8];
-      end else if (update_shift) begin
+      end else if (fill_own) begin
+        entry <= fetch_window[8*(e%8 + 3) +: 8];
+      end else if (shift_enable[e/8]) begin
         entry <= shifted;
       end
     end
@@ -232,7 +245,7 @@ module mpr_template_store #(
     if (rst_n) begin
       assert (!(scan_valid && fetch_issue))
         else $error("template scan read issued during the update fetch");
-      assert (!fetch_read_q || update_shift == (fetch_index_q != 4'd0))
+      assert (!fetch_read_q || shift_enable[0] == (fetch_index_q == 4'(FETCH_READS - 1)))
         else $error("update buffer fill out of step with the update");
     end
   end

@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 build=${TURNAROUND_BUILD:-build/turnaround}
 cases=("$@")
 if [ ${#cases[@]} -eq 0 ]; then
-    cases=(workload stops)
+    cases=(workload stops edges)
 fi
 
 fail() {

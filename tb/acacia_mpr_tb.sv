@@ -27,14 +27,16 @@ module acacia_mpr_tb;
   localparam logic [15:0] DROPS = 16'h0008;
   localparam logic [15:0] STAGE0 = 16'h0010;
   localparam logic [15:0] COMMIT = 16'h0020;
-  localparam logic [15:0] GAIN_BASE = 16'h0100;
   localparam logic [15:0] CHAN_BASE = 16'h1000;
   localparam logic [15:0] UNMAPPED [16] = '{16'h000C, 16'h0024, 16'h0030, 16'h0080, 16'h00FC, 16'h0140,
                                             16'h0200, 16'h0800, 16'h0FFC, 16'h1180, 16'h11FC, 16'h1200,
                                             16'h2000, 16'h4000, 16'h8000, 16'hFFFC};
 
-  function automatic logic [15:0] gain_address(int signal_type);
-    return GAIN_BASE + 16'(4 * signal_type);
+  // The sixteen words from 0x0100, once the per-type GAIN registers, are unmapped.
+  localparam logic [15:0] GAIN_WINDOW = 16'h0100;
+
+  function automatic logic [15:0] gain_window_address(int index);
+    return GAIN_WINDOW + 16'(4 * index);
   endfunction
 
   function automatic logic [15:0] chan_address(int channel);
@@ -227,7 +229,6 @@ module acacia_mpr_tb;
   // CASE VECTORS
   // The extra top bit of each entry marks a line that $readmemh did not fill.
   logic [128:0] templates [0:511];
-  logic [16:0] gains [0:15];
   logic [20:0] channels [0:95];
   logic [56:0] beats [0:MAX_BEATS-1];
   logic [65:0] results [0:MAX_WORDS-1];
@@ -245,7 +246,6 @@ module acacia_mpr_tb;
   int shape_first_word [0:MAX_PACKETS-1];
   int shape_words [0:MAX_PACKETS-1];
   logic [19:0] chan_table [0:95];
-  logic [15:0] gain_table [0:15];
 
   function automatic void check_read(string file_name, bit first_unfilled);
     if (first_unfilled) fail($sformatf("vector file %s is missing or empty", file_name));
@@ -259,7 +259,6 @@ module acacia_mpr_tb;
     path = {"tests/cases/", name, "/"};
 
     foreach (templates[i]) templates[i] = {1'b1, 128'd0};
-    foreach (gains[i]) gains[i] = {1'b1, 16'd0};
     foreach (channels[i]) channels[i] = {1'b1, 20'd0};
     foreach (beats[i]) beats[i] = {1'b1, 56'd0};
     foreach (results[i]) results[i] = {1'b1, 65'd0};
@@ -269,8 +268,6 @@ module acacia_mpr_tb;
     // FILES
     $readmemh({path, "templates.hex"}, templates);
     check_read({path, "templates.hex"}, templates[0][128]);
-    $readmemh({path, "gains.hex"}, gains);
-    check_read({path, "gains.hex"}, gains[0][16]);
     $readmemh({path, "channels.hex"}, channels);
     check_read({path, "channels.hex"}, channels[0][20]);
     $readmemh({path, "beats.hex"}, beats);
@@ -290,10 +287,6 @@ module acacia_mpr_tb;
       fail($sformatf("templates.hex of %s has fewer than 512 lines", name));
       break;
     end
-    foreach (gains[i]) if (gains[i][16]) begin
-      fail($sformatf("gains.hex of %s has fewer than 16 lines", name));
-      break;
-    end
     foreach (channels[i]) if (channels[i][20]) begin
       fail($sformatf("channels.hex of %s has fewer than 96 lines", name));
       break;
@@ -301,7 +294,8 @@ module acacia_mpr_tb;
     for (int i = 0; i < 5; i++) if (counts[i][32]) fail($sformatf("counts.hex of %s has no line %0d", name, i));
     if (name == "template_update") begin
       if (counts[5][32]) fail("counts.hex of template_update has no line 5");
-      for (int i = 0; i < 3; i++) if (update[i][128]) fail($sformatf("update.hex has no line %0d", i));
+      for (int i = 0; i < 2; i++) if (update[i][128]) fail($sformatf("update.hex has no line %0d", i));
+      if (!update[2][128]) fail("update.hex has more than two lines");
     end
     if (fail_count != 0) finish_run();
 
@@ -365,7 +359,6 @@ module acacia_mpr_tb;
     if (fail_count != 0) finish_run();
 
     for (int c = 0; c < 96; c++) chan_table[c] = channels[c][19:0];
-    for (int s = 0; s < 16; s++) gain_table[s] = gains[s][15:0];
     $display("case %s: %0d beats, %0d packets, %0d shapes, %0d result words", name, beat_count, packet_count, shape_count, word_count);
   endtask
 
@@ -817,7 +810,6 @@ module acacia_mpr_tb;
         commit_word(s, w);
       end
     end
-    for (int s = 0; s < 16; s++) apb_write(gain_address(s), {16'd0, gain_table[s]});
     for (int c = 0; c < 96; c++) if (used_channel[c]) apb_write(chan_address(c), {12'd0, chan_table[c]});
   endtask
 
@@ -977,12 +969,26 @@ module acacia_mpr_tb;
     final_checks(1'b1, expected_drops);
   endtask
 
+  // TEST: EDGES
+  task automatic test_edges();
+    load_case("edges");
+    set_budget(shape_count);
+    program_case();
+    sink_mode = SINK_READY;
+    source_gap_percent = 0;
+    set_enable(1'b1);
+    send_all_and_check(longint'(shape_count) * 20000);
+    final_checks(1'b1, expected_drops);
+  endtask
+
   // TEST: TEMPLATE WRITE
   task automatic test_template_write();
     int update_type;
     int update_word;
     logic [127:0] new_word;
-    logic [15:0] new_gain;
+    int other_word;
+    logic [127:0] other_junk;
+    logic [31:0] value;
     int first_shapes;
 
     load_case("template_update");
@@ -990,7 +996,8 @@ module acacia_mpr_tb;
     update_type = int'(update[0][11:8]);
     update_word = int'(update[0][4:0]);
     new_word = update[1][127:0];
-    new_gain = update[2][15:0];
+    other_word = update_word ^ 1;
+    other_junk = ~templates[32 * update_type + other_word][127:0];
     first_shapes = int'(counts[5][31:0]);
     if (first_shapes < 1 || first_shapes >= shape_count || packet_count != shape_count) begin
       fail($sformatf("template_update gives %0d shapes before the update", first_shapes));
@@ -1004,8 +1011,6 @@ module acacia_mpr_tb;
     set_enable(1'b1);
     write_stage(new_word);
     commit_word(update_type, update_word, 1'b1);
-    apb_write(gain_address(update_type), {16'd0, new_gain}, 1'b1);
-    apb_check(gain_address(update_type), {16'd0, gain_table[update_type]}, "GAIN after a refused write");
 
     // refused during the last fit before the update
     expect_shapes(0, shape_count);
@@ -1015,7 +1020,16 @@ module acacia_mpr_tb;
     if (words_taken >= words_before_shape(first_shapes)) fail("the last shape before the update finished before ENABLE was cleared");
     set_enable(1'b0);
     commit_word(update_type, update_word, 1'b1);
-    apb_write(gain_address(update_type), {16'd0, new_gain}, 1'b1);
+
+    // A neighbouring word that keeps its original contents in every later shape is written with
+    // inverted data, so a refused COMMIT that reached the store would change their results.
+    write_stage(other_junk);
+    commit_word(update_type, other_word, 1'b1);
+    for (int i = 0; i < 4; i++)
+      apb_check(STAGE0 + 16'(4 * i), other_junk[32*i +: 32], $sformatf("STAGE%0d after a refused COMMIT", i));
+    apb_write(gain_window_address(update_type), 32'hFFFF_FFFF, 1'b1);
+    apb_read(gain_window_address(update_type), value, 1'b1);
+    if (value != 32'd0) fail($sformatf("unmapped %h reads %h during a fit", gain_window_address(update_type), value));
     check_status(1'b0, 1'b0, 0);
     if (words_taken >= words_before_shape(first_shapes)) fail("the refused writes were not made during a fit");
 
@@ -1023,12 +1037,8 @@ module acacia_mpr_tb;
     wait_status(32'h1, 32'h1, 20000, "IDLE");
     if (words_pending != word_count - words_before_shape(first_shapes))
       fail($sformatf("%0d words were out when STATUS showed IDLE", words_taken));
-    apb_check(gain_address(update_type), {16'd0, gain_table[update_type]}, "GAIN after a refused write");
     write_stage(new_word);
     commit_word(update_type, update_word);
-    apb_write(gain_address(update_type), {16'd0, new_gain});
-    gain_table[update_type] = new_gain;
-    apb_check(gain_address(update_type), {16'd0, new_gain}, "GAIN after the update");
     apb_check(COMMIT, 32'd0, "COMMIT");
     set_enable(1'b1);
     start_source(shape_end_beat(first_shapes - 1), beat_count);
@@ -1105,6 +1115,7 @@ module acacia_mpr_tb;
 
   // A core access on its own takes five wait states and one right after another takes seven.
   task automatic check_core_waits(int rounds);
+    logic [15:0] second [4] = '{CTRL, STATUS, DROPS, COMMIT};
     logic [31:0] value;
     bit error;
     int waits;
@@ -1113,9 +1124,22 @@ module acacia_mpr_tb;
       repeat (10 + round) pclk_step();
       apb_access(1'b0, chan_address(round), '0, value, error, waits, abandoned);
       if (error || waits != 5) fail($sformatf("a lone core read took %0d wait states, error %0d", waits, error));
-      apb_access(1'b0, gain_address(round % 16), '0, value, error, waits, abandoned);
+      apb_access(1'b0, round < 4 ? second[round] : chan_address(95 - round), '0, value, error, waits, abandoned);
       if (error || waits != 7) fail($sformatf("a core read after another took %0d wait states, error %0d", waits, error));
     end
+  endtask
+
+  // Writes of all ones to the gain window must leave CTRL, the staging register and CHAN[64] to
+  // CHAN[79] as they were, which a decoder ignoring address bit 8 or bit 12 would reach.
+  task automatic check_gain_window();
+    logic [31:0] control;
+    apb_read(CTRL, control);
+    for (int i = 0; i < 16; i++) check_unmapped(gain_window_address(i));
+    apb_check(CTRL, control, "CTRL after writes to the gain window");
+    for (int i = 0; i < 4; i++)
+      apb_check(STAGE0 + 16'(4 * i), stage_held[32*i +: 32], $sformatf("STAGE%0d after writes to the gain window", i));
+    for (int c = 64; c < 80; c++)
+      apb_check(chan_address(c), {12'd0, chan_table[c]}, $sformatf("CHAN[%0d] after writes to the gain window", c));
   endtask
 
   // The queue is filled with copies of one shape, the first that finds a path, so only its
@@ -1128,6 +1152,7 @@ module acacia_mpr_tb;
     int lead;
     int channel;
     int stage_waits;
+    int lead_type;
     logic [31:0] pattern;
     load_case("stops");
     set_budget(QUEUE_SLOTS + 3);
@@ -1139,7 +1164,6 @@ module acacia_mpr_tb;
     source_gap_percent = 0;
 
     // READ BACK
-    for (int s = 0; s < 16; s++) apb_check(gain_address(s), {16'd0, gain_table[s]}, $sformatf("GAIN[%0d]", s));
     for (int c = 0; c < 96; c++) apb_check(chan_address(c), {12'd0, chan_table[c]}, $sformatf("CHAN[%0d]", c));
 
     // EVERY TABLE BIT BOTH WAYS
@@ -1147,11 +1171,6 @@ module acacia_mpr_tb;
       apb_write(chan_address(c), {12'd0, ~chan_table[c]});
       apb_check(chan_address(c), {12'd0, ~chan_table[c]}, $sformatf("CHAN[%0d] inverted", c));
       apb_write(chan_address(c), {12'd0, chan_table[c]});
-    end
-    for (int s = 0; s < 16; s++) begin
-      apb_write(gain_address(s), {16'd0, ~gain_table[s]});
-      apb_check(gain_address(s), {16'd0, ~gain_table[s]}, $sformatf("GAIN[%0d] inverted", s));
-      apb_write(gain_address(s), {16'd0, gain_table[s]});
     end
     check_status(1'b1, 1'b0, 0);
     apb_check(CTRL, 32'd0, "CTRL after reset");
@@ -1172,6 +1191,7 @@ module acacia_mpr_tb;
 
     // UNMAPPED AND READ-ONLY
     foreach (UNMAPPED[i]) check_unmapped(UNMAPPED[i]);
+    check_gain_window();
     apb_write(STATUS, 32'hFFFF_FFFF, 1'b1);
     apb_write(DROPS, 32'hFFFF_FFFF, 1'b1);
     check_status(1'b1, 1'b0, 0);
@@ -1183,10 +1203,10 @@ module acacia_mpr_tb;
     apb_check(chan_address(channel) | 16'h2, 32'h000F_FFFF, "CHAN written with all ones");
     apb_write(chan_address(channel) | 16'h1, {12'hFFF, chan_table[channel]});
     apb_check(chan_address(channel), {12'd0, chan_table[channel]}, "CHAN restored");
-    apb_write(gain_address(3) | 16'h2, 32'hFFFF_FFFF);
-    apb_check(gain_address(3), 32'h0000_FFFF, "GAIN written with all ones");
-    apb_write(gain_address(3), {16'hFFFF, gain_table[3]});
-    apb_check(gain_address(3) | 16'h3, {16'd0, gain_table[3]}, "GAIN restored");
+    pattern = test_random();
+    apb_write(STAGE0 + 16'h9, pattern);
+    apb_check(STAGE0 + 16'hB, pattern, "STAGE2 written and read with address bits 1:0 set");
+    stage_held[95:64] = pattern;
     apb_write(CTRL, 32'hFFFF_FFFE);
     apb_check(CTRL, 32'd0, "CTRL written with ENABLE clear");
     apb_write(CTRL | 16'h1, 32'hFFFF_FFFF);
@@ -1194,9 +1214,11 @@ module acacia_mpr_tb;
     check_status(1'b0, 1'b1, 0);
 
     // REFUSED WHILE ENABLED
-    apb_write(gain_address(3), 32'h0000_1234, 1'b1);
-    apb_check(gain_address(3), {16'd0, gain_table[3]}, "GAIN after a refused write");
-    commit_word(0, 0, 1'b1);
+    // The lead shape reads word 16 of its type at every delay, so the copies fitted below show
+    // whether one of these refused COMMITs reached the store.
+    lead_type = int'(chan_table[shape_channel(lead)][19:16]);
+    write_stage(~templates[32 * lead_type + 16][127:0]);
+    commit_word(lead_type, 16, 1'b1);
     set_enable(1'b0);
     check_status(1'b1, 1'b0, 0);
 
@@ -1225,16 +1247,15 @@ module acacia_mpr_tb;
     expect_shape(lead);
     repeat (QUEUE_SLOTS) expect_word(empty_word_of(lead));
     wait_results(longint'(QUEUE_SLOTS) * 20000 + 20000);
+
+    // REFUSED BETWEEN SHAPES
+    commit_word(lead_type, 16, 1'b1);
+    commit_word(15, 31, 1'b1);
+    check_status(1'b0, 1'b1, 0);
     apb_write(chan_address(channel), {12'd0, chan_table[channel]});
     expect_shape(lead);
     queue_shape(lead);
     wait_results(40000);
-
-    // REFUSED BETWEEN SHAPES
-    apb_write(gain_address(0), {16'd0, ~gain_table[0]}, 1'b1);
-    commit_word(15, 31, 1'b1);
-    check_status(1'b0, 1'b1, 0);
-    apb_check(gain_address(0), {16'd0, gain_table[0]}, "GAIN[0] after a refused write");
     set_enable(1'b0);
     final_checks(1'b0, 0);
   endtask
@@ -1331,9 +1352,14 @@ module acacia_mpr_tb;
     int widths [4] = '{1, 2, 5, 12};
     int scenario;
     int offset;
+    int checked_shapes;
     load_case("workload");
     set_budget(24);
-    program_case(1'b1);
+
+    // Only the shapes whose words are taken need their templates: two before the mid-traffic
+    // reset, and the first six again after it. The rest are discarded by the reset.
+    checked_shapes = shape_count < 6 ? shape_count : 6;
+    program_case(1'b1, 0, checked_shapes);
     sink_mode = SINK_READY;
     source_gap_percent = 0;
 
@@ -1411,13 +1437,13 @@ module acacia_mpr_tb;
     clk_wait(300);
     check_status(1'b0, 1'b1, 0);
 
-    // the kept channel table, gains and templates must give the same results
+    // the kept channel table and templates must give the same results
     sink_mode = SINK_RANDOM;
     source_gap_percent = -1;
-    expect_shapes(0, 6);
-    start_source(0, shape_end_beat(5));
+    expect_shapes(0, checked_shapes);
+    start_source(0, shape_end_beat(checked_shapes - 1));
     wait_source_done();
-    wait_results(6 * 40000);
+    wait_results(longint'(checked_shapes) * 40000);
     final_checks(1'b1, 0);
   endtask
 
@@ -1556,6 +1582,7 @@ module acacia_mpr_tb;
     else if (test_name == "stops") test_stops(1'b0);
     else if (test_name == "stops_random") test_stops(1'b1);
     else if (test_name == "phases") test_phases();
+    else if (test_name == "edges") test_edges();
     else if (test_name == "template_write") test_template_write();
     else if (test_name == "core_reset") test_core_reset();
     else if (test_name == "apb_reset") test_apb_reset();

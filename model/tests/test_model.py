@@ -81,16 +81,67 @@ def test_to_signed():
     assert model.to_signed(0xFFFF, 16) == -1
 
 
-# GAIN
+# AMPLITUDE
 
-def test_gain_formula():
-    assert model.template_gain(triangle()) == 12473
-    assert model.template_gain(delta_template()) == 0xFFFF
-    assert model.template_gain([0] * model.TEMPLATE_SAMPLES) == 0xFFFF
-    for template in synthesis.make_templates():
-        energy = sum(template[4 * k + 128] ** 2 for k in range(64))
-        expected = min(0xFFFF, int(Fraction(1 << 31, energy) + Fraction(1, 2)))
-        assert model.template_gain(template) == expected
+def exact_amplitude(correlation, energy):
+    """rdiv16 from its definition: exact quotient, ties away from zero, then saturation."""
+    if energy == 0:
+        return 0, False
+    exact = Fraction(abs(correlation) * 1024, energy)
+    magnitude = int(exact + Fraction(1, 2))
+    return model.saturate(magnitude if correlation >= 0 else -magnitude, 16)
+
+
+def test_divider_matches_exact_rounding():
+    rng = random.Random(11)
+    cases = [(0, 1), (1, 1 << 20), (-1, 1 << 20), (1 << 24, 1), (-(1 << 24), 1), (0, 0), (5, 0)]
+    for energy in (1, 2, 3, 255, 4096, 172175, (1 << 20) - 1, 1 << 20):
+        boundary = 64 * energy
+        cases += [(boundary, energy), (boundary - 1, energy), (-boundary, energy),
+                  (-boundary + 1, energy)]
+        # magnitudes that round to 32767, 32768 and 32769 units and their ties
+        for units in (32767, 32768, 32769):
+            for offset in (-1, 0, 1):
+                numerator = (2 * units - 1) * energy + offset
+                if numerator % 2048 == 0 and numerator // 2048 < 1 << 24:
+                    cases += [(numerator // 2048, energy), (-(numerator // 2048), energy)]
+    for _ in range(20000):
+        energy = rng.randint(1, 1 << 20)
+        correlation = rng.randint(-(1 << 24), 1 << 24)
+        if rng.randrange(3) == 0:
+            correlation = rng.randint(-64 * energy, 64 * energy)
+        cases.append((correlation, energy))
+    for correlation, energy in cases:
+        assert model.divide_amplitude(correlation, energy) == exact_amplitude(correlation, energy), \
+            (correlation, energy)
+
+
+def test_divider_ties_go_away_from_zero():
+    # with E = 2048, C = 1 is exactly half a unit and C = 3 one and a half
+    assert model.divide_amplitude(1, 2048) == (1, False)
+    assert model.divide_amplitude(-1, 2048) == (-1, False)
+    assert model.divide_amplitude(3, 2048) == (2, False)
+    assert model.divide_amplitude(-3, 2048) == (-2, False)
+    assert model.divide_amplitude(1, 2049) == (0, False)
+
+
+def test_divider_saturation_boundaries():
+    # 32767.5 units saturates for a positive C, -32768.5 units for a negative one
+    energy = 2048
+    assert model.divide_amplitude(65535, energy) == (32767, True)
+    assert model.divide_amplitude(65534, energy) == (32767, False)
+    assert model.divide_amplitude(-65536, energy) == (-32768, False)
+    assert model.divide_amplitude(-65537, energy) == (-32768, True)
+    assert model.divide_amplitude(64 * energy, energy) == (32767, True)
+    assert model.divide_amplitude(0, 0) == (0, False)
+    assert model.divide_amplitude(-(1 << 24), 0) == (0, False)
+
+
+def test_energies_match_plain_sum():
+    for template in (triangle(), synthesis.make_templates()[5]):
+        expected = [sum(template[4 * k - d + 256] ** 2 for k in range(64)) for d in range(256)]
+        assert model.energies(template) == expected
+    assert max(model.energies([-128] * model.TEMPLATE_SAMPLES)) == 1 << 20
 
 
 def test_templates_are_valid():
@@ -116,7 +167,7 @@ def test_tie_picks_lower_delay():
     taps = zero_taps()
     taps[20] = (0, -300)
     taps[10] = (300, 0)
-    trace = model.fit_trace(taps, delta_template(), 1000, 0, 3)
+    trace = model.fit_trace(taps, delta_template(), 0, 3)
     first = trace.paths[0]
     assert first.delay == 40
     assert first.ties == 2
@@ -124,7 +175,7 @@ def test_tie_picks_lower_delay():
 
 
 def test_stop_threshold_zero_accepts_zero_shape():
-    words = model.fit_shape(zero_taps(), triangle(), 12473, 0, 5)
+    words = model.fit_shape(zero_taps(), triangle(), 0, 5)
     assert [last for _, last in words] == [False, False, False, True]
     for path, (word, _) in enumerate(words):
         fields = model.unpack_word(word)
@@ -135,7 +186,7 @@ def test_stop_threshold_zero_accepts_zero_shape():
 def test_stop_threshold_full_scale_gives_empty_word():
     template = triangle()
     taps = [(2047 if template[4 * k - 128 + 256] > 60 else 0, -2048) for k in range(64)]
-    trace = model.fit_trace(taps, template, 12473, 0xFFFF, 95)
+    trace = model.fit_trace(taps, template, 0xFFFF, 95)
     assert len(trace.words) == 1
     word, last = trace.words[0]
     fields = model.unpack_word(word)
@@ -151,9 +202,9 @@ def test_stop_threshold_full_scale_gives_empty_word():
 def test_stop_threshold_boundary():
     template = triangle()
     taps, _ = synthesis.synthesize(template, [(100, 512, 0)])
-    level = model.fit_trace(taps, template, 12473, 0, 0).paths[0].power >> 34
-    assert len(model.fit_trace(taps, template, 12473, level, 0).accepted) == 1
-    assert model.fit_trace(taps, template, 12473, level + 1, 0).accepted == []
+    level = model.fit_trace(taps, template, 0, 0).paths[0].power >> 34
+    assert len(model.fit_trace(taps, template, level, 0).accepted) == 1
+    assert model.fit_trace(taps, template, level + 1, 0).accepted == []
 
 
 # HAND-CHECKED FIT
@@ -165,7 +216,7 @@ def test_single_path_at_delay_100():
     energy = 172175
     assert sum(template[4 * k + 156] ** 2 for k in range(64)) == energy
 
-    trace = model.fit_trace(taps, template, 12473, 1, 77)
+    trace = model.fit_trace(taps, template, 1, 77)
     first = trace.paths[0]
     assert first.delay == 100
     assert first.power == 100 * energy ** 2
@@ -183,7 +234,7 @@ def test_held_word_tlast_and_path_index():
     template = triangle(16)
     paths = [(40, 900, 0), (120, 0, 600), (200, 400, 0)]
     taps, _ = synthesis.synthesize(template, paths)
-    words = model.fit_shape(taps, template, model.template_gain(template), 1, 9)
+    words = model.fit_shape(taps, template, 1, 9)
     assert [last for _, last in words] == [False, False, True]
     assert [model.unpack_word(word)["path"] for word, _ in words] == [0, 1, 2]
     assert [model.unpack_word(word)["delay"] for word, _ in words] == [40, 120, 200]
@@ -195,7 +246,7 @@ def test_saturation_flags():
     for k in range(64):
         sample = template[4 * k - 128 + 256]
         taps.append((2047 if sample > 0 else -2048 if sample < 0 else 0, 0))
-    trace = model.fit_trace(taps, template, model.template_gain(template), 0, 1)
+    trace = model.fit_trace(taps, template, 0, 1)
     first = trace.paths[0]
     assert first.amplitude_saturated and first.amplitude[0] == 32767
     assert first.update_clamps > 0
@@ -205,7 +256,7 @@ def test_saturation_flags():
     template = triangle()
     taps = [(8 * template[4 * k + 156], 0) for k in range(64)]
     taps[25] = (-2048, 0)
-    trace = model.fit_trace(taps, template, 12473, 0, 1)
+    trace = model.fit_trace(taps, template, 0, 1)
     first = trace.paths[0]
     assert not first.amplitude_saturated and first.update_clamps == 0
     assert first.subtract_clamps > 0
@@ -244,28 +295,27 @@ def test_beat_round_trip():
 
 def test_drops_and_results():
     templates = synthesis.make_templates()
-    gains = [model.template_gain(template) for template in templates]
     channels = [(channel % 16, 0) for channel in range(96)]
     taps, good = good_packet(12)
-    expected = model.fit_shape(taps, templates[12], gains[12], 0, 12, 12)
+    expected = model.fit_shape(taps, templates[12], 0, 12, 12)
 
     other_users = [(data, 127 if index else user, last)
                    for index, (data, user, last) in enumerate(good)]
     stream = (good + resized(good, 20) + resized(good, 40) + good_packet(96)[1]
               + good_packet(127)[1] + resized(good, 31) + resized(good, 33) + resized(good, 1)
               + other_users)
-    words, drops = model.run_stream(stream, templates, gains, channels)
+    words, drops = model.run_stream(stream, templates, channels)
     assert drops == 7
     assert words == expected + expected
 
     # beats after the last tlast form no packet yet
-    words, drops = model.run_stream(good + good[:10], templates, gains, channels)
+    words, drops = model.run_stream(good + good[:10], templates, channels)
     assert (words, drops) == (expected, 0)
 
 
 def test_drops_saturate():
     beat = [(0, 3, True)]
-    _, drops = model.run_stream(beat * 0x10005, [], [], [])
+    _, drops = model.run_stream(beat * 0x10005, [], [])
     assert drops == 0xFFFF
 
 
@@ -285,40 +335,38 @@ def load_case(folder):
     assert len(words) == 512
     templates = [[model.to_signed(words[32 * s + j // 16] >> (8 * (j % 16)), 8)
                   for j in range(512)] for s in range(16)]
-    gains = read_hex(folder / "gains.hex", 4)
     channels = [(entry >> 16, entry & 0xFFFF) for entry in read_hex(folder / "channels.hex", 5)]
     beats = [(beat & (1 << 48) - 1, beat >> 48 & 0x7F, bool(beat >> 55))
              for beat in read_hex(folder / "beats.hex", 14)]
     results = [(word & (1 << 64) - 1, bool(word >> 64))
                for word in read_hex(folder / "results.hex", 17)]
     counts = read_hex(folder / "counts.hex", 8)
-    assert (len(gains), len(channels)) == (16, 96)
-    return templates, gains, channels, beats, results, counts
+    assert len(channels) == 96
+    return templates, channels, beats, results, counts
 
 
 @pytest.mark.parametrize("name", [builder.__name__[len("build_"):]
                                   for builder in gen_cases.BUILDERS])
 def test_committed_vectors_replay(name):
     folder = CASES / name
-    templates, gains, channels, beats, results, counts = load_case(folder)
+    templates, channels, beats, results, counts = load_case(folder)
     packets = model.split_packets(beats)
     if name == "template_update":
         assert len(counts) == 6
         before = counts[5]
         lines = (folder / "update.hex").read_text().split()
-        assert [len(line) for line in lines] == [3, 32, 4]
-        selector, value, gain = (int(line, 16) for line in lines)
+        assert [len(line) for line in lines] == [3, 32]
+        selector, value = (int(line, 16) for line in lines)
         split = before * model.PACKET_BEATS
-        words, drops = model.run_stream(beats[:split], templates, gains, channels)
+        words, drops = model.run_stream(beats[:split], templates, channels)
         signal_type, word = selector >> 8, selector & 0x1F
         for i in range(16):
             templates[signal_type][16 * word + i] = model.to_signed(value >> (8 * i), 8)
-        gains[signal_type] = gain
-        later, drops = model.run_stream(beats[split:], templates, gains, channels)
+        later, drops = model.run_stream(beats[split:], templates, channels)
         words += later
     else:
         assert len(counts) == 5
-        words, drops = model.run_stream(beats, templates, gains, channels)
+        words, drops = model.run_stream(beats, templates, channels)
     assert words == results
     assert all(model.unpack_word(word)["reserved"] == 0 for word, _ in results)
     assert counts[:5] == [len(beats), len(results), sum(map(model.well_formed, packets)), drops,
@@ -334,17 +382,42 @@ def test_committed_vectors_are_fresh(tmp_path):
         assert filecmp.cmp(tmp_path / relative, CASES / relative, shallow=False), relative
 
 
-# KNOWN LIMITATION
+# LEAST-SQUARES AMPLITUDE
 
-@pytest.mark.xfail(strict=True, reason="R10: one gain per type is low at the window edges")
-def test_amplitude_bias_near_window_edge():
+@pytest.mark.parametrize("half_width", [16, 64])
+def test_amplitude_is_least_squares_at_every_delay(half_width):
+    # An exact copy of the samples that hypothesis d reads, scaled by a, must come back
+    # as a * 2^10 within one unit, at every d and at both template widths.
+    template = triangle(half_width)
+    energy = model.energies(template)
+    for delay in range(256):
+        read = [template[4 * k - delay + 256] for k in range(64)]
+        if not any(read):
+            continue
+        for scale_i, scale_q in ((3, -2), (-7, 5)):
+            taps = [(scale_i * sample, scale_q * sample) for sample in read]
+            correlation_i = model.correlate([tap for tap, _ in taps], template)[delay]
+            correlation_q = model.correlate([tap for _, tap in taps], template)[delay]
+            reference_i = correlation_i * 1024.0 / energy[delay]
+            reference_q = correlation_q * 1024.0 / energy[delay]
+            amplitude_i, _ = model.divide_amplitude(correlation_i, energy[delay])
+            amplitude_q, _ = model.divide_amplitude(correlation_q, energy[delay])
+            assert abs(amplitude_i - reference_i) <= 1, (delay, amplitude_i, reference_i)
+            assert abs(amplitude_q - reference_q) <= 1, (delay, amplitude_q, reference_q)
+            assert (amplitude_i, amplitude_q) == (scale_i * 1024, scale_q * 1024)
+
+
+@pytest.mark.parametrize("delay", [0, 252])
+def test_amplitude_near_window_edge(delay):
+    # A path at d = 0 peaks inside the range (near d* = 16 for this template), and a late
+    # echo near d = 252; the fit's amplitude is the projection onto the samples read at d*.
     template = triangle()
-    gain = model.template_gain(template)
-    taps = [(8 * template[4 * k + 256], 0) for k in range(64)]
-    trace = model.fit_trace(taps, template, gain, 0, 0)
+    taps = [(round(8 * template[4 * k - delay + 256]), 0) for k in range(64)]
+    trace = model.fit_trace(taps, template, 0, 0)
     first = trace.paths[0]
     correlation = model.correlate([tap for tap, _ in taps], template)[first.delay]
     energy = sum(template[4 * k - first.delay + 256] ** 2 for k in range(64))
-    true_amplitude = Fraction(correlation * 1024, energy)
-    bias = abs(first.amplitude[0] - true_amplitude) / abs(true_amplitude)
-    assert bias < Fraction(1, 100), f"bias {float(bias):.3f} at d* = {first.delay}"
+    reference = correlation * 1024.0 / energy
+    assert abs(first.amplitude[0] - reference) <= 1, (first.delay, first.amplitude, reference)
+    if delay == 0:
+        assert 8 <= first.delay <= 24

@@ -10,7 +10,6 @@ module turnaround_tb;
   localparam logic [15:0] CTRL = 16'h0000;
   localparam logic [15:0] STAGE0 = 16'h0010;
   localparam logic [15:0] COMMIT = 16'h0020;
-  localparam logic [15:0] GAIN_BASE = 16'h0100;
   localparam logic [15:0] CHAN_BASE = 16'h1000;
 
   // CLOCKS
@@ -92,7 +91,6 @@ module turnaround_tb;
   // CASE VECTORS
   // The extra top bit marks a line that $readmemh did not fill.
   logic [128:0] templates [0:511];
-  logic [16:0]  gains [0:15];
   logic [20:0]  channels [0:95];
   logic [56:0]  beats [0:MAX_BEATS-1];
   logic [65:0]  results [0:MAX_WORDS-1];
@@ -104,18 +102,16 @@ module turnaround_tb;
   task automatic load_case(string path);
     int words;
     foreach (templates[i]) templates[i] = {1'b1, 128'd0};
-    foreach (gains[i]) gains[i] = {1'b1, 16'd0};
     foreach (channels[i]) channels[i] = {1'b1, 20'd0};
     foreach (beats[i]) beats[i] = {1'b1, 56'd0};
     foreach (results[i]) results[i] = {1'b1, 65'd0};
     foreach (counts[i]) counts[i] = {1'b1, 32'd0};
     $readmemh({path, "/templates.hex"}, templates);
-    $readmemh({path, "/gains.hex"}, gains);
     $readmemh({path, "/channels.hex"}, channels);
     $readmemh({path, "/beats.hex"}, beats);
     $readmemh({path, "/results.hex"}, results);
     $readmemh({path, "/counts.hex"}, counts);
-    if (templates[511][128] || gains[15][16] || channels[95][20] || counts[4][32]) begin
+    if (templates[511][128] || channels[95][20] || counts[4][32]) begin
       error($sformatf("vector files of %s missing or short", path));
       finish();
     end
@@ -180,7 +176,6 @@ module turnaround_tb;
         apb_write(COMMIT, {20'd0, 4'(s), 3'd0, 5'(w)});
       end
     end
-    for (int s = 0; s < 16; s++) apb_write(GAIN_BASE + 16'(4 * s), {16'd0, gains[s][15:0]});
     for (int c = 0; c < 96; c++) apb_write(CHAN_BASE + 16'(4 * c), {12'd0, channels[c][19:0]});
     apb_write(CTRL, 32'd1);
   endtask

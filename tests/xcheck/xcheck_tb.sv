@@ -22,14 +22,12 @@ module xcheck_tb;
   localparam logic [15:0] DROPS = 16'h0008;
   localparam logic [15:0] STAGE0 = 16'h0010;
   localparam logic [15:0] COMMIT = 16'h0020;
-  localparam logic [15:0] GAIN_BASE = 16'h0100;
   localparam logic [15:0] CHAN_BASE = 16'h1000;
   localparam logic [15:0] UNMAPPED = 16'h0040;
 
   localparam int CHANNEL = 5;
   localparam int SIGNAL_TYPE = 3;
   localparam int THRESHOLD = 4;
-  localparam int GAIN = 29563;            // 2^31 over the energy of the samples at d = 128
   localparam int FIRST_DELAY = 100;
   localparam int ECHO_DELAY = 140;
 
@@ -374,11 +372,9 @@ module xcheck_tb;
     keep_first(problem);
     step("unmapped read and STATUS write end with PSLVERR", first_problem == "", first_problem);
 
-    // channel, gain and template of one signal type
+    // channel and template of one signal type
     first_problem = "";
     apb_write(CHAN_BASE + 16'(4 * CHANNEL), {12'd0, 4'(SIGNAL_TYPE), 16'(THRESHOLD)}, 1'b0, problem);
-    keep_first(problem);
-    apb_write(GAIN_BASE + 16'(4 * SIGNAL_TYPE), 32'(GAIN), 1'b0, problem);
     keep_first(problem);
     for (int word = 0; word < 32; word++) begin
       staged = template_word(word);
@@ -391,11 +387,9 @@ module xcheck_tb;
     end
     apb_read(CHAN_BASE + 16'(4 * CHANNEL), {12'd0, 4'(SIGNAL_TYPE), 16'(THRESHOLD)}, 1'b0, problem);
     keep_first(problem);
-    apb_read(GAIN_BASE + 16'(4 * SIGNAL_TYPE), 32'(GAIN), 1'b0, problem);
-    keep_first(problem);
     apb_read(STAGE0 + 16'hC, staged[127:96], 1'b0, problem);
     keep_first(problem);
-    step("channel, gain and 32 template words written and read back", first_problem == "", first_problem);
+    step("channel and 32 template words written and read back", first_problem == "", first_problem);
 
     // one shape, queued while the engine is off
     beats_sent = 0;
