@@ -39,7 +39,7 @@ define run_stage
 	@cat $(FLOW_BUILD)/logs/$(1).time
 endef
 
-.PHONY: FORCE synth floorplan macros pins taps pdn scan global stitch place cts groute route fill final gds flow-clean
+.PHONY: FORCE synth floorplan macros pins taps pdn scan global stitch place cts groute route eco fill final gds flow-clean
 
 # SYNTHESIS
 synth: $(FLOW_BUILD)/1_2_yosys.v
@@ -79,8 +79,9 @@ $(FLOW_BUILD)/stamps/3_place: $(FLOW_BUILD)/3_2_stitch.odb flow/place.tcl
 $(FLOW_BUILD)/stamps/4_cts: $(FLOW_BUILD)/3_place.odb flow/cts.tcl flow/scan_timing.tcl
 $(FLOW_BUILD)/stamps/5_1_groute: $(FLOW_BUILD)/4_cts.odb flow/groute.tcl flow/scan_timing.tcl
 $(FLOW_BUILD)/stamps/5_2_route: $(FLOW_BUILD)/5_1_groute.odb flow/route.tcl flow/scan_timing.tcl
-$(FLOW_BUILD)/stamps/5_3_fill: $(FLOW_BUILD)/5_2_route.odb flow/fill.tcl flow/scan_timing.tcl
-$(FLOW_BUILD)/stamps/6_final: $(FLOW_BUILD)/5_3_fill.odb flow/final.tcl flow/scan_timing.tcl
+$(FLOW_BUILD)/stamps/5_3_eco: $(FLOW_BUILD)/5_2_route.odb flow/eco.tcl flow/scan_timing.tcl
+$(FLOW_BUILD)/stamps/5_4_fill: $(FLOW_BUILD)/5_3_eco.odb flow/fill.tcl flow/scan_timing.tcl
+$(FLOW_BUILD)/stamps/6_final: $(FLOW_BUILD)/5_4_fill.odb flow/final.tcl flow/scan_timing.tcl
 
 STAGE_COMMON := flow/session.tcl $(FLOW_BUILD)/platform.tcl constraints/flow.sdc $(wildcard constraints/*.tcl)
 
@@ -102,7 +103,8 @@ place: $(FLOW_BUILD)/3_place.odb
 cts: $(FLOW_BUILD)/4_cts.odb
 groute: $(FLOW_BUILD)/5_1_groute.odb
 route: $(FLOW_BUILD)/5_2_route.odb
-fill: $(FLOW_BUILD)/5_3_fill.odb
+eco: $(FLOW_BUILD)/5_3_eco.odb
+fill: $(FLOW_BUILD)/5_4_fill.odb
 final: $(FLOW_BUILD)/6_final.odb
 gds: $(FLOW_BUILD)/6_final.gds
 
@@ -136,8 +138,11 @@ test: test-model test-bench
 test-model:
 	python3 -B -m pytest -q -p no:cacheprovider model/tests
 
+# CI runs the tests beside the flow, so it gives them fewer cores than the machine has.
+TEST_CORES ?= $(shell nproc)
+
 test-bench:
-	signoff run signoff/acacia_mpr.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
+	signoff run signoff/acacia_mpr.toml -j $(TEST_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 vectors:
 	python3 -B model/gen_cases.py
@@ -180,7 +185,7 @@ check-views: views
 
 # OWN CHECKS
 # The targets that the sign-off tool does not measure, on the scan-inserted floorplan and the final layout.
-OWN_CHECKS := xcheck turnaround check-utilization check-routed check-scan scan-shift slvt-share stage-spread check-views
+OWN_CHECKS := xcheck turnaround check-utilization check-routed check-scan scan-shift slvt-share stage-spread check-views clock-report
 FINAL_DB   := $(FLOW_BUILD)/6_final.odb
 .PHONY: own-checks signoff $(OWN_CHECKS)
 
@@ -210,6 +215,10 @@ stage-spread: $(FINAL_DB) $(FLOW_BUILD)/6_final.spef
 	$(CHECK_ENV) SPREAD_DB=$(FINAL_DB) SPREAD_SPEF=$(FLOW_BUILD)/6_final.spef \
 	  $(OPENROAD) -exit -no_init -threads 2 scripts/stage_spread.tcl
 
+clock-report: $(FINAL_DB) $(FLOW_BUILD)/6_final.spef
+	$(CHECK_ENV) CLOCK_DB=$(FINAL_DB) CLOCK_SPEF=$(FLOW_BUILD)/6_final.spef \
+	  $(OPENROAD) -exit -no_init -threads 2 scripts/clock_report.tcl
+
 # Every own check runs, and the summary names each one that failed.
 own-checks:
 	@mkdir -p $(FLOW_REPORTS)
@@ -220,9 +229,12 @@ own-checks:
 
 # SIGN-OFF
 # Every stage from the RTL to the GDS, the own checks, then the whole sign-off run.
+# A run of a new build gives RECORD=--record, which writes its figures to runs/signoff.csv instead of comparing them.
+RECORD ?=
+
 signoff: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/6_final.spef
 	@own=0; $(MAKE) --no-print-directory own-checks || own=1; \
-	  signoff run signoff/acacia_mpr.toml || exit 1; exit $$own
+	  signoff run signoff/acacia_mpr.toml $(RECORD) || exit 1; exit $$own
 
 # LAYOUT PICTURE
 .PHONY: picture

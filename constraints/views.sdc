@@ -7,7 +7,8 @@ set_case_analysis 0 [get_ports test_mode]
 
 # DRIVERS AND LOADS
 # The clock ports get no driving cell here, unlike in the functional mode. write_timing_model counts that cell's
-# delay into every arc of the timing view, and the top drives the clocks with its own tree.
+# delay into every arc of the timing view, and the top drives the clocks with its own tree. On the data inputs the
+# cell sets only the slew at the port, and its delay stays out of the setup and hold arcs.
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
 set_load 5.0 [all_outputs]
 

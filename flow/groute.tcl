@@ -14,8 +14,9 @@ report_worst_slack -max
 report_worst_slack -min
 
 # REPAIR ON ROUTED WIRES
-# Each repair moves cells, so the moved nets are routed again incrementally.
-repair_design
+# Each repair moves cells, so the moved nets are routed again incrementally. Slew and capacitance keep the margin
+# of the tree stage, since extraction still loads high-fanout nets harder than global-route parasitics do.
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(FLOW_REPORTS)/groute_congestion_design.rpt

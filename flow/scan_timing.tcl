@@ -10,3 +10,9 @@ set_false_path -setup -from [get_ports {scan_en test_mode}]
 # clock. The functional constraints drop that check, and the flow puts it back so that hold repair covers it.
 unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks pclk]
 unset_path_exceptions -hold -from [get_clocks pclk] -to [get_clocks clk]
+
+# RESET PORTS UNDER THE TESTER CLOCK
+# Test mode takes both resets past their synchronizers, so the shift mode checks hold from rst_n and presetn like any
+# data input. The functional constraints drop that check, and the flow puts it back so that hold repair covers it.
+unset_path_exceptions -hold -from [get_ports rst_n]
+unset_path_exceptions -hold -from [get_ports presetn]

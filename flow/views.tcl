@@ -25,6 +25,9 @@ if {$notch eq ""} {
     error "no notch obstruction in the database"
 }
 lassign $notch notch_x notch_y
+set die [$block getDieArea]
+set die_x [expr {double([$die xMax]) / $dbu}]
+set die_y [expr {double([$die yMax]) / $dbu}]
 write_abstract_lef -bloat_occupied_layers $views/acacia_mpr.lef
 
 # write_abstract_lef blocks each occupied layer over one rectangle from the origin, which covers the notch. The notch
@@ -39,6 +42,13 @@ set abstract {}
 foreach line $lines {
     if {$line eq "  OBS"} {
         set inside 1
+        lappend abstract $line
+        # The OVERLAP rectangles give the top the L itself, so that its placer sees the notch as free. Only a
+        # technology LEF that defines a layer of TYPE OVERLAP keeps these shapes.
+        lappend abstract "    LAYER OVERLAP ;"
+        lappend abstract [format "     RECT  0.000 0.000 %.3f %.3f ;" $die_x $notch_y]
+        lappend abstract [format "     RECT  0.000 %.3f %.3f %.3f ;" $notch_y $notch_x $die_y]
+        continue
     } elseif {$line eq "  END"} {
         set inside 0
     } elseif {$inside && [regexp {^\s*LAYER } $line]} {
@@ -60,7 +70,8 @@ foreach line $lines {
 if {$obstructed == 0} {
     error "the abstract has no obstruction"
 }
-puts "abstract: $obstructed obstructed layers, $cut rectangles cut back at the notch ($notch_x, $notch_y)"
+puts "abstract: $obstructed obstructed layers, $cut rectangles cut back at the notch ($notch_x, $notch_y),\
+    overlap L of $die_x x $die_y"
 set handle [open $views/acacia_mpr.lef w]
 puts $handle [join $abstract \n]
 close $handle

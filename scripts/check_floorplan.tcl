@@ -16,7 +16,7 @@ set corner_um        [setting CORNER_DISTANCE 30.0]   ;# queue SRAMs and s_axis 
 set halo_um          2.0
 set pin_tolerance_um 0.5
 set top_signal       M7
-set supply_layers    {M9}
+set supply_layers    {M8 M9}
 set rail_layers      {M1}
 set supply_pin       M9
 set chain_count      16

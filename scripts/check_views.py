@@ -4,9 +4,9 @@ import re
 import sys
 
 VIEWS = os.environ.get("VIEWS_DIR", "build/flow/views")
+OUTLINE = os.environ.get("OUTLINE_TCL", "flow/outline.tcl")
 DESIGN = "acacia_mpr"
-DIE_SIZE = (184.032, 190.080)  # um
-NOTCH = (92.016, 95.040)        # lower left corner of the top-right quarter, which the die leaves out
+TOLERANCE = 0.0005  # um, half the LEF grid
 ROUTING_LAYERS = ["M2", "M3", "M4", "M5", "M6", "M7"]
 CORNERS = ["slow", "typical", "fast"]
 CLOCKS = {"clk", "pclk"}
@@ -48,6 +48,36 @@ def read(name, size=-1):
         return handle.read(size)
 
 
+# OUTLINE
+# The die and the notch corner are read from the floorplan's own settings, so that the check follows the outline
+# when it moves. Only numbers and plain arithmetic on the settings read before are evaluated.
+def outline():
+    if not os.path.isfile(OUTLINE):
+        give_up(f"{OUTLINE} not found")
+    with open(OUTLINE, encoding="utf-8") as handle:
+        text = handle.read()
+    values = {}
+    for name in ("die_width", "die_height", "notch_x", "notch_y"):
+        match = re.search(rf"^set {name}\s+(.+?)\s*(?:;#.*)?$", text, re.M)
+        if not match:
+            give_up(f"{OUTLINE} does not set {name}")
+        expression = match.group(1)
+        bracketed = re.fullmatch(r"\[expr \{(.*)\}\]", expression)
+        if bracketed:
+            expression = bracketed.group(1)
+        for variable in re.findall(r"\$(\w+)", expression):
+            if variable not in values:
+                give_up(f"{OUTLINE}: {name} uses {variable}, which is not read before it")
+        expression = re.sub(r"\$(\w+)", lambda found: repr(values[found.group(1)]), expression)
+        if not re.fullmatch(r"[0-9.eE\s+\-*/()]+", expression):
+            give_up(f"{OUTLINE}: unparsed value of {name} '{match.group(1)}'")
+        values[name] = float(eval(expression))
+    return (values["die_width"], values["die_height"]), (values["notch_x"], values["notch_y"])
+
+
+DIE_SIZE, NOTCH = outline()
+
+
 # NETLIST
 def netlist_ports(text):
     header = re.search(rf"^module\s+{DESIGN}\b(.*?)^endmodule", text, re.M | re.S)
@@ -86,10 +116,24 @@ def lef_statements(text):
             yield number, words
 
 
+def shape(keyword, words):
+    numbers = [float(word) for word in words[1:] if word != ";"]
+    if keyword == "RECT":
+        x1, y1, x2, y2 = numbers[:4]
+        return [(x1, y1), (x2, y1), (x2, y2), (x1, y2)]
+    return list(zip(numbers[0::2], numbers[1::2]))
+
+
+def bounds(points):
+    xs, ys = [x for x, _ in points], [y for _, y in points]
+    return (min(xs), min(ys), max(xs), max(ys))
+
+
 def parse_lef(text):
     macro = None
     pins = {}
     obstructions = {}
+    overlap = []
     stack = []
     layer = None
     for number, words in lef_statements(text):
@@ -108,12 +152,14 @@ def parse_lef(text):
         elif keyword == "UNITS" and context is None:
             stack.append("UNITS")
         elif keyword == "PIN" and context == "MACRO":
-            current_pin = pins.setdefault(words[1], {"direction": None, "use": None})
+            current_pin = pins.setdefault(words[1], {"direction": None, "use": None, "shapes": []})
             stack.append("PIN")
         elif keyword == "PORT" and context == "PIN":
             stack.append("PORT")
+            layer = None
         elif keyword == "OBS" and context == "MACRO":
             stack.append("OBS")
+            layer = None
         elif keyword in LEF_PLAIN:
             if context == "MACRO" and keyword == "SIZE":
                 macro["size"] = (float(words[1]), float(words[3]))
@@ -121,28 +167,62 @@ def parse_lef(text):
                 current_pin["direction"] = words[1].lower()
             elif context == "PIN" and keyword == "USE":
                 current_pin["use"] = words[1].upper()
-            elif context == "OBS" and keyword == "LAYER":
+            elif context in ("OBS", "PORT") and keyword == "LAYER":
                 layer = words[1]
-            elif context == "OBS" and keyword == "RECT" and layer:
-                obstructions.setdefault(layer, []).append(tuple(float(word) for word in words[1:5]))
-            elif context == "OBS" and keyword == "POLYGON" and layer:
-                points = [float(word) for word in words[1:] if word != ";"]
-                xs, ys = points[0::2], points[1::2]
-                obstructions.setdefault(layer, []).append((min(xs), min(ys), max(xs), max(ys)))
+            elif context == "OBS" and keyword in ("RECT", "POLYGON") and layer == "OVERLAP":
+                overlap.append(shape(keyword, words))
+            elif context == "OBS" and keyword in ("RECT", "POLYGON") and layer:
+                obstructions.setdefault(layer, []).append(bounds(shape(keyword, words)))
+            elif context == "PORT" and keyword in ("RECT", "POLYGON") and layer:
+                current_pin["shapes"].append((layer, bounds(shape(keyword, words))))
         else:
             give_up(f"LEF line {number}: unparsed statement '{' '.join(words)}'")
     if stack:
         give_up(f"LEF ends inside {stack[-1]}")
-    return macro, pins, obstructions
+    return macro, pins, obstructions, overlap
+
+
+# Even-odd test of a point against a polygon, for points that lie on no edge.
+def inside(point, polygon):
+    x, y = point
+    crossings = 0
+    for (x1, y1), (x2, y2) in zip(polygon, polygon[1:] + polygon[:1]):
+        if (y1 > y) != (y2 > y) and x < x1 + (y - y1) * (x2 - x1) / (y2 - y1):
+            crossings += 1
+    return crossings % 2 == 1
+
+
+# The overlap shapes and the L are compared on the grid of all their edges: every cell of that grid must lie in
+# both or in neither.
+def overlap_mismatch(shapes, outline_polygon):
+    polygons = shapes + [outline_polygon]
+    xs = sorted({round(x, 4) for polygon in polygons for x, _ in polygon})
+    ys = sorted({round(y, 4) for polygon in polygons for _, y in polygon})
+    for x1, x2 in zip(xs, xs[1:]):
+        for y1, y2 in zip(ys, ys[1:]):
+            centre = ((x1 + x2) / 2, (y1 + y2) / 2)
+            covered = any(inside(centre, polygon) for polygon in shapes)
+            if covered != inside(centre, outline_polygon):
+                return (x1, y1, x2, y2), covered
+    return None
+
+
+def in_notch(box):
+    return box[2] > NOTCH[0] + TOLERANCE and box[3] > NOTCH[1] + TOLERANCE
+
+
+def outside_die(box):
+    return (box[0] < -TOLERANCE or box[1] < -TOLERANCE
+            or box[2] > DIE_SIZE[0] + TOLERANCE or box[3] > DIE_SIZE[1] + TOLERANCE)
 
 
 def check_lef(ports):
-    macro, pins, obstructions = parse_lef(read(f"{DESIGN}.lef"))
+    macro, pins, obstructions, overlap = parse_lef(read(f"{DESIGN}.lef"))
     if not macro or macro["name"] != DESIGN:
         fail(f"LEF has no macro {DESIGN}")
         return
     size = macro["size"]
-    if size is None or any(abs(a - b) > 0.0005 for a, b in zip(size, DIE_SIZE)):
+    if size is None or any(abs(a - b) > TOLERANCE for a, b in zip(size, DIE_SIZE)):
         fail(f"LEF size {size} is not {DIE_SIZE[0]:.3f} x {DIE_SIZE[1]:.3f}")
     signal_pins = {name: pin for name, pin in pins.items() if pin["use"] not in ("POWER", "GROUND")}
     for name in sorted(set(ports) - set(signal_pins)):
@@ -158,11 +238,36 @@ def check_lef(ports):
     # The notch belongs to the top, and the shape input pins face it.
     for layer, boxes in sorted(obstructions.items()):
         for box in boxes:
-            if box[2] > NOTCH[0] + 0.0005 and box[3] > NOTCH[1] + 0.0005:
+            if in_notch(box):
                 fail(f"LEF obstruction {box} on {layer} reaches into the notch")
+            if outside_die(box):
+                fail(f"LEF obstruction {box} on {layer} lies outside the die")
+    for name, pin in sorted(pins.items()):
+        for layer, box in pin["shapes"]:
+            if in_notch(box):
+                fail(f"LEF pin {name} on {layer} at {box} reaches into the notch")
+            if outside_die(box):
+                fail(f"LEF pin {name} on {layer} at {box} lies outside the die")
+        if not pin["shapes"]:
+            fail(f"LEF pin {name} has no shape")
+
+    # The top's tools take the L from the OVERLAP shapes, and without them see a rectangle over the notch.
+    width, height = DIE_SIZE
+    notch_x, notch_y = NOTCH
+    l_outline = [(0.0, 0.0), (width, 0.0), (width, notch_y), (notch_x, notch_y), (notch_x, height), (0.0, height)]
+    if not overlap:
+        fail("LEF has no OVERLAP shape, so the top sees the notch as part of the block")
+    else:
+        mismatch = overlap_mismatch(overlap, l_outline)
+        if mismatch:
+            box, covered = mismatch
+            where = "covers" if covered else "leaves out"
+            fail(f"LEF OVERLAP {where} {box}, so it is not the L of {width:.3f} x {height:.3f} less the notch "
+                 f"from ({notch_x:.3f}, {notch_y:.3f})")
     supplies = sorted(name for name, pin in pins.items() if pin["use"] in ("POWER", "GROUND"))
     print(f"LEF: {macro['name']} {size[0]:.3f} x {size[1]:.3f}, {len(signal_pins)} signal pins, "
-          f"supplies {' '.join(supplies) or 'none'}, obstructions on {' '.join(sorted(obstructions))}")
+          f"supplies {' '.join(supplies) or 'none'}, obstructions on {' '.join(sorted(obstructions))}, "
+          f"{len(overlap)} OVERLAP shapes against the notch from ({NOTCH[0]:.3f}, {NOTCH[1]:.3f})")
 
 
 # LIBERTY

@@ -218,3 +218,26 @@ says = "LEF has no pin s_axis_tdata[0]"
 needs = ["build/flow/views/acacia_mpr.lef", "build/flow/views/acacia_mpr.v", "build/flow/views/acacia_mpr.spef",
          "build/flow/views/acacia_mpr.sdc", "build/flow/views/acacia_mpr_slow.lib",
          "build/flow/views/acacia_mpr_typical.lib", "build/flow/views/acacia_mpr_fast.lib"]
+
+[[fault]]
+name = "views_lef_overlap_removed"
+build = "python3 tests/faults/views_lef_overlap_removed.py"
+command = "python3 scripts/check_views.py"
+says = "LEF has no OVERLAP shape"
+needs = ["build/flow/views/acacia_mpr.lef", "build/flow/views/acacia_mpr.v", "build/flow/views/acacia_mpr.spef",
+         "build/flow/views/acacia_mpr.sdc", "build/flow/views/acacia_mpr_slow.lib",
+         "build/flow/views/acacia_mpr_typical.lib", "build/flow/views/acacia_mpr_fast.lib"]
+
+[[fault]]
+name = "pclk_net_removed"
+build = "openroad -exit -no_init tests/faults/pclk_net_removed.tcl"
+command = "openroad -exit -no_init -threads 2 scripts/clock_report.tcl"
+says = "no clock net pclk"
+needs = ["build/flow/6_final.odb", "build/flow/platform.tcl"]
+
+[[fault]]
+name = "mutant_proof_on_stuck_condition"
+build = "cp tests/mutants/read_active_stuck.patch tests/mutants/read_active_reduction.patch"
+command = "python3 scripts/mutant_equiv.py tests/mutants/read_active_reduction.patch"
+says = "NOT EQUIVALENT"
+needs = []
