@@ -18,6 +18,7 @@ Run Netlist                  Lanes Stage        WNS (ps)  TNS (ns)  Hold (ps) Ov
 4   809d44c                  8     global place n/a       n/a       n/a       not run    n/a   13,545
 5   f814aa5, flow c4c6375    8     GDS          +16.0     0         -115.4    0          1     14,445
 6   f814aa5, flow 2768cc4    8     GDS          +25.0     0         -20.9     0          0     14,543
+7   73c9546                  8     GDS          +17.4     0         +2.1      0          0     14,730
 === ======================== ===== ============ ========= ========= ========= ========== ===== ============
 
 Run 4 is CI's own script (``.ci/run``) on a fresh clone of commit 809d44c with an
@@ -25,11 +26,14 @@ empty HOME: 33 minutes with exit 0 (tests 6, synthesis 5, floorplan stages 2,
 global placement 18, early sign-off 2), the floorplan check passing at 53.03%
 of a 183.38 x 190.08 um L.
 
-Runs 1, 3, 5 and 6 are recorded in ``r01_first_placement.rst``,
-``r03_balanced_stages.rst``, ``r05_first_routed.rst`` and
-``r06_second_routed.rst``. Runs 5 and 6 each end in a whole sign-off run;
-``signoff.csv`` holds run 6's main figures, written by ``signoff run
---record``. Hold in run 3 is from global-route parasitics
+Runs 1, 3, 5, 6 and 7 are recorded in ``r01_first_placement.rst``,
+``r03_balanced_stages.rst``, ``r05_first_routed.rst``,
+``r06_second_routed.rst`` and ``r07_third_routed.rst``; the studies on run
+6's block that led to run 7's flow are in ``r07_closure_studies.rst``. Runs
+5, 6 and 7 each end in a whole sign-off run; ``signoff.csv`` holds run 7's
+main figures, written by ``signoff run --record``. Run 7's area is the flow's
+design area after the ECO stage, and its hold is sign-off's worst over both
+modes and all corners (FF). Hold in run 3 is from global-route parasitics
 before any hold repair. Run 2 was the flow as CI runs
 it, through legalized global placement, on the committed RTL: 20.5 minutes on
 6 threads (synthesis 7, floorplan stages 2, global placement 18), after which

@@ -1,0 +1,305 @@
+Acacia-MPR integration
+======================
+
+The SoC top sees ``acacia_mpr`` as one hard macro: an L-shaped block whose
+missing quarter, the notch, belongs to the correlator bank. Its signal pins lie
+on M4 and M5 at the die edge, its supplies are M9 straps, and it comes with an
+abstract LEF, Liberty views at three corners, the final netlist, its SPEF and
+its functional SDC.
+
+Every coordinate and figure below is from run 7 (RTL and flow 73c9546)
+unless a row names another source. The abstract with the OVERLAP shapes was
+written from run 7's final database by the views script. The outline was fixed
+at the second RTL freeze (Acacia-MPR plan, section Floorplan), and the pins are
+placed from the outline and the macro sizes alone, so an RTL change that keeps
+the ports leaves the die, the notch and every pin where they are. Run 7 is not
+signed off: its layout netlist differs from the RTL in 25 registers and its
+supply grid fails the grid check (README, Status), so these views serve the
+top's floorplan and timing budgets, not its sign-off.
+
+Outline
+-------
+
+The die is the rectangle 188.028 x 190.080 um less its top-right quarter. The
+origin is the lower-left corner of the die, and the macro is placed without
+rotation.
+
+=================================== ======================
+Corner of the L                     Position (um)
+=================================== ======================
+lower left                          (0.000, 0.000)
+lower right                         (188.028, 0.000)
+notch, lower right                  (188.028, 95.040)
+notch, inner corner                 (94.014, 95.040)
+notch, upper left                   (94.014, 190.080)
+upper left                          (0.000, 190.080)
+=================================== ======================
+
+The notch is 94.014 x 95.040 um (8,935.1 um2) and the L covers 26,805.3 um2
+of the 35,740.4 um2 rectangle. The block's core keeps 1.08 um from every edge,
+the notch edges included, so no cell of the block lies within 1.08 um of the
+notch.
+
+The abstract LEF is ``CLASS BLOCK`` with ``SIZE 188.028 BY 190.080``. Its
+obstruction section holds:
+
+- two rectangles on the layer ``OVERLAP``, (0, 0) to (188.028, 95.040) and
+  (0, 95.040) to (94.014, 190.080), which together are the L;
+- on M1 to M9 and the threshold-voltage layers, the same L cut back to the
+  block's own shapes, that is (0, 0) to (186.948, 95.040) and (0, 95.040) to
+  (94.014, 189.040).
+
+No obstruction and no pin reaches into the notch, so the top may place and
+route there on every layer. The strips along the east and top edges that the
+obstructions leave free hold none of the block's shapes.
+
+Note that the top's technology LEF must define a layer of ``TYPE OVERLAP``
+named ``OVERLAP``. The kit's technology LEF has this definition commented out.
+OpenROAD then drops the OVERLAP shapes with ODB-0176 and treats the whole
+rectangle as the macro. We saw this with OpenROAD's detailed placer on the run
+6 abstract: a cell placed in the notch was moved 40 um up to the top edge of
+the rectangle, and with the layer defined it stayed where it was.
+
+Signal pins
+-----------
+
+Every signal pin is a rectangle 0.024 um wide on a routing track and 0.192 um
+deep, flush with the edge and reaching into the block. Positions are pin
+centres along the edge. Buses run from bit 0 at the first position to the
+highest bit at the last, evenly spread.
+
+=================== ===== ============================================== ======================
+Edge                Layer Pins                                           Position (um)
+=================== ===== ============================================== ======================
+bottom, y = 0       M5    ``apb_psel``, ``apb_penable``, ``apb_pwrite``  x = 22.188 to 23.820
+bottom, y = 0       M5    ``apb_paddr[15:0]``                            x = 24.588 to 36.636
+bottom, y = 0       M5    ``apb_pwdata[31:0]``                           x = 37.452 to 62.316
+bottom, y = 0       M5    ``apb_prdata[31:0]``                           x = 63.132 to 87.996
+bottom, y = 0       M5    ``apb_pready``, ``apb_pslverr``                x = 88.812, 89.628
+bottom, y = 0       M5    ``pclk``, ``presetn``, ``rst_n``, ``clk``      x = 91.740, 93.276,
+                                                                         94.764, 96.252
+bottom, y = 0       M5    ``m_axis_tready``, ``m_axis_tvalid``,          x = 98.652, 99.948,
+                          ``m_axis_tlast``                               101.244
+bottom, y = 0       M5    ``m_axis_tdata[63:0]``                         x = 102.492 to 183.372
+notch, y = 95.040   M5    ``s_axis_tvalid``, ``s_axis_tready``,          x = 94.812, 95.436,
+                          ``s_axis_tlast``                               96.012
+notch, y = 95.040   M5    ``s_axis_tuser[6:0]``                          x = 96.636 to 100.236
+notch, y = 95.040   M5    ``s_axis_tdata[47:24]``                        x = 101.532 to 124.524
+notch, x = 94.014   M4    ``s_axis_tdata[23:0]``                         y = 96.540 to 119.532
+west, x = 0         M4    ``scan_en``, ``test_mode``                     y = 6.684, 12.012
+west, x = 0         M4    ``scan_in[15:0]``                              y = 17.388 to 97.740
+west, x = 0         M4    ``scan_out[15:0]``                             y = 103.068 to 183.420
+=================== ===== ============================================== ======================
+
+The pins on the notch's horizontal edge lie below it (y = 94.848 to 95.040)
+and those on its vertical edge left of it (x = 93.822 to 94.014), so the bank
+reaches them from inside the notch.
+
+Supply pins
+-----------
+
+``VDD`` and ``VSS`` are the block's M9 straps, 1.6 um wide and vertical. Each
+net has one strap every 6 um, and the two nets alternate 3 um apart. Below
+them, horizontal M8 straps 0.12 um wide tie the M9 straps of each net together.
+M8 lies under the block's obstruction, so the top joins the straps on M9.
+
+======= ========= ===================== ========================================
+Net     Straps    Left edges (um)       Extent in y (um)
+======= ========= ===================== ========================================
+VSS     31        x = 2.28 + 6k         1.04 to 189.04 for k = 0 to 14,
+                                        1.04 to 94.04 for k = 15 to 30
+                                        (from 1.071 for k = 22 to 24)
+VDD     31        x = 5.28 + 6k         1.071 to 189.009 for k = 0 to 14,
+                                        1.071 to 94.04 for k = 15 to 30
+======= ========= ===================== ========================================
+
+Every strap from x = 92.28 eastward stops 1 um below the notch, so no supply
+shape lies in it.
+
+IR drop
+-------
+
+The static drop on each rail may be 3% of the 0.70 V supply for block and top
+together. The drops of the two levels add: the top's drop from its supply to
+the block's M9 straps comes on top of the block's own drop from its straps to
+the cells. The block's figure is from run 6 and was measured with every one of
+its 30 strap shapes on each rail held at the ideal supply, so the top must feed
+every strap. Run 7 has 31 straps on each rail, and its drop has not been
+measured yet.
+
+======= ============ ==================== =====================
+Rail    Limit        Block, run 6         Left for the top
+======= ============ ==================== =====================
+VDD     3% (21.0 mV) 1.28% (8.95 mV)      1.72% (12.0 mV)
+VSS     3% (21.0 mV) 1.38% (9.64 mV)      1.62% (11.4 mV)
+======= ============ ==================== =====================
+
+Run 6's drop was computed at the workload's power of 41.77 mW at TT, of which
+26.43 mW are the SRAMs' Liberty figures (see Estimates below).
+
+Clock latency
+-------------
+
+Both clocks enter on the bottom edge and are buffered inside the block. The
+``pclk`` tree starts with delay buffers that bring its register latency close
+to that of ``clk`` (23.7 ps above it at SS) for the test mode, where one
+tester clock drives both ports. The table gives the latency from the ``clk``
+and ``pclk`` pins to the clock pins of the registers, midway between early and
+late arrival, from an STA run on run 7's final database and the final stage's
+SPEF with ``func`` constraints, one corner loaded per session. The port
+registers are those that capture an AXI4-Stream or APB input or launch an
+output (204 in ``clk``, 83 in ``pclk``). The means over every register equal
+the sign-off tool's clock arrivals for run 7 at every corner.
+
+====== ====== ============================== ============================== ==================
+Corner Clock  Port registers, min/mean/max   Every register, min/mean/max   Liberty view,
+              (ps)                           (ps)                           min/max (ps)
+====== ====== ============================== ============================== ==================
+SS     clk    321.8 / 342.1 / 348.7          282.0 / 336.2 / 378.8          178.2 / 334.1
+TT     clk    235.6 / 252.0 / 256.9          208.5 / 249.3 / 286.9          135.9 / 262.1
+FF     clk    186.7 / 201.2 / 206.5          166.8 / 200.3 / 235.0          110.9 / 220.8
+SS     pclk   352.3 / 358.3 / 363.9          352.3 / 359.9 / 397.5          310.7 / 330.3
+TT     pclk   256.1 / 261.8 / 267.0          256.1 / 262.7 / 279.5          230.8 / 247.3
+FF     pclk   200.3 / 205.9 / 210.9          200.3 / 206.4 / 214.9          184.1 / 198.8
+====== ====== ============================== ============================== ==================
+
+The SRAMs are not counted as registers. Their clock pins are fed ahead of the
+register leaves, at 226.1 to 322.3 ps at SS, and the result buffer, which takes
+``m_axis_tready`` in the cycle it arrives, sees the clock at 309.6 ps.
+
+The last column is the rising-edge ``min_clock_tree_path`` and
+``max_clock_tree_path`` of each Liberty view, which lie 42 to 104 ps below the
+register latencies at SS. The port budgets below count from the mean over every
+register of the clock, so the top balances the bank's tree to that mean.
+
+Port environment
+----------------
+
+The block was closed with the environment below, in both modes. A top that
+drives the ports harder or loads them less stays within it.
+
+============================================ ==============================================
+Item                                         Value
+============================================ ==============================================
+driver on every input                        ``BUFx2_ASAP7_75t_L``
+load on every output                         5.0 fF
+clock uncertainty, both clocks               30 ps setup, 8 ps hold
+on-chip variation                            5% on cells and nets, 10% on the SRAMs
+============================================ ==============================================
+
+The budgets are input and output delays against the mean clock arrival at the
+block's registers (a ``-reference_pin`` at that register), so an input budget
+is the time that the outside may take after the clock edge reaches the block's
+registers.
+
+===================================== ====== ========================= ===================
+Ports                                 Clock  Max delay, in and out     Min delay
+===================================== ====== ========================= ===================
+``s_axis_*``                          clk    340 ps                    0
+``m_axis_*``                          clk    490 ps                    0
+``apb_*``                             pclk   4,500 ps                  0
+``scan_en``, ``test_mode``,           clk    391 ps (40% of the        0
+``scan_in``, ``scan_out``                    period)
+``rst_n``, ``presetn``                own    977.5 ps bound to the     hold not checked
+                                             first synchronizer stage
+===================================== ====== ========================= ===================
+
+In ``shift`` every port but the clocks has 40% of the 10 ns tester period.
+
+Shape port and the correlator bank
+----------------------------------
+
+The bank in the notch drives the shape input, an AXI4-Stream slave port in
+``clk``, from its side of the two notch edges. It must provide:
+
+- ``s_axis_tvalid``, ``s_axis_tdata[47:0]``, ``s_axis_tuser[6:0]`` and
+  ``s_axis_tlast`` from registers in ``clk``, arriving at the pins within
+  340 ps after the clock edge reaches the block's registers (mean arrival) and
+  changing no earlier than that edge;
+- a capture register for ``s_axis_tready`` that needs at most 340 ps from the
+  pin, its setup included;
+- a clock tree balanced to the block's register latency above, since the
+  budgets count from it;
+- the AXI4-Stream handshake of the Acacia-MPR interface (section Shape
+  input): a
+  beat transfers at a rising edge of ``clk`` where ``s_axis_tvalid`` and
+  ``s_axis_tready`` are both high, a packet is 32 beats with ``s_axis_tlast``
+  on the last, and the channel is in ``s_axis_tuser`` of the first beat. As
+  the protocol requires, ``s_axis_tvalid`` stays high and the payload stays
+  stable until the beat is taken. ``s_axis_tready`` is registered and does not
+  depend on ``s_axis_tvalid``.
+
+``s_axis_tdata[23:0]`` enters on the vertical notch edge (M4) and
+``s_axis_tdata[47:24]`` with the control bits on the horizontal one (M5), each
+half beside the input-queue SRAM that stores it. The whole notch is free for
+the bank's cells and routing, and the top's shapes there keep the layer
+spacing to the block's pins on the edges.
+
+The Liberty views give the same port as arcs against the rising edge at the
+block's ``clk`` pin, rise and fall over every shape pin. The block's clock
+latency is inside them, which makes the hold figures large. A bank whose tree
+is balanced to that latency gets them back.
+
+====== =============================== =============================== =============================
+Corner ``s_axis_*`` setup (ps)         ``s_axis_*`` hold (ps)          ``s_axis_tready``, clock to
+                                                                       output at 5.76 fF (ps)
+====== =============================== =============================== =============================
+SS     -170.5 to -123.2                159.3 to 203.0                  467.4 to 474.2
+TT     -135.4 to -108.6                129.1 to 156.6                  342.9 to 344.7
+FF     -112.9 to -95.8                 111.6 to 133.9                  270.1
+====== =============================== =============================== =============================
+
+Timing views
+------------
+
+``make views`` writes the views from the final database. The abstract,
+netlist, SPEF and SDC come from one session, and each Liberty view from a
+session of its own with only its corner's libraries loaded. With several
+corners loaded, ``write_timing_model`` gives the fast view the slow corner's
+clock-to-output, which hides hold misses at the top.
+
+==================================== ===========================================================
+File                                 Content
+==================================== ===========================================================
+``acacia_mpr.lef``                   abstract: pins, supply straps, obstructions cut back to the
+                                     L, OVERLAP shapes of the L
+``acacia_mpr_slow.lib``              ``write_timing_model``, SS, 0.63 V, 100 C
+``acacia_mpr_typical.lib``           ``write_timing_model``, TT, 0.70 V, 0 C
+``acacia_mpr_fast.lib``              ``write_timing_model``, FF, 0.77 V, 25 C
+``acacia_mpr.v``                     final netlist, without fill and tap cells
+``acacia_mpr.spef``                  the final stage's extraction, one RC corner
+``acacia_mpr.sdc``                   ``func`` constraints read on the routed block and written
+                                     out, port budgets as numbers against fixed reference pins
+==================================== ===========================================================
+
+The Liberty views are written in ``func`` with the environment above, except
+that the clock ports have no driving cell. ``write_timing_model`` counts that
+cell's delay into every arc of the view, and the top drives the clocks with its
+own tree. On run 7 at SS, a ``BUFx2_ASAP7_75t_L`` on the clock ports moved
+every setup, hold and clock-to-output arc by 38 to 50 ps. On the data inputs
+the driving cell sets only the slew at the port, and its delay stays out of
+the arcs. Input constraints are scalars, and clock-to-output arcs are tables
+over the output load from 1.44 to 92.16 fF. All three views use the one
+SPEF, since the flow extracts a single RC corner. ``make check-views`` holds
+the views to the netlist's ports, the L and the notch, and the slow
+clock-to-output above the fast one.
+
+Estimates
+---------
+
+The SRAM macros (``fakeram_256x64``, ``fakeram_256x128``,
+``fakeram7_128x64``) have a typical Liberty view only, which the flow and the
+views read at every corner with 10% of derate. The following rest on it and
+are estimates:
+
+- the block's power (26.43 of the 41.77 mW in the workload on run 6), hence
+  its IR drop and the share left to the top;
+- every path into or out of an SRAM at SS and FF inside the block, which the
+  sign-off timing of run 7 covers;
+- the setup and hold arcs of ``m_axis_tready`` at SS and FF, because it
+  reaches the result buffer's chip enable and address in the same cycle as the
+  output stage's load enables. Every other port is registered at the boundary,
+  and its arcs pass no SRAM.
+
+The SRAMs also have no layout, so their cells are empty in the block's GDS,
+and the top's DRC and LVS see nothing inside them.
