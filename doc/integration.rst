@@ -7,7 +7,7 @@ on M4 and M5 at the die edge, its supplies are M9 straps, and it comes with an
 abstract LEF, Liberty views at three corners, the final netlist, its SPEF and
 its functional SDC.
 
-Every coordinate and figure below is from run 7 (RTL and flow 73c9546)
+Every coordinate and figure below is from run 7 (RTL of d072876, flow of 34e08fd)
 unless a row names another source. The abstract with the OVERLAP shapes was
 written from run 7's final database by the views script. The outline was fixed
 at the second RTL freeze (Acacia-MPR plan, section Floorplan), and the pins are

@@ -1,7 +1,7 @@
 Run 7: the frozen least-squares RTL, routed, and whole sign-off
 ===============================================================
 
-Run 7 is one ``make signoff`` on a clean clone of commit 73c9546 (the RTL of
+Run 7 is one ``make signoff`` on a clean clone of an earlier checkout, not kept (the RTL of
 the least-squares amplitude, the outline fixed at 188.028 x 190.080 um, and
 the flow with the post-route ECO stage), on 8 threads beside other work:
 synthesis 5.2 minutes, floorplan stages 2.3, global placement 20.6,
@@ -11,7 +11,7 @@ fill 1.2, final 4.1, GDS 0.4. The make was stopped once the GDS was written
 and started again as ``make signoff RECORD=--record``, which rebuilt nothing
 and ran the own checks and the whole sign-off run.
 
-The head's RTL (db1778b) differs from 73c9546 only in the peak search's
+The RTL of d072876 differs from the run's only in the peak search's
 carry-save tree function, whose two whole-array copies became loops because
 Icarus rejects them. Both texts synthesize to the same netlist apart from
 source-line attributes (compared line by line with those attributes left
@@ -139,13 +139,13 @@ just below the notch edge.
 960.1 ps for the power stage. Without it the spread is 148.7 ps. The fix is
 in the RTL: more of the update's work in the fetch stage.
 
-**Own X-check in the clone.** Icarus rejects 73c9546's whole-array copies
+**Own X-check in the clone.** Icarus rejects the run's whole-array copies
 (``the type of the variable 'rows' doesn't match the context type``); on the
 head the X-check passes.
 
 Not run or not checked
 ----------------------
 
-The head (db1778b) itself was not rebuilt: its RTL text differs from the
+The RTL of d072876 itself was not rebuilt: its RTL text differs from the
 run's, so its stamps would rebuild every stage. No attempt was made in this
 session to rebuild after the findings above.

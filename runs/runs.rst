@@ -18,13 +18,17 @@ Run Netlist                  Lanes Stage        WNS (ps)  TNS (ns)  Hold (ps) Ov
 4   809d44c                  8     global place n/a       n/a       n/a       not run    n/a   13,545
 5   f814aa5, flow c4c6375    8     GDS          +16.0     0         -115.4    0          1     14,445
 6   f814aa5, flow 2768cc4    8     GDS          +25.0     0         -20.9     0          0     14,543
-7   73c9546                  8     GDS          +17.4     0         +2.1      0          0     14,730
+7   d072876*                 8     GDS          +17.4     0         +2.1      0          0     14,730
 === ======================== ===== ============ ========= ========= ========= ========== ===== ============
 
 Run 4 is CI's own script (``.ci/run``) on a fresh clone of commit 809d44c with an
 empty HOME: 33 minutes with exit 0 (tests 6, synthesis 5, floorplan stages 2,
 global placement 18, early sign-off 2), the floorplan check passing at 53.03%
 of a 183.38 x 190.08 um L.
+
+\* Run 7 ran on an earlier checkout, not kept, whose RTL synthesizes to
+d072876's netlist apart from source-line attributes and whose flow is
+34e08fd's without the rule that keeps each scan chain's last stage last.
 
 Runs 1, 3, 5, 6 and 7 are recorded in ``r01_first_placement.rst``,
 ``r03_balanced_stages.rst``, ``r05_first_routed.rst``,

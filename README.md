@@ -10,7 +10,8 @@ samples that its delay reads. It is one flat ASAP7 block, `acacia_mpr`, at
 
 ![Routed layout](runs/routed.png)
 
-The picture is the routed and filled block of run 7 (RTL and flow 73c9546):
+The picture is the routed and filled block of run 7 (RTL of d072876, flow of
+34e08fd without the chain order's last-stage rule; see below):
 the L of 188.028 x 190.080 um with the notch at the top right, left
 to the correlator bank, the two template SRAMs stacked on the west edge, the
 input-queue SRAMs below the inner corner, the result buffer on the bottom edge,
@@ -18,15 +19,14 @@ and the shape-input pins on the two notch edges.
 
 ## Status
 
-The block is **not signed off**. The RTL is frozen: the least-squares
-amplitude (258dd2c) is the last functional change, and the two commits after
-it rewrite the peak search's carry-save tree for simulation speed (73c9546,
-db1778b) with the same synthesized netlist apart from source-line attributes.
-The outline was fixed from the frozen netlist at 54%. Run 7 built the block
-with `make signoff` on a clean clone of 73c9546 and judged it with one whole
-sign-off run, after the sign-off configuration, the open-items list, the
-Makefile's `RECORD` option and the mutant proof files were copied in from
-later commits (none of them an input of a flow stage): SIGNOFF FAIL, with 20 checks passing (setup and hold in both
+The block is **not signed off**. The RTL is frozen at d072876 (the
+least-squares amplitude is its last functional change). The outline was fixed
+from the frozen netlist at 54%. Run 7 built the block with `make signoff` on a
+clean clone of an earlier checkout, not kept, whose RTL differs from d072876 only in the
+text of the peak search's carry-save tree function (two whole-array copies,
+now loops, with the same synthesized netlist apart from source-line
+attributes) and whose flow is 34e08fd's without the rule that keeps each scan
+chain's last stage last, and judged it with one whole sign-off run: SIGNOFF FAIL, with 20 checks passing (setup and hold in both
 modes at every corner among them) and gatesim, equiv, rtl, grid, power, ir,
 drc, lvs and faults failing. What remains open is listed in
 `signoff/pending` with its figure, and `runs/r07_third_routed.rst` records the
@@ -34,25 +34,25 @@ run.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| throughput (`FIGURE shapes_per_s`) | at least 96,000 | 123,632 | run 7, 73c9546 |
-| loop turnaround | at most 28 cycles | 20 (285 turnarounds in `workload`, `stops` and `edges`, own harness; RTL assertion in every bench run) | run 7, 73c9546 |
-| `LANES` | 8 to 16, nearest 50,000 placed cells | 8 (68,072 synthesized cells, 74,309 placed with tree, hold and repair buffers) | run 7, 73c9546 |
-| amplitude at the window edges | within one unit of the least-squares projection | exact rounding of C x 2^10 / E[d*] (model against exact rationals at every d*, bench run `edges`) | 258dd2c |
-| setup, both modes, SS to FF | no negative slack | met: func +17.4 ps at SS, +197.3 ps at TT, +244.6 ps at FF; shift +4.73 ns | run 7, 73c9546 |
-| hold, both modes, SS to FF | no negative slack | met: +7.2 ps at SS, +6.6 ps at TT, +2.1 ps at FF | run 7, 73c9546 |
+| throughput (`FIGURE shapes_per_s`) | at least 96,000 | 123,632 | run 7 |
+| loop turnaround | at most 28 cycles | 20 (285 turnarounds in `workload`, `stops` and `edges`, own harness; RTL assertion in every bench run) | run 7 |
+| `LANES` | 8 to 16, nearest 50,000 placed cells | 8 (68,072 synthesized cells, 74,309 placed with tree, hold and repair buffers) | run 7 |
+| amplitude at the window edges | within one unit of the least-squares projection | exact rounding of C x 2^10 / E[d*] (model against exact rationals at every d*, bench run `edges`) | d072876 |
+| setup, both modes, SS to FF | no negative slack | met: func +17.4 ps at SS, +197.3 ps at TT, +244.6 ps at FF; shift +4.73 ns | run 7 |
+| hold, both modes, SS to FF | no negative slack | met: +7.2 ps at SS, +6.6 ps at TT, +2.1 ps at FF | run 7 |
 | hold buffers, clock skew | no bar of the specification | 5,590 hold buffers (7.5% of cells, 4,409 on scan hops); clk latency 301.7 to 403.5 ps at SS (mean 359.5), pclk mean 382.0 ps | run 7, own `clock_report.tcl` |
-| slew, capacitance, fanout | the kit's limits | met | run 7, 73c9546 |
-| pipeline-stage spread, routed | within 195.5 ps | **291.5 ps, missed** (update fetch 668.6 ps, power 960.1 ps) | run 7, 73c9546 |
-| utilization of the L at floorplan | 54% at RTL freeze | 53.88% of a 25,993.2 um2 L core (routed 56.67%) | run 7, 73c9546 |
-| SLVT share of cells | at most 35% | 12.09% | run 7, 73c9546 |
-| static IR drop | 3% per rail | not measured in run 7, since the workload fails on its final netlist (run 6: 1.38%, 9.6 mV, an estimate on the SRAMs' Liberty power) | run 7, 73c9546 |
-| global-route overflow | none | 0 (20.40% of tracks) | run 7, 73c9546 |
-| router markers, DRC, LVS | none | router 0; **DRC: 8,515 markers in the 76 windows read** (M2.A.1 and V1.M2.EN.2 at supply landings, M1.A.1, V1.S.3; V1.M1.EN.1 none); **LVS: 2 supply opens** | run 7, 73c9546 |
-| supply grid connected | every rail | **1,001 rails and landings a net cut off in the grid check** (the router's via stretch, now removed) | run 7, 73c9546 |
-| layout netlist equal to the RTL | every register | **25 registers differ** (lane broadcast bits 9 to 11, one power snapshot bit) | run 7, 73c9546 |
-| scan | 16 chains within 2%, shift and capture | 524 to 527 flops, 8 lockup latches; shift of every chain and capture of 8,214 registers with 0 mismatches | run 7, 73c9546 |
-| bench, coverage, mutants | every run; 90% of lines and branches; 85% of 30 and 70% of 20 caught | 16 of 16 items; 99.73% lines, 99.33% branches; 29 of 30, control 20 of 20; bench 34.9 s of simulation | db1778b |
-| power in the workload | recorded | not measured in run 7 (run 6: 41.77 mW, 26.43 mW of it the SRAMs' Liberty figures) | run 7, 73c9546 |
+| slew, capacitance, fanout | the kit's limits | met | run 7 |
+| pipeline-stage spread, routed | within 195.5 ps | **291.5 ps, missed** (update fetch 668.6 ps, power 960.1 ps) | run 7 |
+| utilization of the L at floorplan | 54% at RTL freeze | 53.88% of a 25,993.2 um2 L core (routed 56.67%) | run 7 |
+| SLVT share of cells | at most 35% | 12.09% | run 7 |
+| static IR drop | 3% per rail | not measured in run 7, since the workload fails on its final netlist (run 6: 1.38%, 9.6 mV, an estimate on the SRAMs' Liberty power) | run 7 |
+| global-route overflow | none | 0 (20.40% of tracks) | run 7 |
+| router markers, DRC, LVS | none | router 0; **DRC: 8,515 markers in the 76 windows read** (M2.A.1 and V1.M2.EN.2 at supply landings, M1.A.1, V1.S.3; V1.M1.EN.1 none); **LVS: 2 supply opens** | run 7 |
+| supply grid connected | every rail | **1,001 rails and landings a net cut off in the grid check** (the router's via stretch, now removed) | run 7 |
+| layout netlist equal to the RTL | every register | **25 registers differ** (lane broadcast bits 9 to 11, one power snapshot bit) | run 7 |
+| scan | 16 chains within 2%, shift and capture | 524 to 527 flops, 8 lockup latches; shift of every chain and capture of 8,214 registers with 0 mismatches | run 7 |
+| bench, coverage, mutants | every run; 90% of lines and branches; 85% of 30 and 70% of 20 caught | 16 of 16 items; 99.73% lines, 99.33% branches; 29 of 30, control 20 of 20; bench 34.9 s of simulation | d072876 |
+| power in the workload | recorded | not measured in run 7 (run 6: 41.77 mW, 26.43 mW of it the SRAMs' Liberty figures) | run 7 |
 
 The block is flat, so the sign-off tool's timing of it is already flat timing
 and no script of ours crosses levels. The drc check reads a sample of the
@@ -91,13 +91,13 @@ What is open, in the order to burn it down:
   than in run 6; the fix is an RTL rebalancing toward the fetch stage;
 - one surviving mutant in the peak search, neither caught nor proved (the
   proof ends undecided at 1,620 s);
-- the clean-checkout `make signoff` of the head itself: run 7 ran on 73c9546,
-  whose RTL text differs from the head's in one function.
+- the clean-checkout `make signoff` of the head itself: run 7 ran on an
+  earlier checkout whose RTL text differs from the head's in one function.
 
 CI (`.ci/run`) runs the tests beside the flow through detailed placement and
 the placed checks: 26.8 minutes with exit 0 on a clean
-clone of 03d941c with an empty HOME (32.5 minutes on 88830b4 beside the run 7
-sign-off), against 35 to 43 minutes before the tests ran beside the flow.
+clone of an earlier checkout with the CI script of 34e08fd and an empty HOME
+(32.5 minutes beside the run 7 sign-off), against 35 to 43 minutes before the tests ran beside the flow.
 Global placement, 16 to 19 minutes of it, is the critical path.
 
 ## The project's own checks
@@ -106,7 +106,7 @@ Global placement, 16 to 19 minutes of it, is the critical path.
 seen to fail on a bad input (the `[[fault]]` entries of the sign-off
 configuration). In run 7 every one passed but the stage spread (291.5 ps) and
 the reset X-check, whose Icarus compile rejects the whole-array copies of
-73c9546's peak-search text; on the head (db1778b) the X-check passes.
+run 7's peak-search text; on the head (d072876) the X-check passes.
 
 | Check | Script |
 |---|---|
