@@ -133,10 +133,12 @@ place-timing: $(FLOW_BUILD)/3_place.odb flow/timing.tcl constraints/func.sdc
 # TESTS
 # The model's unit tests, then the sign-off tool's function checks on the RTL.
 .PHONY: test test-model test-bench vectors
+TEST_PYTHON ?= python3
+
 test: test-model test-bench
 
 test-model:
-	python3 -B -m pytest -q -p no:cacheprovider model/tests
+	$(TEST_PYTHON) -B -m pytest -q -p no:cacheprovider model/tests
 
 # CI runs the tests beside the flow, so it gives them fewer cores than the machine has.
 TEST_CORES ?= $(shell nproc)
