@@ -533,13 +533,12 @@ divide              ``u_scale_subtract/divide_*``                          absol
 amplitude           ``u_scale_subtract/amplitude_*``                       rounding with the sign folded in, saturation to
                                                                            16 bits
 update fetch        ``u_template_store/g_buffer*.entry*``,                 template SRAM read, selection of the stride-4
-                    ``u_template_store/g_buffer*.shifted*``,               phase, alignment to the first tap, buffer fill
-                    ``u_template_store/g_buffer*.digits*``                 or shift, Booth recoding of the four samples
-                                                                           entering the buffer head
-update multiply     ``u_scale_subtract/update_product_*``,                 16x8 products from the head's Booth digits
-                    ``u_scale_subtract/update_residual_q*``                with the rounding constant reduced to a
-                                                                           carry-save pair each; group read of the
-                                                                           residual file
+                    ``u_template_store/g_buffer*.shifted*``                phase, alignment to the first tap, buffer fill
+                                                                           or shift
+update multiply     ``u_scale_subtract/update_product_*``,                 Booth recoding of the four samples at the buffer
+                    ``u_scale_subtract/update_residual_q*``                head, 16x8 products with the rounding constant
+                                                                           reduced to a carry-save pair each; group read of
+                                                                           the residual file
 update subtract     ``u_residual_rf/g_group*.group_taps*``                 sum of each pair, saturation of the update,
                                                                            subtract, saturation, group write
 =================== ====================================================== =====================================================

@@ -181,7 +181,7 @@ module acacia_mpr #(
   // TEMPLATE STORE
   logic [8*LANES-1:0] lane_samples;
   logic               update_shift;
-  logic [55:0]        update_digits;
+  logic [31:0]        update_samples;
 
   mpr_template_store #(
     .LANES (LANES)
@@ -200,7 +200,7 @@ module acacia_mpr #(
     .fetch_start    (update_start),
     .peak_delay     (peak_delay),
     .update_shift   (update_shift),
-    .update_digits  (update_digits)
+    .update_samples (update_samples)
   );
 
   // RESIDUAL FILE
@@ -283,7 +283,7 @@ module acacia_mpr #(
     .amplitude_saturated (amplitude_saturated),
     .update_start        (update_start),
     .update_shift        (update_shift),
-    .update_digits       (update_digits),
+    .update_samples      (update_samples),
     .residual_group      (residual_group),
     .residual_taps       (residual_taps),
     .update_saturated    (update_saturated),

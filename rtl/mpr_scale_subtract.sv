@@ -14,7 +14,7 @@ module mpr_scale_subtract (
 
   input  logic        update_start,
   output logic        update_shift,       // update buffer advances by four taps, one cycle ahead
-  input  logic [55:0] update_digits,      // Booth digits of the next four samples
+  input  logic [31:0] update_samples,
   output logic [3:0]  residual_group,     // residual file read, one cycle ahead
   input  logic [95:0] residual_taps,
   output logic        update_saturated,   // any clamp in the update of the current path
@@ -176,11 +176,27 @@ module mpr_scale_subtract (
   assign residual_group = multiply_group_next;
 
   // UPDATE MULTIPLY
-  // Each sample arrives as four radix-4 Booth digits {negative, double,
+  // Each sample is recoded into four radix-4 Booth digits {negative, double,
   // single}, with the sign and a nonzero flag for the rounding. The multiply
   // reduces the four rows, their carry-in bits and the rounding constant to a
   // carry-save pair, and the subtract stage adds the pair and saturates. Sums
   // are kept modulo 2^24, which holds every biased product.
+  function automatic logic [13:0] booth_encode(input logic [7:0] sample);
+    logic [8:0] extended;
+    logic [2:0] bits;
+    logic [3:0] single;
+    logic [3:0] double;
+    logic [3:0] negative;
+    extended = {sample, 1'b0};
+    for (int k = 0; k < 4; k++) begin
+      bits = extended[2*k +: 3];
+      single[k] = bits[1] ^ bits[0];
+      double[k] = bits == 3'b011 || bits == 3'b100;
+      negative[k] = bits[2];
+    end
+    return {sample != 8'd0, sample[7], negative, double, single};
+  endfunction
+
   function automatic logic [47:0] update_carry_save(input logic [23:0] a, input logic [23:0] b, input logic [23:0] c);
     return {((a & b) | (a & c) | (b & c)) << 1, a ^ b ^ c};
   endfunction
@@ -222,7 +238,7 @@ module mpr_scale_subtract (
     return {1'b0, rounded_update[11:0]};
   endfunction
 
-  logic [13:0] operand_digits [4];
+  logic [13:0] update_digits [4];
   logic [43:0] update_product_i [4];
   logic [43:0] update_product_q [4];
   logic [95:0] update_residual_q;
@@ -233,7 +249,7 @@ module mpr_scale_subtract (
   assign amplitude_zero_q = amplitude_q == 16'd0;
 
   for (genvar q = 0; q < 4; q++) begin : g_digits
-    assign operand_digits[q] = update_digits[14*q +: 14];
+    assign update_digits[q] = booth_encode(update_samples[8*q +: 8]);
   end
 
   // The products and the residual group are registered in every cycle, so
@@ -242,10 +258,10 @@ module mpr_scale_subtract (
   always_ff @(posedge clk) begin
     update_residual_q <= residual_taps;
     for (int q = 0; q < 4; q++) begin
-      update_product_i[q] <= booth_product(operand_digits[q], amplitude_i,
-                                           (operand_digits[q][12] ^ amplitude_i[15]) && operand_digits[q][13] && !amplitude_zero_i);
-      update_product_q[q] <= booth_product(operand_digits[q], amplitude_q,
-                                           (operand_digits[q][12] ^ amplitude_q[15]) && operand_digits[q][13] && !amplitude_zero_q);
+      update_product_i[q] <= booth_product(update_digits[q], amplitude_i,
+                                           (update_digits[q][12] ^ amplitude_i[15]) && update_digits[q][13] && !amplitude_zero_i);
+      update_product_q[q] <= booth_product(update_digits[q], amplitude_q,
+                                           (update_digits[q][12] ^ amplitude_q[15]) && update_digits[q][13] && !amplitude_zero_q);
     end
   end
 

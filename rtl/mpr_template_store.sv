@@ -20,7 +20,7 @@ module mpr_template_store #(
   input  logic                 fetch_start,
   input  logic [7:0]           peak_delay,
   input  logic                 update_shift,    // one cycle ahead of the shift
-  output logic [55:0]          update_digits    // Booth digits of t[j(k, d*)] for the next four taps
+  output logic [31:0]          update_samples   // t[j(k, d*)] for the next four taps
 );
 
   localparam int FETCH_READS = 9;
@@ -196,32 +196,12 @@ module mpr_template_store #(
 
   assign fetch_window = 88'({24'd0, fetch_samples, 24'd0} >> {fetch_offset, 3'b000});
 
-  // The four entries at the head hold their samples as radix-4 Booth digits
-  // {nonzero, sign, negative, double, single}, so that the update multiply
-  // starts from the recoded operand.
-  function automatic logic [13:0] booth_encode(input logic [7:0] sample);
-    logic [8:0] extended;
-    logic [2:0] bits;
-    logic [3:0] single;
-    logic [3:0] double;
-    logic [3:0] negative;
-    extended = {sample, 1'b0};
-    for (int k = 0; k < 4; k++) begin
-      bits = extended[2*k +: 3];
-      single[k] = bits[1] ^ bits[0];
-      double[k] = bits == 3'b011 || bits == 3'b100;
-      negative[k] = bits[2];
-    end
-    return {sample != 8'd0, sample[7], negative, double, single};
-  endfunction
-
   for (genvar e = 0; e < BUFFER_ENTRIES; e++) begin : g_buffer
+    logic [7:0] entry;
     logic [7:0] shifted;
     logic [7:0] leading;
-    logic [7:0] next_entry;
     logic       fill_own;
     logic       fill_leading;
-    logic       load;
 
     if (e + 4 < BUFFER_ENTRIES) begin : g_shift
       assign shifted = update_buffer[8*(e+4) +: 8];
@@ -244,34 +224,21 @@ module mpr_template_store #(
     end
 
     assign fill_own = fetch_read_q && fetch_index_q == 4'(e / 8);
-    assign load = fill_leading || fill_own || shift_enable[e/8];
-    assign next_entry = fill_leading ? leading
-                      : fill_own ? fetch_window[8*(e%8 + 3) +: 8]
-                      : shifted;
 
-    if (e < 4) begin : g_head
-      logic [13:0] digits;
-
-      always_ff @(posedge clk) begin
-        if (load) begin
-          digits <= booth_encode(next_entry);
-        end
+    always_ff @(posedge clk) begin
+      if (fill_leading) begin
+        entry <= leading;
+      end else if (fill_own) begin
+        entry <= fetch_window[8*(e%8 + 3) +: 8];
+      end else if (shift_enable[e/8]) begin
+        entry <= shifted;
       end
-
-      assign update_buffer[8*e +: 8] = 8'd0;
-      assign update_digits[14*e +: 14] = digits;
-    end else begin : g_sample
-      logic [7:0] entry;
-
-      always_ff @(posedge clk) begin
-        if (load) begin
-          entry <= next_entry;
-        end
-      end
-
-      assign update_buffer[8*e +: 8] = entry;
     end
+
+    assign update_buffer[8*e +: 8] = entry;
   end
+
+  assign update_samples = update_buffer[31:0];
 
   // CHECKS
   always_ff @(posedge clk) begin

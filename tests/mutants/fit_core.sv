@@ -96,7 +96,7 @@ module mpr_fit_core #(
   // TEMPLATE STORE
   logic [8*LANES-1:0] lane_samples;
   logic               update_shift;
-  logic [55:0]        update_digits;
+  logic [31:0]        update_samples;
 
   mpr_template_store #(
     .LANES (LANES)
@@ -115,7 +115,7 @@ module mpr_fit_core #(
     .fetch_start    (update_start),
     .peak_delay     (peak_delay),
     .update_shift   (update_shift),
-    .update_digits  (update_digits)
+    .update_samples (update_samples)
   );
 
   // LANE ARRAY
@@ -174,7 +174,7 @@ module mpr_fit_core #(
     .amplitude_saturated (amplitude_saturated),
     .update_start        (update_start),
     .update_shift        (update_shift),
-    .update_digits       (update_digits),
+    .update_samples      (update_samples),
     .residual_group      (residual_group),
     .residual_taps       (residual_taps),
     .update_saturated    (update_saturated),
