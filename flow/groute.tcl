@@ -5,6 +5,26 @@ source flow/scan_timing.tcl
 source $::env(FASTROUTE_TCL)
 set_propagated_clock [all_clocks]
 
+# V1 ENCLOSURE FOR THE ROUTER
+# The technology gives V1 no enclosure rule, so pin access lands pdngen's M1 to M2 supply via, whose M1 pad is the
+# cut alone, at the end of an 18 nm pin bar (V1.M1.EN.1). The router checks an enclosure rule only for a cut class,
+# so both are added to the database here, after the grid is built: with the rule in the technology LEF pdngen
+# inserts no M1 to M9 stack at all. Every later stage reads the rule from this database.
+set v1_layer [[ord::get_db_tech] findLayer V1]
+if {[llength [$v1_layer getTechLayerCutEnclosureRules]] == 0} {
+    set v1_class [odb::dbTechLayerCutClassRule_create $v1_layer V1_18]
+    $v1_class setWidth [ord::microns_to_dbu 0.018]
+
+    # Type 0 is the plain rule: 2 nm of M1 on two opposite sides of the cut, none needed on the other two.
+    set v1_enclosure [odb::dbTechLayerCutEnclosureRule_create $v1_layer]
+    $v1_enclosure setType 0
+    $v1_enclosure setCutClass $v1_class
+    $v1_enclosure setCutClassValid 1
+    $v1_enclosure setBelow 1
+    $v1_enclosure setFirstOverhang [ord::microns_to_dbu 0.002]
+    $v1_enclosure setSecondOverhang 0
+}
+
 # GLOBAL ROUTE
 pin_access
 global_route -congestion_iterations 30 -verbose \
