@@ -124,9 +124,36 @@ global_route -end_incremental -congestion_report_file $::env(FLOW_REPORTS)/eco_c
 global_connect
 
 # DETAILED ROUTE
-detailed_route -droute_end_iter 64 -verbose 1 \
-    -output_drc $::env(FLOW_REPORTS)/eco_drc.rpt \
-    -output_maze $::env(FLOW_BUILD)/logs/eco_maze.log
+# The router can stop on a pin without an access point (DRT-1231) on a net that the ECO did not touch, when a new
+# cell takes the point that the pin's wire used. The wires of the nets it names are then destroyed as well and the
+# route is run again.
+for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {
+        detailed_route -droute_end_iter 64 -verbose 1 \
+            -output_drc $::env(FLOW_REPORTS)/eco_drc.rpt \
+            -output_maze $::env(FLOW_BUILD)/logs/eco_maze.log
+    } message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+        break
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+    if {![string match *DRT-1231* $message] || [llength $pins] == 0 || $attempt == 3} {
+        error "ECO detailed route, attempt $attempt: $message"
+    }
+    foreach {line pin_name} $pins {
+        set iterm [$block findITerm $pin_name]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            error "ECO detailed route: no net on $pin_name"
+        }
+        set wire [[$iterm getNet] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        puts "attempt $attempt: [[$iterm getNet] getName] on $pin_name routed again"
+    }
+}
 set markers [detailed_route_num_drvs]
 puts "router markers: $markers"
 if {$markers > 0} {
