@@ -344,6 +344,164 @@ def print_trace(path, steps, replayed, latches):
         previous = values
 
 
+# ASSUME-GUARANTEE
+# A harness instantiates the scope module and its mutant, renamed with the
+# suffix _mutant, assumes what the rest of the design guarantees and asserts
+# equivalence. Each guarantee is a harness of the unmutated RTL. Asserts
+# compiled out by PROPERTY_ONLY are induction lemmas, so a failed proof is
+# searched again for a trace without them.
+def renamed_mutant(mutated, scope, work):
+    text, count = re.subn(rf"^(\s*module\s+){scope}\b", rf"\g<1>{scope}_mutant", mutated.read_text(), flags=re.M)
+    if count != 1:
+        undecided(f"module {scope} not found once in {mutated.name}")
+    copy = work / f"{scope}_mutant.sv"
+    copy.write_text(text)
+    return copy
+
+
+def harness_top(harness):
+    modules = module_names(harness.read_text())
+    if len(modules) != 1:
+        undecided(f"{harness} defines {len(modules)} modules, not one")
+    return modules[0]
+
+
+def sby_config(mode, top, files, macros, cuts, latches, depth, timeout, engines, defines=()):
+    options = "".join(f"--blackboxed-module {macro} " for macro in macros)
+    options += "".join(f"-D {define} " for define in defines)
+    # Only the harness asserts. The RTL's own assertions are removed, like
+    # --ignore-assertions does for the miter.
+    script = [
+        f"read_slang {options}--top {top} " + " ".join(file.name for file in files),
+        f"hierarchy -top {top}",
+        f"chformal -remove t:$check a:src={files[-1].name}:* %d",
+        "proc",
+        "flatten",
+    ]
+    if macros:
+        script.append("cutpoint -blackbox")
+    if cuts:
+        script.append("opt")
+    script += [f"cutpoint w:{cut}" for cut in cuts]
+    # Memories are mapped to registers, so that they start at zero too.
+    script += [f"prep -top {top}", "memory_map", "opt_clean", "setundef -undriven -zero -init"]
+    names = [file.name for file in files]
+    if len(set(names)) != len(names):
+        undecided("two sources of the harness share a file name")
+    return "\n".join([
+        "[options]",
+        f"mode {mode}",
+        f"depth {depth}",
+        f"timeout {timeout}",
+        "multiclock on" if latches else "",
+        "",
+        "[engines]",
+        *engines,
+        "",
+        "[script]",
+        *script,
+        "",
+        "[files]",
+        *[str(file) for file in files],
+        "",
+    ])
+
+
+def harness_latches(top, files, macros, work, name, timeout):
+    options = "".join(f"--blackboxed-module {macro} " for macro in macros)
+    lines = [
+        f"read_slang {options}--top {top} " + " ".join(str(file) for file in files),
+        f"hierarchy -top {top}",
+        "proc",
+        "select -count t:$dlatch t:$adlatch t:$dlatchsr",
+    ]
+    counts = re.findall(r"(\d+) objects\.", yosys(lines, name, work, timeout))
+    if len(counts) != 1:
+        undecided(f"latch count not found in {name}.log")
+    return int(counts[0]) > 0
+
+
+def sby(name, config, work, timeout):
+    (work / f"{name}.sby").write_text(config)
+    status = run(["sby", "-f", f"{name}.sby"], work / f"{name}.log", work, timeout + 120)
+    log = (work / f"{name}.log").read_text()
+    done = re.findall(r"DONE \((PASS|FAIL|UNKNOWN|TIMEOUT|ERROR)", log)
+    if status is None or len(done) != 1:
+        return "UNKNOWN", log
+    return done[0], log
+
+
+def sweep(name, work, timeout):
+    # Signal correspondence under the assumptions merges the registers that
+    # two copies of the same logic hold in common, which k-induction and
+    # PDR alone do not find in time, and PDR then proves what is left.
+    aig = work / name / "model" / "design_aiger.aig"
+    if not aig.is_file():
+        return "UNKNOWN"
+    command = f"read_aiger {aig}; strash; scorr -c; print_stats; fold; pdr -T {timeout}"
+    status = run(["yosys-abc", "-c", command], work / f"{name}_sweep.log", work, timeout + 120)
+    log = (work / f"{name}_sweep.log").read_text()
+    if status == 0 and re.search(r"^Property proved\.", log, flags=re.M) and "asserted in frame" not in log:
+        return "PASS"
+    return "UNKNOWN"
+
+
+def failed_asserts(log):
+    return sorted(set(re.findall(r"failed assertion \S+ at (\S+) step (\d+)", log)))
+
+
+def assume_guarantee(arguments, scope, gold_files, mutated, macros, work):
+    prove_engines = ["smtbmc yices", "abc pdr"]
+    mutant = renamed_mutant(mutated, scope, work)
+    design = gold_files
+
+    # EQUIVALENCE UNDER THE GUARANTEES
+    harness = arguments.env.resolve()
+    top = harness_top(harness)
+    files = design + [mutant, harness]
+    latches = harness_latches(top, files, macros, work, "env_latches", arguments.timeout)
+    config = sby_config("prove", top, files, macros, arguments.cut, latches, arguments.depth,
+                        arguments.timeout, prove_engines)
+    result, log = sby("env", config, work, arguments.timeout)
+    print(f"{harness.name}: {result} ({top}, k-induction to depth {arguments.depth} or PDR)")
+    if result != "PASS":
+        config = sby_config("bmc", top, files, macros, arguments.cut, latches, arguments.bmc_depth,
+                            arguments.timeout, ["abc bmc3"], ["PROPERTY_ONLY"])
+        trace_result, trace_log = sby("env_trace", config, work, arguments.timeout)
+        failed = failed_asserts(trace_log)
+        if trace_result == "FAIL" and failed:
+            print(f"counterexample: {work / 'env_trace' / 'engine_0' / 'trace.vcd'}, inputs kept to the assumptions of {harness.name}")
+            for place, step in failed:
+                print(f"  assertion {place} fails in step {step}")
+            print("NOT EQUIVALENT")
+            sys.exit(1)
+        undecided(f"{harness.name} ended {result} and BMC to depth {arguments.bmc_depth} ended {trace_result}, "
+                  f"see {work / 'env.log'}")
+
+    # GUARANTEES OF THE UNMUTATED DESIGN
+    for number, guarantee in enumerate(arguments.guarantee):
+        guarantee = guarantee.resolve()
+        top = harness_top(guarantee)
+        name = f"guarantee_{number}"
+        files = design + [guarantee]
+        latches = harness_latches(top, files, macros, work, f"{name}_latches", arguments.timeout)
+        config = sby_config("prove", top, files, macros, [], latches, arguments.depth, arguments.timeout,
+                            prove_engines)
+        result, log = sby(name, config, work, arguments.timeout)
+        if result not in ("PASS", "FAIL"):
+            result = "PASS after scorr" if sweep(name, work, arguments.timeout) == "PASS" else result
+        print(f"{guarantee.name}: {result} ({top})")
+        if result == "FAIL":
+            for place, step in failed_asserts(log):
+                print(f"  assertion {place} fails in step {step}")
+        if not result.startswith("PASS"):
+            undecided(f"guarantee {guarantee.name} is not proved, see {work / (name + '.log')}")
+
+    print(f"proof: {harness.name} and {len(arguments.guarantee)} guarantees, see {work}")
+    print("PROVED EQUIVALENT")
+    sys.exit(0)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("mutant", type=Path, help="patch against rtl/, or a mutated copy of one rtl/ file")
@@ -352,6 +510,15 @@ def main():
                         help="another source read by both versions, such as a scope module")
     parser.add_argument("--timeout", type=int, default=900, help="seconds for each tool (default 900)")
     parser.add_argument("--work", type=Path, help="work folder (default build/mutant_equiv/NAME)")
+    parser.add_argument("--env", type=Path,
+                        help="harness of the scope module and its mutant that assumes the guarantees")
+    parser.add_argument("--guarantee", type=Path, action="append", default=[],
+                        help="harness of the unmutated RTL that asserts what --env assumes")
+    parser.add_argument("--cut", action="append", default=[],
+                        help="wire of the --env harness whose driver becomes a free input")
+    parser.add_argument("--depth", type=int, default=8, help="k-induction depth with --env (default 8)")
+    parser.add_argument("--bmc-depth", type=int, default=24,
+                        help="BMC depth for a trace with --env (default 24)")
     arguments = parser.parse_args()
 
     for tool in ("yosys", "yosys-abc", "sby", "yosys-smtbmc", "yices-smt2", "patch"):
@@ -377,6 +544,11 @@ def main():
             undecided(f"{mutated.name} defines {len(modules)} modules, so give --scope")
         scope = modules[0]
     print(f"mutant {arguments.mutant}, outputs of {scope} compared, work folder {work}")
+    if arguments.env:
+        for harness in [arguments.env] + arguments.guarantee:
+            if not harness.is_file():
+                undecided(f"harness {harness} not found")
+        assume_guarantee(arguments, scope, gold_files, mutated, macros, work)
 
     # PROOF
     latches = build_proof_miter(gold_files, gate_files, macros, scope, work, arguments.timeout)
