@@ -70,9 +70,8 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# NETS TO ROUTE AGAIN
-# detailed_route keeps every wire that it finds, so each net whose pins changed, moved or were resized loses its
-# wires here and is routed again from new guides.
+# NETS WITH NEW GUIDES
+# Each net whose pins changed, moved or were resized gets new guides from the incremental global route.
 set touched [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -118,42 +117,26 @@ foreach net_name [dict keys $touched] {
     }
     incr rerouted
 }
-puts "nets routed again: $rerouted"
+puts "nets changed by the ECO: $rerouted"
 
 global_route -end_incremental -congestion_report_file $::env(FLOW_REPORTS)/eco_congestion.rpt
 global_connect
 
 # DETAILED ROUTE
-# The router can stop on a pin without an access point (DRT-1231) on a net that the ECO did not touch, when a new
-# cell takes the point that the pin's wire used. The wires of the nets it names are then destroyed as well and the
-# route is run again.
-for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {
-        detailed_route -droute_end_iter 64 -verbose 1 \
-            -output_drc $::env(FLOW_REPORTS)/eco_drc.rpt \
-            -output_maze $::env(FLOW_BUILD)/logs/eco_maze.log
-    } message]
-    set output [utl::teeStringEnd]
-    if {!$failed} {
-        break
-    }
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
-    if {![string match *DRT-1231* $message] || [llength $pins] == 0 || $attempt == 3} {
-        error "ECO detailed route, attempt $attempt: $message"
-    }
-    foreach {line pin_name} $pins {
-        set iterm [$block findITerm $pin_name]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-            error "ECO detailed route: no net on $pin_name"
-        }
-        set wire [[$iterm getNet] getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-        puts "attempt $attempt: [[$iterm getNet] getName] on $pin_name routed again"
+# An incremental route of the touched nets stopped in its second or third pass on a pin without an access point
+# (DRT-1231) of a cell that the ECO did not touch, a different pin after each retry (run 8). Every signal wire is
+# therefore destroyed and the whole block routed again from its global-route guides.
+set destroyed 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
     }
 }
+puts "signal wires destroyed: $destroyed"
+detailed_route -droute_end_iter 64 -verbose 1 \
+    -output_drc $::env(FLOW_REPORTS)/eco_drc.rpt \
+    -output_maze $::env(FLOW_BUILD)/logs/eco_maze.log
 set markers [detailed_route_num_drvs]
 puts "router markers: $markers"
 if {$markers > 0} {
