@@ -5,6 +5,19 @@ source flow/scan_timing.tcl
 set block [ord::get_db_block]
 global_connect
 
+# ROUTER'S V1 RULE
+# The cut class and enclosure rule that the global-route stage gave V1 are stricter than the deck's V1.M1.EN.1 and
+# served the router only. The final database goes out with the kit's technology.
+set v1_layer [[ord::get_db_tech] findLayer V1]
+foreach rule [$v1_layer getTechLayerCutEnclosureRules] {
+    odb::dbTechLayerCutEnclosureRule_destroy $rule
+}
+foreach class [$v1_layer getTechLayerCutClassRules] {
+    if {[$class getName] eq "V1_18"} {
+        odb::dbTechLayerCutClassRule_destroy $class
+    }
+}
+
 # DATABASE, DEF AND NETLIST
 # These are written before extraction, which drops the router's patches. The DEF for the GDS goes without the
 # notch's routing blockage, which has no layer of its own in the stream.
