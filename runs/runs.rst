@@ -19,6 +19,8 @@ Run Netlist                  Lanes Stage        WNS (ps)  TNS (ns)  Hold (ps) Ov
 5   f814aa5, flow c4c6375    8     GDS          +16.0     0         -115.4    0          1     14,445
 6   f814aa5, flow 2768cc4    8     GDS          +25.0     0         -20.9     0          0     14,543
 7   d072876*                 8     GDS          +17.4     0         +2.1      0          0     14,730
+8   d072876, flow 6364970    8     route        n/a       n/a       n/a       0          0     n/a
+9   d072876, flow c68447e    8     GDS          +23.0     0         +3.3      0          0     14,725
 === ======================== ===== ============ ========= ========= ========= ========== ===== ============
 
 Run 4 is CI's own script (``.ci/run``) on a fresh clone of commit 809d44c with an
@@ -29,6 +31,11 @@ of a 183.38 x 190.08 um L.
 \* Run 7 ran on an earlier checkout, not kept, whose RTL synthesizes to
 d072876's netlist apart from source-line attributes and whose flow is
 34e08fd's without the rule that keeps each scan chain's last stage last.
+
+Run 8 stopped in its ECO stage (``r08_fourth_routed.rst``), and its
+databases served the stage-spread studies (``r08_stage_spread.rst``). Run 9 is
+recorded in ``r09_fifth_routed.rst``; its area is the ECO stage's design
+area, and ``signoff.csv`` now holds its figures.
 
 Runs 1, 3, 5, 6 and 7 are recorded in ``r01_first_placement.rst``,
 ``r03_balanced_stages.rst``, ``r05_first_routed.rst``,
