@@ -72,7 +72,7 @@ the router, a post-route ECO on extracted parasitics that routes the block
 again, fill, and the abstract LEF with the L as OVERLAP shapes. The surviving
 mutant of the peak search is shown unobservable by five decided formal proofs
 (`tests/mutants/README.rst`). The integration notes are in
-`doc/integration.rst`.
+`doc/integration.rst`, with run 7's figures.
 
 What is open:
 
