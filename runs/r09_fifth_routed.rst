@@ -103,8 +103,23 @@ Two checks failed for their own reasons:
 - **faults**: the three stage-spread faults end in error, because the spread
   check fails without them.
 
-Not run
--------
+Final stage and sign-off again
+------------------------------
 
-The whole sign-off on the final stage's change (f790cf7) had not ended when
-this record was written.
+With the rule taken out in the final stage (f790cf7), the same clone ran
+``make signoff RECORD=--record`` again after a ``git pull`` to 3b51413, which
+rebuilt the final stage alone (its DEF, netlist and SPEF were unchanged, so
+the GDS and views were kept), then the own checks and the whole sign-off::
+
+    SIGNOFF FAIL acacia_mpr (not signed off): 27 passed; failed: routing, faults; not applicable: frozen, antenna, rebuilt, levels, record
+
+The routing check now fails only on its open-items row, under which nothing
+fails, and the row is removed::
+
+    FAIL  routing      6 of 7 items passed, 1324 s
+            fail pending/rules/*: nothing fails under the pending row acacia_mpr:routing:rules/*: remove the row
+
+Every other check passed with the same figures as before (``signoff.csv``
+unchanged), equivalence, gate-level simulation, grid, LVS and drc among them.
+The faults check still ends in error on the three stage-spread faults, and
+the own stage-spread check fails at 275.2 ps.

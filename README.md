@@ -26,11 +26,14 @@ RECORD=--record` after the global-route and ECO stage changes a81926a and
 c68447e were pulled in; `runs/r09_fifth_routed.rst`) and judged it with one
 whole sign-off run: SIGNOFF FAIL, with 21 checks passing. Equivalence, the
 RTL check, gate-level simulation, the grid, LVS and drc failed only on their
-open-items rows, which nothing failed under any more; those rows are gone.
-The routing check failed on 11 markers of the router's own V1 rule, which the
-final database still carried (the final stage now removes it, not yet rerun),
-and the faults check on the three stage-spread faults, since the spread itself
-fails. What remains open is listed in `signoff/pending`.
+open-items rows, which nothing failed under any more, and the routing check
+on 11 markers of the router's own V1 rule, which the final database still
+carried. With that rule taken out in the final stage (f790cf7), the final
+stage and the whole sign-off ran again in the same clone: SIGNOFF FAIL with
+27 checks passing, routing failing only on its open-items row (now removed)
+and faults ending in error on the three stage-spread faults, since the spread
+itself fails. The own checks pass but the stage spread. What remains open is
+listed in `signoff/pending`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -47,7 +50,7 @@ fails. What remains open is listed in `signoff/pending`.
 | SLVT share of cells | at most 35% | 12.11% | run 9 |
 | static IR drop | 3% per rail | met: 1.36% on VDD (9.5 mV), 1.97% on VSS (13.8 mV), an estimate on the SRAMs' Liberty power | run 9 |
 | global-route overflow | none | 0 | run 9 |
-| router markers, DRC, LVS | none | router 0; DRC clean in the 76 windows read; the deck's two V1.M1.EN.1 lines find 0 markers on the whole GDS; LVS clean; **routing check: 11 markers of the router's own V1 rule** (see below) | run 9 |
+| router markers, DRC, LVS | none | router 0; routing check clean after the final stage's change; DRC clean in the 76 windows read; the deck's two V1.M1.EN.1 lines find 0 markers on the whole GDS; LVS clean | run 9 |
 | supply grid connected | every rail | met | run 9 |
 | layout netlist equal to the RTL | every register | met | run 9 |
 | scan | 16 chains within 2%, shift and capture | 524 to 527 flops, 8 lockup latches; shift of every chain and a capture with 0 mismatches | run 9 |
@@ -83,10 +86,6 @@ What is open:
   peak search and divider stages, and with it a new freeze and outline;
 - the faults check, whose three stage-spread faults cannot show a failure
   while the spread fails without them;
-- routing: 11 markers of the V1 cut-class rule that the global-route stage
-  gives the router, stricter than the deck's V1.M1.EN.1; the final stage now
-  takes it out of the database (f790cf7), and the whole sign-off has not been
-  run on that change;
 - the surviving mutant's proof: the five proofs are decided, but the step from
   them to the top level is argued, not machine-checked.
 
