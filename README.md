@@ -87,7 +87,10 @@ What is open:
 - the faults check, whose three stage-spread faults cannot show a failure
   while the spread fails without them;
 - the surviving mutant's proof: the five proofs are decided, but the step from
-  them to the top level is argued, not machine-checked.
+  them to the top level is argued, not machine-checked;
+- one uninterrupted `make signoff` of the head: run 9's clone was built by
+  make alone, but in four invocations, with the global-route, ECO and final
+  stage changes pulled in between them.
 
 CI (`.ci/run`) runs the tests beside the flow through detailed placement and
 the placed checks. On a clean clone of 3753ee8 with an empty HOME it passed in
