@@ -93,9 +93,9 @@ What is open:
   stage changes pulled in between them.
 
 CI (`.ci/run`) runs the tests beside the flow through detailed placement and
-the placed checks. On a clean clone of 3753ee8 with an empty HOME it passed in
-36.9 minutes beside two flow runs on the same machine (load about 17 on 15
-cores); run 7's CI took 26.8 minutes on a quieter machine. Global placement,
+the placed checks. On a clean clone of fffe609 with an empty HOME it passed
+in 28.3 minutes with nothing else running (36.9 minutes on 3753ee8 beside two
+flow runs). Global placement,
 16 to 19 minutes of it, is the critical path.
 
 ## The project's own checks
