@@ -523,13 +523,16 @@ multiply            ``u_lane_array/g_lane*.u_lane/product_*``              two 1
 accumulate          ``u_lane_array/g_lane*.u_lane/accum_*``,               26-bit add with restart, snapshot load with
                     ``u_lane_array/g_lane*.u_lane/snapshot_*``             folding, or shift
 power               ``u_peak_search/power_*``                              squares of I and Q of two lanes, the 28 rows of
-                                                                           each lane reduced to a carry-save pair
-compare             ``u_peak_search/peak_*``                               sum of each pair, three signed comparisons, tie
+                                                                           each lane reduced to four vectors
+pair                ``u_peak_search/pair_*``                               sum of each lane's four vectors, order of the two
+                                                                           lanes from all eight vectors, sign and magnitude
+                                                                           of the folded I and Q
+compare             ``u_peak_search/peak_*``                               two comparisons with the running maximum, tie
                                                                            rule, running maximum
-divide              ``u_scale_subtract/divide_*``                          absolute value, zero and overflow tests and the
-                                                                           first restoring step, or two restoring steps,
-                                                                           each a 21-bit compare and subtract; I and Q in
-                                                                           two dividers
+divide              ``u_scale_subtract/divide_*``                          zero and overflow tests, 3E and the first
+                                                                           restoring step, or one radix-4 step (three
+                                                                           subtractions side by side); I and Q in two
+                                                                           dividers
 amplitude           ``u_scale_subtract/amplitude_*``                       rounding with the sign folded in, saturation to
                                                                            16 bits
 update fetch        ``u_template_store/g_buffer*.entry*``,                 template SRAM read, selection of the stride-4
@@ -538,9 +541,10 @@ update fetch        ``u_template_store/g_buffer*.entry*``,                 templ
 update multiply     ``u_scale_subtract/update_product_*``,                 Booth recoding of the four samples at the buffer
                     ``u_scale_subtract/update_residual_q*``                head, 16x8 products with the rounding constant
                                                                            reduced to a carry-save pair each; group read of
-                                                                           the residual file
-update subtract     ``u_residual_rf/g_group*.group_taps*``                 sum of each pair, saturation of the update,
-                                                                           subtract, saturation, group write
+                                                                           the residual file, each tap plus one
+update subtract     ``u_residual_rf/g_group*.group_taps*``                 residual less the pair as one three-operand sum,
+                                                                           beside the pair's own sum for the update's
+                                                                           saturation; saturation, group write
 =================== ====================================================== =====================================================
 
 Counters, valid bits and SRAM addresses are control and are not stages. Each
@@ -548,9 +552,11 @@ template SRAM address is registered after its adder
 (``u_template_store/sram_addr*``), and the result buffer is addressed from its
 pointer registers, so no adder drives an SRAM pin. The divider iterates in its
 own registers, so the divide stage's figure is the worst of its first step and
-its two-step cycle. Two steps a cycle keep it inside the band of the other
-stages, where one step would leave it 400 ps short and three would exceed the
-period.
+its radix-4 cycle. The radix-4 step subtracts E, 2E and 3E from the partial
+remainder side by side and keeps the largest that fits, which gives the same
+two quotient bits and remainder as two restoring steps while the remainder is
+below E. It holds E, 3E and the signs of C in its own registers from the first
+cycle, so the peak registers drive only that cycle.
 
 The first placed run, at 12 lanes, missed the clock by 223 ps, with the power
 stage at 1,200 ps and five more stages above 975 ps. The long paths were cut as
@@ -611,7 +617,7 @@ Turnaround cycles
 ~~~~~~~~~~~~~~~~~
 
 The peak search reads two lanes a cycle, so a pass takes G = ceil(LANES / 2)
-reads, and the turnaround is 16 + G cycles. The cycles at 12 lanes count from
+reads, and the turnaround is 17 + G cycles. The cycles at 12 lanes count from
 the last tap of a scan in the sample and broadcast registers, and each row
 gives the cycles in which the registers of that step hold their result:
 
@@ -620,19 +626,20 @@ Cycle       Step
 =========== =============================================================
 1           products of the last tap
 2           last accumulate, snapshots loaded
-3 to 8      power of reads 0 to 5
-9           running maximum final, stop decision
-10 to 18    nine update fetch addresses
-10          divider operands, zero and overflow tests, quotient bit 17
-11 to 18    quotient bits 16 to 1, two a cycle
-19          rounding, sign and saturation, AI and AQ
-20 to 35    update products and residual reads of tap groups 0 to 15
-21 to 36    updated tap group g in the residual file from cycle 21 + g
-20          template address of tap 0 of the next scan
-22          tap 0 in the sample and broadcast registers
+3 to 8      power vectors of reads 0 to 5
+4 to 9      pair sums and pair order of reads 0 to 5
+10          running maximum final, stop decision
+11 to 19    nine update fetch addresses
+11          divider operands, zero and overflow tests, quotient bit 17
+12 to 19    quotient bits 16 to 1, two a cycle
+20          rounding, sign and saturation, AI and AQ
+21 to 36    update products and residual reads of tap groups 0 to 15
+22 to 37    updated tap group g in the residual file from cycle 22 + g
+21          template address of tap 0 of the next scan
+23          tap 0 in the sample and broadcast registers
 =========== =============================================================
 
-The next scan reads tap 4g from the file in cycle 21 + 4g, in the first cycle
+The next scan reads tap 4g from the file in cycle 22 + 4g, in the first cycle
 in which group 0 holds its update and 3g cycles after group g does. The update
 steps follow the decision, so the margin is the same at every ``LANES``. An RTL assertion in the sequencer fails when a
 turnaround exceeds 28 cycles, and another in the template store fails when a

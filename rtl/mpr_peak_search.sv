@@ -11,8 +11,8 @@ module mpr_peak_search #(
   output logic        peak_done,      // the running maximum holds the scan's peak
   output logic [49:0] peak_power,
   output logic [7:0]  peak_delay,
-  output logic [25:0] peak_i,
-  output logic [25:0] peak_q,
+  output logic [25:0] peak_i,         // {sign, 25-bit magnitude} of the peak's I
+  output logic [25:0] peak_q,         // {sign, 25-bit magnitude} of the peak's Q
   output logic [20:0] peak_energy
 );
 
@@ -65,7 +65,6 @@ module mpr_peak_search #(
   // (4 * (f >> (i+1)) + 1), plus 2f + 1 when x is negative. Rows i and i + 13 never share a column, so each pair
   // is merged into one vector before the carry-save tree.
   localparam int TREE_ROWS = 28;
-  localparam int TREE_LEVELS = 7;
 
   function automatic logic [50*14-1:0] square_vectors(input logic [25:0] value);
     logic [24:0]      folded;
@@ -83,29 +82,39 @@ module mpr_peak_search #(
     return vectors;
   endfunction
 
-  // The power registers hold I^2 + Q^2 of each lane in carry-save form. No
-  // vector overflows 50 bits, because all of them are positive and sum to
-  // at most 2^49. Bits 1:0 of the carry vector are always zero and are
-  // not stored.
+  // The power registers hold four vectors of each lane whose sum is
+  // I^2 + Q^2. No vector overflows 50 bits, because all of them are positive
+  // and sum to at most 2^49. The tree stops two levels short of a
+  // carry-save pair, and the pair stage takes those two levels. The power
+  // registers are loaded in every cycle, so that no enable sits at the end of
+  // the tree; the valid bits say which cycles hold a read. The low bits that
+  // the tree leaves zero (bits 1:0 of vector 1, bit 0 of vector 2 and bits
+  // 7:0 of vector 3) are not stored.
+  localparam int POWER_VECTORS = 4;
+  localparam int POWER_LEVELS = 5;    // 28, 19, 13, 9, 6 and 4 rows
+
   logic        power_valid;
   logic        power_first;
   logic        power_final;
   logic        power_valid_a;
   logic        power_valid_b;
   logic [7:0]  power_delay;
-  logic [49:0] power_sum [2];
-  logic [49:2] power_carry [2];
+  logic [49:0] power_vector0 [2];
+  logic [49:2] power_vector1 [2];
+  logic [49:1] power_vector2 [2];
+  logic [49:8] power_vector3 [2];
   logic [72:0] power_snapshot_a;
   logic [72:0] power_snapshot_b;
-  logic [49:0] tree_sum [2];
-  logic [49:2] tree_carry [2];
+  logic [50*POWER_VECTORS-1:0] tree_vectors [2];
 
   // The tree is written as one function rather than a generate array of
   // levels, which Verilator evaluated as a whole on every pass and which took
-  // about 45% of the bench's simulation time. Returns {carry, sum}.
-  function automatic logic [99:0] carry_save_tree(input logic [50*TREE_ROWS-1:0] vectors);
+  // about 45% of the bench's simulation time. Its POWER_LEVELS levels of
+  // 3:2 compressors leave POWER_VECTORS rows, which it returns.
+  function automatic logic [50*POWER_VECTORS-1:0] carry_save_tree(input logic [50*TREE_ROWS-1:0] vectors);
     logic [49:0] rows [TREE_ROWS];
     logic [49:0] next [TREE_ROWS];
+    logic [50*POWER_VECTORS-1:0] result;
     int          count;
     int          triples;
 
@@ -114,7 +123,7 @@ module mpr_peak_search #(
     end
     count = TREE_ROWS;
 
-    for (int v = 0; v < TREE_LEVELS; v++) begin
+    for (int v = 0; v < POWER_LEVELS; v++) begin
       triples = count / 3;
       for (int r = 0; r < TREE_ROWS; r++) begin
         next[r] = rows[r];
@@ -132,21 +141,21 @@ module mpr_peak_search #(
       count = 2 * triples + count % 3;
     end
 
-    return {rows[1], rows[0]};
+    for (int r = 0; r < POWER_VECTORS; r++) begin
+      result[50*r +: 50] = rows[r];
+    end
+    return result;
   endfunction
 
   for (genvar s = 0; s < 2; s++) begin : g_tree
     logic [51:0]      snapshot;
     logic [50*14-1:0] vectors_i;
     logic [50*14-1:0] vectors_q;
-    logic [99:0]      tree;
 
     assign snapshot = s == 0 ? snapshot_a[51:0] : snapshot_b[51:0];
     assign vectors_i = square_vectors(snapshot[25:0]);
     assign vectors_q = square_vectors(snapshot[51:26]);
-    assign tree = carry_save_tree({vectors_q, vectors_i});
-    assign tree_sum[s] = tree[49:0];
-    assign tree_carry[s] = tree[99:52];
+    assign tree_vectors[s] = carry_save_tree({vectors_q, vectors_i});
   end
 
   always_ff @(posedge clk) begin
@@ -162,67 +171,156 @@ module mpr_peak_search #(
   end
 
   always_ff @(posedge clk) begin
-    if (read_active) begin
-      power_valid_a <= valid_a;
-      power_valid_b <= valid_b;
-      power_delay <= current_delay[7:0];
-      power_sum[0] <= tree_sum[0];
-      power_sum[1] <= tree_sum[1];
-      power_carry[0] <= tree_carry[0];
-      power_carry[1] <= tree_carry[1];
-      power_snapshot_a <= snapshot_a;
-      power_snapshot_b <= snapshot_b;
+    power_valid_a <= valid_a;
+    power_valid_b <= valid_b;
+    power_delay <= current_delay[7:0];
+    for (int s = 0; s < 2; s++) begin
+      power_vector0[s] <= tree_vectors[s][49:0];
+      power_vector1[s] <= tree_vectors[s][99:52];
+      power_vector2[s] <= tree_vectors[s][149:101];
+      power_vector3[s] <= tree_vectors[s][199:158];
+    end
+    power_snapshot_a <= snapshot_a;
+    power_snapshot_b <= snapshot_b;
+  end
+
+  // PAIR
+  // The pair stage sums the four vectors of each lane to its power and
+  // compares the two lanes from all eight vectors at once, so the compare
+  // stage below starts from plain powers and knows which lane of the pair is
+  // larger. It also turns each folded I and Q into sign and magnitude: a
+  // negative value x is held as |x| - 1, so its magnitude is that plus one,
+  // kept to 25 bits as the divider takes it.
+  function automatic logic [49:0] power_of(input logic [49:0] v0, input logic [49:0] v1,
+                                           input logic [49:0] v2, input logic [49:0] v3);
+    logic [49:0] s0;
+    logic [49:0] c0;
+    logic [49:0] s1;
+    logic [49:0] c1;
+    s0 = v0 ^ v1 ^ v2;
+    c0 = ((v0 & v1) | (v0 & v2) | (v1 & v2)) << 1;
+    s1 = s0 ^ c0 ^ v3;
+    c1 = ((s0 & c0) | (s0 & v3) | (c0 & v3)) << 1;
+    return s1 + c1;
+  endfunction
+
+  // Sign of (a0 + a1 + a2 + a3) - (b0 + b1 + b2 + b3) in 52 bits: each b
+  // vector enters as its complement plus one, so the eight vectors and the
+  // constant 4 are reduced to a carry-save pair before one add.
+  function automatic logic b_above_a(input logic [50*POWER_VECTORS-1:0] a, input logic [50*POWER_VECTORS-1:0] b);
+    logic [51:0] rows [9];
+    logic [51:0] next [9];
+    int          count;
+    int          triples;
+    logic [51:0] margin;
+    for (int v = 0; v < 4; v++) begin
+      rows[v] = {2'b00, a[50*v +: 50]};
+      rows[4+v] = ~{2'b00, b[50*v +: 50]};
+    end
+    rows[8] = 52'd4;
+    count = 9;
+    for (int v = 0; v < 4; v++) begin        // 9, 6, 4, 3 and 2 rows
+      triples = count / 3;
+      for (int r = 0; r < 9; r++) begin
+        next[r] = rows[r];
+      end
+      for (int t = 0; t < triples; t++) begin
+        next[2*t] = rows[3*t] ^ rows[3*t+1] ^ rows[3*t+2];
+        next[2*t+1] = ((rows[3*t] & rows[3*t+1]) | (rows[3*t] & rows[3*t+2]) | (rows[3*t+1] & rows[3*t+2])) << 1;
+      end
+      for (int t = 3 * triples; t < count; t++) begin
+        next[t - triples] = rows[t];
+      end
+      for (int r = 0; r < 9; r++) begin
+        rows[r] = next[r];
+      end
+      count = 2 * triples + count % 3;
+    end
+    margin = rows[0] + rows[1];
+    return margin[51];
+  endfunction
+
+  function automatic logic [25:0] magnitude(input logic [25:0] value);
+    return {value[25], value[24:0] + 25'(value[25])};
+  endfunction
+
+  logic [50*POWER_VECTORS-1:0] pair_vectors [2];
+  logic                        pair_valid;
+  logic                        pair_first;
+  logic                        pair_final;
+  logic                        pair_valid_a;
+  logic                        pair_valid_b;
+  logic [7:0]                  pair_delay;
+  logic [49:0]                 pair_power [2];
+  logic                        pair_b_above;
+  logic [72:0]                 pair_snapshot [2];
+
+  for (genvar s = 0; s < 2; s++) begin : g_pair
+    assign pair_vectors[s] = {power_vector3[s], 8'd0, power_vector2[s], 1'b0, power_vector1[s], 2'd0, power_vector0[s]};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pair_valid <= 1'b0;
+      pair_first <= 1'b0;
+      pair_final <= 1'b0;
+    end else begin
+      pair_valid <= power_valid;
+      pair_first <= power_first;
+      pair_final <= power_valid && power_final;
     end
   end
 
+  always_ff @(posedge clk) begin
+    pair_valid_a <= power_valid_a;
+    pair_valid_b <= power_valid_b;
+    pair_delay <= power_delay;
+    for (int s = 0; s < 2; s++) begin
+      pair_power[s] <= power_of(pair_vectors[s][49:0], pair_vectors[s][99:50], pair_vectors[s][149:100],
+                                pair_vectors[s][199:150]);
+    end
+    pair_b_above <= b_above_a(pair_vectors[0], pair_vectors[1]);
+    pair_snapshot[0] <= {power_snapshot_a[72:52], magnitude(power_snapshot_a[51:26]), magnitude(power_snapshot_a[25:0])};
+    pair_snapshot[1] <= {power_snapshot_b[72:52], magnitude(power_snapshot_b[51:26]), magnitude(power_snapshot_b[25:0])};
+  end
+
   // COMPARE
-  // Each comparison is one signed sum of the carry-save halves, so it costs
-  // no more than the add that forms the stored power. The running maximum
-  // holds the lowest delay seen so far, so lane a wins a tie against lane b
-  // and the running maximum wins a tie against both.
-  logic [49:0]        power_a;
-  logic [49:0]        power_b;
+  // Two comparisons with the running maximum, one for each lane, and the
+  // pair's own order from the pair stage. The running maximum holds the
+  // lowest delay seen so far, so lane a wins a tie against lane b and the
+  // running maximum wins a tie against both.
   logic signed [51:0] margin_a;
   logic signed [51:0] margin_b;
-  logic signed [51:0] margin_ab;
   logic               take_a;
   logic               take_b;
 
-  assign power_a = power_sum[0] + {power_carry[0], 2'b00};
-  assign power_b = power_sum[1] + {power_carry[1], 2'b00};
-  assign margin_a = $signed({2'b00, peak_power}) - $signed({2'b00, power_sum[0]}) - $signed({2'b00, power_carry[0], 2'b00});
-  assign margin_b = $signed({2'b00, peak_power}) - $signed({2'b00, power_sum[1]}) - $signed({2'b00, power_carry[1], 2'b00});
-  assign margin_ab = $signed({2'b00, power_sum[0]}) + $signed({2'b00, power_carry[0], 2'b00})
-                   - $signed({2'b00, power_sum[1]}) - $signed({2'b00, power_carry[1], 2'b00});
+  assign margin_a = $signed({2'b00, peak_power}) - $signed({2'b00, pair_power[0]});
+  assign margin_b = $signed({2'b00, peak_power}) - $signed({2'b00, pair_power[1]});
 
-  function automatic logic [25:0] unfold(input logic [25:0] value);
-    return {value[25], value[24:0] ^ {25{value[25]}}};
-  endfunction
-
-  assign take_b = power_valid_b && (power_first || margin_b[51]) && (!power_valid_a || margin_ab[51]);
-  assign take_a = power_valid_a && (power_first || margin_a[51]) && !take_b;
+  assign take_b = pair_valid_b && (pair_first || margin_b[51]) && (!pair_valid_a || pair_b_above);
+  assign take_a = pair_valid_a && (pair_first || margin_a[51]) && !take_b;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       peak_done <= 1'b0;
     end else begin
-      peak_done <= power_valid && power_final;
+      peak_done <= pair_valid && pair_final;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (power_valid && take_b) begin
-      peak_power <= power_b;
-      peak_delay <= power_delay + 8'd1;
-      peak_i <= unfold(power_snapshot_b[25:0]);
-      peak_q <= unfold(power_snapshot_b[51:26]);
-      peak_energy <= power_snapshot_b[72:52];
-    end else if (power_valid && take_a) begin
-      peak_power <= power_a;
-      peak_delay <= power_delay;
-      peak_i <= unfold(power_snapshot_a[25:0]);
-      peak_q <= unfold(power_snapshot_a[51:26]);
-      peak_energy <= power_snapshot_a[72:52];
+    if (pair_valid && take_b) begin
+      peak_power <= pair_power[1];
+      peak_delay <= pair_delay + 8'd1;
+      peak_i <= pair_snapshot[1][25:0];
+      peak_q <= pair_snapshot[1][51:26];
+      peak_energy <= pair_snapshot[1][72:52];
+    end else if (pair_valid && take_a) begin
+      peak_power <= pair_power[0];
+      peak_delay <= pair_delay;
+      peak_i <= pair_snapshot[0][25:0];
+      peak_q <= pair_snapshot[0][51:26];
+      peak_energy <= pair_snapshot[0][72:52];
     end
   end
 

@@ -4,8 +4,8 @@ module mpr_scale_subtract (
   input  logic        rst_n,
 
   input  logic        peak_done,
-  input  logic [25:0] peak_i,
-  input  logic [25:0] peak_q,
+  input  logic [25:0] peak_i,         // {sign, 25-bit magnitude}
+  input  logic [25:0] peak_q,         // {sign, 25-bit magnitude}
   input  logic [20:0] peak_energy,
   output logic        amplitude_valid,
   output logic [15:0] amplitude_i,
@@ -29,11 +29,13 @@ module mpr_scale_subtract (
 );
 
   // AMPLITUDE
-  // Two restoring dividers, for I and Q, form rdiv16(C * 2^10, E). The cycle
-  // after the peak takes N = |C|, tests E = 0 and N >= 64 E and forms
-  // quotient bit 17 from the remainder N >> 6. Eight cycles of two steps each
-  // give bits 16 to 1, and the last cycle rounds, applies the sign and
-  // saturates. The peak registers hold C and E until the next scan's peak.
+  // Two dividers, for I and Q, form rdiv16(C * 2^10, E). The cycle after the
+  // peak takes N = |C|, which the peak search gives with the sign, tests
+  // E = 0 and N >= 64 E, forms quotient bit 17 from the remainder N >> 6 by a
+  // restoring step, and keeps E, 3E and the signs in the divider's own
+  // registers. Eight cycles of one radix-4 step each give bits 16 to 1, and
+  // the last cycle rounds, applies the sign and saturates. The peak registers
+  // hold C and E until the next scan's peak.
   localparam int DOUBLE_STEPS = 8;
 
   // Returns {quotient bit, remainder} of one restoring step.
@@ -46,10 +48,34 @@ module mpr_scale_subtract (
     return difference[21] ? {1'b0, partial[19:0]} : {1'b1, difference[19:0]};
   endfunction
 
+  // Returns {two quotient bits, remainder} of one radix-4 step, the same as
+  // two restoring steps while the remainder is below E: the three multiples
+  // of E are subtracted side by side and the largest that fits is taken.
+  // E is at most 2^20 (64 taps of at most 128^2), so the remainder fits in
+  // 20 bits and the partial value in 22.
+  function automatic logic [21:0] radix4_step(input logic [19:0] remainder, input logic [1:0] next_bits,
+                                              input logic [20:0] energy, input logic [22:0] triple);
+    logic [21:0] partial;
+    logic [22:0] once;
+    logic [22:0] twice;
+    logic [22:0] thrice;
+    partial = {remainder, next_bits};
+    once = {1'b0, partial} - {2'b00, energy};
+    twice = {1'b0, partial} - {1'b0, energy, 1'b0};
+    thrice = {1'b0, partial} - triple;
+    return !thrice[22] ? {2'd3, thrice[19:0]}
+         : !twice[22] ? {2'd2, twice[19:0]}
+         : !once[22] ? {2'd1, once[19:0]}
+         : {2'd0, partial[19:0]};
+  endfunction
+
   logic [3:0]  division_count;
   logic        division_steps;
   logic        division_last;
   logic        divide_zero;
+  logic [20:0] divide_energy;         // E
+  logic [22:0] divide_triple;         // 3E
+  logic        divide_negative [2];
   logic        divide_overflow [2];
   logic [19:0] divide_remainder [2];
   logic [4:0]  divide_dividend [2];   // N[4:0], taken from the top
@@ -57,8 +83,7 @@ module mpr_scale_subtract (
   logic [25:0] correlation [2];
   logic [24:0] numerator [2];
   logic [20:0] first_step [2];
-  logic [20:0] upper_step [2];
-  logic [20:0] lower_step [2];
+  logic [21:0] next_step [2];
   logic [15:0] rounded [2];
   logic [1:0]  clamped_amplitude;
 
@@ -90,34 +115,36 @@ module mpr_scale_subtract (
     logic [18:0] biased;
     logic [17:0] signed_magnitude;
 
-    assign numerator[c] = 25'(correlation[c][25] ? -correlation[c] : correlation[c]);
+    assign numerator[c] = correlation[c][24:0];
     assign first_step[c] = divide_step({1'b0, numerator[c][24:6]}, numerator[c][5], peak_energy);
-    assign upper_step[c] = divide_step(divide_remainder[c], divide_dividend[c][4], peak_energy);
-    assign lower_step[c] = divide_step(upper_step[c][19:0], divide_dividend[c][3], peak_energy);
+    assign next_step[c] = radix4_step(divide_remainder[c], divide_dividend[c][4:3], divide_energy, divide_triple);
 
-    assign biased = ({2'b00, divide_quotient[c]} ^ {19{correlation[c][25]}}) + 19'd1;
+    assign biased = ({2'b00, divide_quotient[c]} ^ {19{divide_negative[c]}}) + 19'd1;
     assign signed_magnitude = biased[18:1];
     assign clamped_amplitude[c] = !divide_zero
                                && (divide_overflow[c] || signed_magnitude[17:15] != {3{signed_magnitude[17]}});
     assign rounded[c] = divide_zero ? 16'd0
-                      : clamped_amplitude[c] ? (correlation[c][25] ? 16'h8000 : 16'h7fff)
+                      : clamped_amplitude[c] ? (divide_negative[c] ? 16'h8000 : 16'h7fff)
                       : signed_magnitude[15:0];
   end
 
   always_ff @(posedge clk) begin
     if (peak_done) begin
       divide_zero <= peak_energy == 21'd0;
+      divide_energy <= peak_energy;
+      divide_triple <= {2'b00, peak_energy} + {1'b0, peak_energy, 1'b0};
     end
     for (int c = 0; c < 2; c++) begin
       if (peak_done) begin
+        divide_negative[c] <= correlation[c][25];
         divide_overflow[c] <= {2'b00, numerator[c]} >= {peak_energy, 6'd0};
         divide_remainder[c] <= first_step[c][19:0];
         divide_dividend[c] <= numerator[c][4:0];
         divide_quotient[c] <= {16'd0, first_step[c][20]};
       end else if (division_steps) begin
-        divide_remainder[c] <= lower_step[c][19:0];
+        divide_remainder[c] <= next_step[c][19:0];
         divide_dividend[c] <= {divide_dividend[c][2:0], 2'b00};
-        divide_quotient[c] <= {divide_quotient[c][14:0], upper_step[c][20], lower_step[c][20]};
+        divide_quotient[c] <= {divide_quotient[c][14:0], next_step[c][21:20]};
       end
     end
   end
@@ -225,23 +252,10 @@ module mpr_scale_subtract (
     return {fourth[47:26], fourth[23:2]};
   endfunction
 
-  function automatic logic [12:0] round_update(input logic [43:0] pair);
-    logic [21:0]        biased;
-    logic signed [13:0] rounded_update;
-    biased = pair[21:0] + pair[43:22];
-    rounded_update = biased[21:8];
-    if (rounded_update > 14'sd2047) begin
-      return {1'b1, 12'h7ff};
-    end else if (rounded_update < -14'sd2048) begin
-      return {1'b1, 12'h800};
-    end
-    return {1'b0, rounded_update[11:0]};
-  endfunction
-
   logic [13:0] update_digits [4];
   logic [43:0] update_product_i [4];
   logic [43:0] update_product_q [4];
-  logic [95:0] update_residual_q;
+  logic [12:0] update_residual_q [8];   // each residual tap plus one, I and Q of taps 4g to 4g+3
   logic        amplitude_zero_i;
   logic        amplitude_zero_q;
 
@@ -253,10 +267,13 @@ module mpr_scale_subtract (
   end
 
   // The products and the residual group are registered in every cycle, so
-  // that no enable fans out to their 448 registers. The subtract uses them
-  // only while subtract_valid is set.
+  // that no enable fans out to their registers. The subtract uses them only
+  // while subtract_valid is set. Each residual is held plus one, which the
+  // subtract below takes into its three-operand sum.
   always_ff @(posedge clk) begin
-    update_residual_q <= residual_taps;
+    for (int f = 0; f < 8; f++) begin
+      update_residual_q[f] <= 13'($signed(residual_taps[12*f +: 12])) + 13'd1;
+    end
     for (int q = 0; q < 4; q++) begin
       update_product_i[q] <= booth_product(update_digits[q], amplitude_i,
                                            (update_digits[q][12] ^ amplitude_i[15]) && update_digits[q][13] && !amplitude_zero_i);
@@ -269,6 +286,17 @@ module mpr_scale_subtract (
   // SUBTRACT
   // The residual load shares the group write port but bypasses the subtract,
   // which keeps the queue SRAM output off the adder.
+  //
+  // For each tap value the update is u = sat12((s + c) >> 8), from the
+  // carry-save pair s, c of the multiply (bits 23:2 of the biased product,
+  // modulo 2^22), and the result is sat12(r - u). The pair is not added
+  // before the subtract. With r1 = r + 1:
+  //   S = r1 * 2^8 + ~s + ~c + 1 = r * 2^8 + 255 - ((s + c) mod 2^22)  (mod 2^22),
+  // so S[21:8] is r - ((s + c) >> 8) modulo 2^14, which is exact whenever
+  // the update needs no saturation (then |r - u| < 2^12). S is one
+  // three-operand sum, formed side by side with s + c, whose top bits say
+  // whether the update saturates. A saturated update is 2047 or -2048, and
+  // r - 2047 = r1 - 2048 and r + 2048 need no adder in 12 bits.
   logic [7:0]  clamped;
   logic [95:0] update_result;
 
@@ -276,30 +304,50 @@ module mpr_scale_subtract (
   assign write_group = load_valid ? load_group : subtract_group;
   assign write_data = load_valid ? load_taps : update_result;
 
-  function automatic logic [12:0] subtract(input logic signed [11:0] residual, input logic signed [11:0] update);
-    logic signed [12:0] difference;
-    difference = 13'(residual) - 13'(update);
-    if (difference > 13'sd2047) begin
-      return {1'b1, 12'h7ff};
-    end else if (difference < -13'sd2048) begin
-      return {1'b1, 12'h800};
+  // Returns {clamp, result} of sat12(r - sat12((s + c) >> 8)).
+  function automatic logic [12:0] subtract(input logic [12:0] residual_plus_one, input logic [43:0] pair);
+    logic [21:0] sum;
+    logic [21:0] carry;
+    logic [21:0] operand;
+    logic [21:0] biased;
+    logic [21:0] partial_sum;
+    logic [21:0] partial_carry;
+    logic [21:0] difference;
+    logic [11:0] residual;
+    logic        update_in_range;
+    logic        difference_in_range;
+    sum = pair[21:0];
+    carry = pair[43:22];
+    operand = {residual_plus_one[12], residual_plus_one, 8'h01};
+    biased = sum + carry;
+    partial_sum = operand ^ ~sum ^ ~carry;
+    partial_carry = ((operand & ~sum) | (operand & ~carry) | (~sum & ~carry)) << 1;
+    difference = partial_sum + partial_carry;
+    residual = 12'(residual_plus_one - 13'd1);
+    update_in_range = biased[21:19] == 3'b000 || biased[21:19] == 3'b111;
+    difference_in_range = difference[21:19] == 3'b000 || difference[21:19] == 3'b111;
+    if (update_in_range) begin
+      if (difference_in_range) begin
+        return {1'b0, difference[19:8]};
+      end
+      return {1'b1, difference[21] ? 12'h800 : 12'h7ff};
+    end else if (!biased[21]) begin
+      // u = 2047: r - 2047 saturates below r = -1.
+      return {1'b1, residual_plus_one[12] ? 12'h800 : residual_plus_one[11:0] ^ 12'h800};
     end
-    return {1'b0, difference[11:0]};
+    // u = -2048: r + 2048 saturates from r = 0.
+    return {1'b1, residual[11] ? residual ^ 12'h800 : 12'h7ff};
   endfunction
 
   for (genvar q = 0; q < 4; q++) begin : g_tap
-    logic [12:0] update_i;
-    logic [12:0] update_q;
     logic [12:0] result_i;
     logic [12:0] result_q;
 
-    assign update_i = round_update(update_product_i[q]);
-    assign update_q = round_update(update_product_q[q]);
-    assign result_i = subtract(update_residual_q[24*q +: 12], update_i[11:0]);
-    assign result_q = subtract(update_residual_q[24*q + 12 +: 12], update_q[11:0]);
+    assign result_i = subtract(update_residual_q[2*q], update_product_i[q]);
+    assign result_q = subtract(update_residual_q[2*q+1], update_product_q[q]);
     assign update_result[24*q +: 24] = {result_q[11:0], result_i[11:0]};
-    assign clamped[2*q] = update_i[12] || result_i[12];
-    assign clamped[2*q+1] = update_q[12] || result_q[12];
+    assign clamped[2*q] = result_i[12];
+    assign clamped[2*q+1] = result_q[12];
   end
 
   always_ff @(posedge clk) begin
