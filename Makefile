@@ -132,13 +132,23 @@ place-timing: $(FLOW_BUILD)/3_place.odb flow/timing.tcl constraints/func.sdc
 
 # TESTS
 # The model's unit tests, then the sign-off tool's function checks on the RTL.
-.PHONY: test test-model test-bench vectors
+.PHONY: test test-model test-peak test-bench vectors
 TEST_PYTHON ?= python3
 
-test: test-model test-bench
+test: test-model test-peak test-bench
 
 test-model:
 	$(TEST_PYTHON) -B -m pytest -q -p no:cacheprovider model/tests
+
+# The peak search alone against exact powers, ties and the extremes of the correlation range.
+test-peak:
+	@mkdir -p build/peak
+	verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module peak_search_tb \
+	  --Mdir build/peak/obj -o peak rtl/mpr_peak_search.sv tests/peak/peak_search_tb.sv > build/peak/build.log 2>&1 \
+	  || { tail -n 20 build/peak/build.log; exit 1; }
+	timeout 600 build/peak/obj/peak > build/peak/run.log 2>&1 || { tail -n 20 build/peak/run.log; exit 1; }
+	@grep -E '^(PASS|FAIL)' build/peak/run.log
+	@grep -q '^PASS' build/peak/run.log
 
 # CI runs the tests beside the flow, so it gives them fewer cores than the machine has.
 TEST_CORES ?= $(shell nproc)

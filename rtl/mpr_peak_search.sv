@@ -87,9 +87,9 @@ module mpr_peak_search #(
   // and sum to at most 2^49. The tree stops two levels short of a
   // carry-save pair, and the pair stage takes those two levels. The power
   // registers are loaded in every cycle, so that no enable sits at the end of
-  // the tree; the valid bits say which cycles hold a read. The low bits that
-  // the tree leaves zero (bits 1:0 of vector 1, bit 0 of vector 2 and bits
-  // 7:0 of vector 3) are not stored.
+  // the tree; the valid bits say which cycles hold a read. The bits that the
+  // tree leaves zero (bits 49, 1 and 0 of vector 1 and bits 7:0 of vector 3)
+  // are not stored.
   localparam int POWER_VECTORS = 4;
   localparam int POWER_LEVELS = 5;    // 28, 19, 13, 9, 6 and 4 rows
 
@@ -100,8 +100,8 @@ module mpr_peak_search #(
   logic        power_valid_b;
   logic [7:0]  power_delay;
   logic [49:0] power_vector0 [2];
-  logic [49:2] power_vector1 [2];
-  logic [49:1] power_vector2 [2];
+  logic [48:2] power_vector1 [2];
+  logic [49:0] power_vector2 [2];
   logic [49:8] power_vector3 [2];
   logic [72:0] power_snapshot_a;
   logic [72:0] power_snapshot_b;
@@ -176,8 +176,8 @@ module mpr_peak_search #(
     power_delay <= current_delay[7:0];
     for (int s = 0; s < 2; s++) begin
       power_vector0[s] <= tree_vectors[s][49:0];
-      power_vector1[s] <= tree_vectors[s][99:52];
-      power_vector2[s] <= tree_vectors[s][149:101];
+      power_vector1[s] <= tree_vectors[s][98:52];
+      power_vector2[s] <= tree_vectors[s][149:100];
       power_vector3[s] <= tree_vectors[s][199:158];
     end
     power_snapshot_a <= snapshot_a;
