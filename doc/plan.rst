@@ -439,39 +439,44 @@ a cycle.
 Floorplan
 ---------
 
-The outline is an L: a rectangular die of 188.028 x 190.080 um less its
-top-right quarter, the notch of 94.014 x 95.040 um, which the SoC gives to the
+The outline is an L: a rectangular die of 191.700 x 190.080 um less its
+top-right quarter, the notch of 95.850 x 95.040 um, which the SoC gives to the
 correlator bank. The notch is blocked for placement and routing and holds no
 rows. The core keeps 1.08 um (20 sites, 4 rows) from every edge, the notch's
 included.
 
-The outline was sized at the RTL freeze (commit d072876) for 54% utilization of
-the L core by the scan-inserted netlist at floorplan (``2_6_scan``), counting
-every cell that it holds. Utilization is standard cells (taps, scan flops and
-the scan stage's tie cells included, fill and decap not) plus macros, over the
-L core:
+The outline was sized at the third RTL freeze (commit 8980c84) for 54%
+utilization of the L core by the scan-inserted netlist at floorplan
+(``2_6_scan``), counting every cell that it holds. Utilization is standard
+cells (taps, scan flops and the scan stage's tie cells included, fill and decap
+not) plus macros, over the L core. The check of the floorplan
+(``scripts/check_floorplan.tcl``) gave these areas on that netlist:
 
 ======================================= ==============
 Item                                    Area (um2)
 ======================================= ==============
-standard cells, synthesized             8,722.9
-scan flops, over their plain flops      612.2 (8,398 flops)
-taps and the scan stage's tie cells     108.3
+standard cells with taps, scan flops    9,734.6 (8,892 flops)
+and tie cells
 macros                                  4,574.6
-total                                   14,018.0
-L core at 54%                           25,959
+total                                   14,309.2
+L core at 54%                           26,498.5
 ======================================= ==============
 
 The height is held at 190.08 um (704 rows), so the two 84 um template SRAMs
 stack on the west edge. With the die width W and height H, the L core is
 (W - 2.16)(H - 2.16) - (W/2)(H/2) = 140.4 W - 405.9 um2 at this height. W must
 be an even number of sites so that the notch edge lies on a site, and
-W = 188.028 um (3,482 sites) is the smallest that reaches 25,959 um2. It gives
-an L core of 25,993.2 um2, and the scan-inserted netlist fills 53.93% of it.
-The figures are fixed in ``flow/outline.tcl``. The first freeze (f814aa5) had
-an outline 184.032 um wide, sized from an estimate that left out the tie cells,
-at which run 6 came to 54.005%. Later RTL changes need a reason from a report,
-a review or a failing test.
+W = 191.700 um (3,550 sites) is the smallest that reaches 26,498.5 um2. It
+gives an L core of 26,508.8 um2, which the scan-inserted netlist fills to
+53.98%. The die's bounding box is 36,438.336 um2. The figures are fixed in
+``flow/outline.tcl``.
+
+The first freeze (f814aa5) had an outline 184.032 um wide, sized from an
+estimate that left out the tie cells, at which run 6 came to 54.005%. The
+second (d072876, the least-squares amplitude) was 188.028 um wide. The third
+follows the retiming of the long stages (Retiming for the stage spread), whose
+netlist holds 494 more flops. Later RTL changes need a reason from a report, a
+review or a failing test.
 
 Macros and pins follow the data flow:
 
@@ -569,10 +574,9 @@ follows:
   sample as four radix-4 Booth digits, recoded in the operand fetch stage, so a
   product sums four rows instead of eight.
 - The power stage formed two halves of each power with a full adder each. It
-  now stops at the carry-save pair of a tree of 3:2 compressors, and the
-  compare stage, which adds two values as before, takes the pair. The lanes
-  fold their snapshots, so the sign bit no longer fans out to every row of the
-  squarers.
+  then stopped at the carry-save pair of a tree of 3:2 compressors, and the
+  compare stage added the pair. The lanes fold their snapshots, so the sign
+  bit no longer fans out to every row of the squarers.
 - The amplitude multiplier took the gain as Booth digits and stopped at
   three vectors that already included the rounding constant, and the second
   amplitude stage added them. The division that gives the least-squares
@@ -580,8 +584,8 @@ follows:
 - The update multiply took its samples through a select by the offset of the
   first tap and added all rows with a full adder. The update buffer is now
   filled aligned to the first tap, so its head feeds the multiply directly,
-  and the multiply stops at a carry-save pair, which the subtract stage adds
-  and saturates before the subtraction.
+  and the multiply stops at a carry-save pair, which the subtract stage then
+  added and saturated before the subtraction.
 
 Synthesis maps each module to the delay of its own longest path and recovers
 area on every shorter one, so the stages within a module come out close to one
@@ -609,9 +613,56 @@ update subtract     975                      941
 =================== ======================== ========================
 
 The first run's update multiply ended in the registers that the update subtract
-now starts from. The longest stage is the update subtract, whose sum, two
-saturations and subtract reach the 16 groups of the residual file. The routed
-figures have not been measured.
+now starts from. These figures precede the retiming below.
+
+Retiming for the stage spread
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The routed spread of run 9 (RTL d072876) was 275.2 ps. The update fetch, whose
+worst path is a select from a control register through the SRAM half select
+and the alignment, had 679.4 ps, and five stages lay above the 875 ps that the
+limit then allows: power 954.5, compare 949.9, divide 944.3, residual load and
+update subtract 934.4 and amplitude 885.1 ps. A setup margin in the repair
+and an earlier SRAM clock did not close it (``runs/r08_stage_spread.rst``), so
+the logic of those stages was cut in the RTL, with the results unchanged:
+
+- The power tree stops two levels short, at four vectors a lane, and its
+  registers take no enable. A new pair stage sums each lane's vectors and finds
+  the order of the two lanes from all eight vectors at once, so the compare
+  stage makes two plain comparisons with the running maximum. The pair stage
+  also gives the divider the sign and magnitude of I and Q.
+- The divider takes one radix-4 step a cycle in place of two chained restoring
+  steps, from its own copies of E, 3E and the signs.
+- The update subtract forms the residual less the multiply's carry-save pair
+  as one three-operand sum, beside the pair's own sum, whose top bits say
+  whether the update saturates. The update multiply holds each residual plus
+  one for it. A saturated update needs no adder, since r - 2047 is r + 1 -
+  2048 and both that and r + 2048 only flip bit 11 in 12 bits.
+
+The turnaround grows by the pair stage's cycle, to 21 at 8 lanes, and the
+netlist holds 494 more flops (8,892). With no wires (``2_1_floorplan``), the
+longest stage came down from 784 ps to 655 ps (multiply), and the spread from
+253 to 122 ps:
+
+=================== ======================== ========================
+Stage               Before, d072876 (ps)     After (ps)
+=================== ======================== ========================
+residual load       784.0                    597.1
+operand fetch       556.9                    556.9
+multiply            650.1                    655.3
+accumulate          642.5                    644.6
+power               709.4                    556.2
+pair                                         643.0
+compare             760.3                    608.8
+divide              760.8                    562.0
+amplitude           716.0                    533.3
+update fetch        531.0                    535.3
+update multiply     550.8                    545.5
+update subtract     784.0                    597.1
+=================== ======================== ========================
+
+The figures after placement, after the clock tree and routed are in the run
+record of the block that was built from this RTL.
 
 Turnaround cycles
 ~~~~~~~~~~~~~~~~~
@@ -659,3 +710,7 @@ LANES    Turnaround  Cycles per four-path shape    Shapes a second
 ======== =========== ============================= =======================
 
 With one gain per type (RTL f814aa5) the figures were 19, 21 and 23 cycles.
+The retimed RTL (8980c84) adds the pair stage's cycle: 21 cycles at 8 lanes
+in the turnaround harness, and 8,278 cycles a shape (123,570 shapes a second)
+in the bench's workload. At 12 and 16 lanes the harness gave 23 and 25 cycles
+on ``workload`` and ``edges``.

@@ -18,9 +18,14 @@ and the shape-input pins on the two notch edges.
 
 ## Status
 
-The block is **not signed off**. The RTL is frozen at d072876 (the
-least-squares amplitude is its last functional change), and the outline was
-fixed from the frozen netlist at 54%. Run 9 built the block with `make` in a
+The block is **not signed off**. The RTL is frozen at 8980c84: the retiming
+of the long pipeline stages (a pair stage in the peak search, a radix-4
+divider and a three-operand update subtract) is its last change, called for by
+run 9's routed stage spread of 275.2 ps (`runs/r09_fifth_routed.rst`,
+`runs/r08_stage_spread.rst`). The outline was sized again from the frozen
+netlist at 54%: 191.700 x 190.080 um, 53.98% of a 26,508.8 um2 L core
+(`doc/plan.rst`, Floorplan). The figures below are still run 9's, on the RTL of
+d072876, until the run of the frozen RTL is recorded. Run 9 built the block with `make` in a
 clean clone (through the clock tree at 96b0f8f, then `make signoff
 RECORD=--record` after the global-route and ECO stage changes a81926a and
 c68447e were pulled in; `runs/r09_fifth_routed.rst`) and judged it with one
