@@ -7,7 +7,13 @@ through it and reported the faults they could show. A second reading of the
 plan against the requirements added R10 to R12. The least-squares amplitude,
 which replaced the per-type gain to close R10, changed the architecture and was
 reviewed in the same way by a reader given only the requirements, the
-specification and the change (R13 to R17). Each fault below is fixed in the
+specification and the change (R13 to R17). The retiming of the long stages
+for the stage spread was read the same way against the specification, with
+the cases of a stalled result port, ties across the new pair stage, the last
+hypothesis of a scan, zero energy and saturating quotients, the saturations
+of the update subtract, a stop at the first path and the turnaround counted
+cycle by cycle (R18, R20 and R21). R19 was found by comparing the power bits
+that the RTL stores with the constants that synthesis finds. Each fault below is fixed in the
 specification and covered by a test or a run, or its reason for no fix is
 given. Bench runs are named by their ``+test`` argument.
 
@@ -191,3 +197,52 @@ given. Bench runs are named by their ``+test`` argument.
      - The specification gives the range, -32 <= a < 32, and the condition
        that d* is the path's own delay.
      - Model test of the divider's saturation boundaries.
+   * - R18
+     - The proofs that the surviving peak-search mutant (``read_active``
+       stuck) changes no output no longer elaborate on the retimed RTL: the
+       harnesses name the old tree and the power pair, and the consumer's
+       lemmas leave out the divider's new registers.
+     - serious
+     - The harnesses are written again for the four power vectors and the
+       pair stage, and the five proofs are run again on the frozen RTL.
+     - ``scripts/mutant_equiv.py`` with the commands of
+       ``tests/mutants/README.rst``: the stuck mutant proved equivalent, the
+       bad-input variant not equivalent.
+   * - R19
+     - When the power registers were split by vector, bit 0 of the third
+       vector (the +1 that a negative Q adds to its square) was taken for a
+       constant and not stored, so a power with Q negative read one low. The
+       bench passed, since the result word carries only the power's top bits
+       and ties at the last bit are rare. Synthesis instead found bit 49 of
+       the second vector constant.
+     - serious
+     - The stored bits follow the constants that synthesis finds in the tree
+       alone (bits 49, 1 and 0 of vector 1 and bits 7:0 of vector 3).
+     - ``make test-peak``: the peak search alone against exact powers, ties
+       and the extremes of +-2^24 over 400 scans. It fails 207 of 400 scans
+       on the faulty RTL (fe5f551).
+   * - R20
+     - The plan still described the power stage as stopping at a carry-save
+       pair and the subtract stage as adding the pair before the subtraction,
+       gave a restoring divide step of 21 bits, and showed the turnaround as
+       16 + G with 20 cycles at 8 lanes.
+     - minor
+     - The stage table, the divider text, the turnaround schedule (17 + G)
+       and the measured figures (21, 23 and 25 cycles at 8, 12 and 16 lanes)
+       are brought to the retimed RTL. Two comments of the frozen RTL still
+       describe the old subtract and divider (the UPDATE MULTIPLY comment and
+       the name ``DOUBLE_STEPS``). They stay until the next RTL change, so
+       that the frozen RTL is the one that was built.
+     - ``make turnaround`` (21 cycles on ``workload``, ``stops`` and
+       ``edges``) and the 28-cycle RTL assertion in every bench run.
+   * - R21
+     - No functional fault was found in the six cases. The divider was run
+       against the two-step divider and an exact reference over 202,000
+       divisions (E = 0, N = 64E and 64E - 1, |C| = 2^24), the subtract
+       function over every residual and every biased sum, and the peak
+       search in lockstep with the RTL before the change at 8 to 16 lanes.
+     - none
+     - None needed. The runs were made on the first retimed RTL, before R19's
+       register split.
+     - Bench runs ``backpressure``, ``buffer_fill``, ``edges`` and ``stops``;
+       ``make test-peak``; ``make turnaround``.
