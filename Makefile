@@ -1,4 +1,5 @@
 FLOW_HOME  ?= /opt/orfs/flow
+export FLOW_HOME
 OPENROAD   ?= openroad
 FLOW_BUILD ?= build/flow
 NUM_CORES  := 8

@@ -25,10 +25,13 @@ if {[llength $sram_pins] != 5} {
 
 # TREE
 # Clock wires are estimated on M5, where most of the trunk runs. The platform's default is 51 ohm/um, M5 has 19.
+# The tree is built without obstruction awareness. With it, the branch for the lower left of the L lands east of the
+# template SRAMs, whose registers then hang on leaf wires of up to 120 um, and the gated branches are balanced by
+# coarse delay buffers: 107 ps of skew at this stage against 46 without. Detailed placement moves buffers off macros.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-    -sink_clustering_enable -repair_clock_nets -apply_ndr none
+    -sink_clustering_enable -repair_clock_nets -apply_ndr none -no_obstruction_aware
 
 # LEAVES FOR THE SRAMS
 # Leaves are the nets of the ungated clk tree that drive registers or clock gates. Each SRAM starts from the leaf
