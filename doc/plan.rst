@@ -467,8 +467,9 @@ stack on the west edge. With the die width W and height H, the L core is
 (W - 2.16)(H - 2.16) - (W/2)(H/2) = 140.4 W - 405.9 um2 at this height. W must
 be an even number of sites so that the notch edge lies on a site, and
 W = 191.700 um (3,550 sites) is the smallest that reaches 26,498.5 um2. It
-gives an L core of 26,508.8 um2, which the scan-inserted netlist fills to
-53.98%. The die's bounding box is 36,438.336 um2. The figures are fixed in
+gives an L core of 26,508.8 um2. At that width the rows take a few more taps
+(9,737.1 um2 of standard cells), and the scan-inserted netlist fills 53.99% of
+the core. The die's bounding box is 36,438.336 um2. The figures are fixed in
 ``flow/outline.tcl``.
 
 The first freeze (f814aa5) had an outline 184.032 um wide, sized from an
