@@ -439,45 +439,43 @@ a cycle.
 Floorplan
 ---------
 
-The outline is an L: a rectangular die of 191.700 x 190.080 um less its
-top-right quarter, the notch of 95.850 x 95.040 um, which the SoC gives to the
+The outline is an L: a rectangular die of 190.296 x 190.080 um less its
+top-right quarter, the notch of 95.148 x 95.040 um, which the SoC gives to the
 correlator bank. The notch is blocked for placement and routing and holds no
 rows. The core keeps 1.08 um (20 sites, 4 rows) from every edge, the notch's
 included.
 
-The outline was sized at the third RTL freeze (commit 8980c84) for 54%
+The outline was sized at the third RTL freeze (commit RTLFREEZE) for 54%
 utilization of the L core by the scan-inserted netlist at floorplan
 (``2_6_scan``), counting every cell that it holds. Utilization is standard
 cells (taps, scan flops and the scan stage's tie cells included, fill and decap
 not) plus macros, over the L core. The check of the floorplan
-(``scripts/check_floorplan.tcl``) gave these areas on that netlist:
+(``scripts/check_floorplan.tcl``) gave these areas on that netlist, placed in
+a trial outline 191.700 um wide:
 
 ======================================= ==============
 Item                                    Area (um2)
 ======================================= ==============
-standard cells with taps, scan flops    9,734.6 (8,892 flops)
+standard cells with taps, scan flops    9,631.1 (9,048 flops)
 and tie cells
 macros                                  4,574.6
-total                                   14,309.2
-L core at 54%                           26,498.5
+total                                   14,205.7
+L core at 54%                           26,306.9
 ======================================= ==============
 
 The height is held at 190.08 um (704 rows), so the two 84 um template SRAMs
 stack on the west edge. With the die width W and height H, the L core is
 (W - 2.16)(H - 2.16) - (W/2)(H/2) = 140.4 W - 405.9 um2 at this height. W must
 be an even number of sites so that the notch edge lies on a site, and
-W = 191.700 um (3,550 sites) is the smallest that reaches 26,498.5 um2. It
-gives an L core of 26,508.8 um2. At that width the rows take a few more taps
-(9,737.1 um2 of standard cells), and the scan-inserted netlist fills 53.99% of
-the core. The die's bounding box is 36,438.336 um2. The figures are fixed in
-``flow/outline.tcl``.
+W = 190.296 um (3,524 sites) is the smallest that reaches 26,306.9 um2. It
+gives an L core of 26,311.7 um2 and a bounding box of 36,171.464 um2. The
+figures are fixed in ``flow/outline.tcl``.
 
 The first freeze (f814aa5) had an outline 184.032 um wide, sized from an
 estimate that left out the tie cells, at which run 6 came to 54.005%. The
 second (d072876, the least-squares amplitude) was 188.028 um wide. The third
-follows the retiming of the long stages (Retiming for the stage spread), whose
-netlist holds 494 more flops. Later RTL changes need a reason from a report, a
-review or a failing test.
+follows the retiming of the long stages (Retiming for the stage spread). Later
+RTL changes need a reason from a report, a review or a failing test.
 
 Macros and pins follow the data flow:
 
@@ -530,11 +528,13 @@ accumulate          ``u_lane_array/g_lane*.u_lane/accum_*``,               26-bi
                     ``u_lane_array/g_lane*.u_lane/snapshot_*``             folding, or shift
 power               ``u_peak_search/power_*``                              squares of I and Q of two lanes, the 28 rows of
                                                                            each lane reduced to four vectors
-pair                ``u_peak_search/pair_*``                               sum of each lane's four vectors, order of the two
-                                                                           lanes from all eight vectors, sign and magnitude
-                                                                           of the folded I and Q
-compare             ``u_peak_search/peak_*``                               two comparisons with the running maximum, tie
-                                                                           rule, running maximum
+pair                ``u_peak_search/pair_*``                               sum of each lane's four vectors, sign and
+                                                                           magnitude of the folded I and Q
+compare             ``u_peak_search/peak_*``                               three comparisons side by side (each lane with the
+                                                                           running maximum, the lanes with each other), tie
+                                                                           rule, running maximum of the power; the winner's
+                                                                           delay, I, Q and E loaded a cycle later from
+                                                                           copies of the pair registers
 divide              ``u_scale_subtract/divide_*``                          zero and overflow tests, 3E and the first
                                                                            restoring step, or one radix-4 step (three
                                                                            subtractions side by side); I and Q in two
@@ -628,10 +628,12 @@ and an earlier SRAM clock did not close it (``runs/r08_stage_spread.rst``), so
 the logic of those stages was cut in the RTL, with the results unchanged:
 
 - The power tree stops two levels short, at four vectors a lane, and its
-  registers take no enable. A new pair stage sums each lane's vectors and finds
-  the order of the two lanes from all eight vectors at once, so the compare
-  stage makes two plain comparisons with the running maximum. The pair stage
+  registers take no enable. A new pair stage sums each lane's vectors, so the
+  compare stage makes three plain comparisons side by side. The pair stage
   also gives the divider the sign and magnitude of I and Q.
+- The compare stage keeps only the power in its loop. The winner's delay, I, Q
+  and E are loaded a cycle later from copies of the pair registers under the
+  registered decision, so the decision drives 50 registers and not 131.
 - The divider takes one radix-4 step a cycle in place of two chained restoring
   steps, from its own copies of E, 3E and the signs.
 - The update subtract forms the residual less the multiply's carry-save pair
@@ -640,27 +642,37 @@ the logic of those stages was cut in the RTL, with the results unchanged:
   one for it. A saturated update needs no adder, since r - 2047 is r + 1 -
   2048 and both that and r + 2048 only flip bit 11 in 12 bits.
 
-The turnaround grows by the pair stage's cycle, to 21 at 8 lanes, and the
-netlist holds 494 more flops (8,892). With no wires (``2_1_floorplan``), the
+The turnaround grows by the pair stage's cycle and the capture's, to 22 at 8
+lanes. With no wires (``2_1_floorplan``), the
 longest stage came down from 784 ps to 655 ps (multiply), and the spread from
-253 to 122 ps:
+253 to 108 ps:
 
 =================== ======================== ========================
 Stage               Before, d072876 (ps)     After (ps)
 =================== ======================== ========================
-residual load       784.0                    597.1
-operand fetch       556.9                    556.9
+residual load       784.0                    607.2
+operand fetch       556.9                    556.8
 multiply            650.1                    655.3
 accumulate          642.5                    644.6
-power               709.4                    556.2
-pair                                         643.0
-compare             760.3                    608.8
-divide              760.8                    562.0
-amplitude           716.0                    533.3
-update fetch        531.0                    535.3
-update multiply     550.8                    545.5
-update subtract     784.0                    597.1
+power               709.4                    555.3
+pair                                         618.8
+compare             760.3                    589.8
+divide              760.8                    561.5
+amplitude           716.0                    549.3
+update fetch        531.0                    566.3
+update multiply     550.8                    547.0
+update subtract     784.0                    607.2
 =================== ======================== ========================
+
+Placed, these figures spread again, because the repair stops at zero slack
+and each stage then takes the wire and fanout delays that the clock leaves
+it. The first placement of the retimed RTL (the pair stage ordering the lanes
+from their vectors, all 131 peak registers loaded by the decision) gave a
+spread of 259.4 ps, with the compare stage at 954.1 ps and the update fetch at
+694.6 ps. The flow therefore repairs setup to 120 ps of slack at placement, at
+the clock tree and at global route, and the compare stage was cut once more to
+the form above (three comparisons side by side, the winner's data a cycle
+later).
 
 The figures after placement, after the clock tree and routed are in the run
 record of the block that was built from this RTL.
@@ -669,7 +681,7 @@ Turnaround cycles
 ~~~~~~~~~~~~~~~~~
 
 The peak search reads two lanes a cycle, so a pass takes G = ceil(LANES / 2)
-reads, and the turnaround is 17 + G cycles. The cycles at 12 lanes count from
+reads, and the turnaround is 18 + G cycles. The cycles at 12 lanes count from
 the last tap of a scan in the sample and broadcast registers, and each row
 gives the cycles in which the registers of that step hold their result:
 
@@ -679,19 +691,20 @@ Cycle       Step
 1           products of the last tap
 2           last accumulate, snapshots loaded
 3 to 8      power vectors of reads 0 to 5
-4 to 9      pair sums and pair order of reads 0 to 5
-10          running maximum final, stop decision
-11 to 19    nine update fetch addresses
-11          divider operands, zero and overflow tests, quotient bit 17
-12 to 19    quotient bits 16 to 1, two a cycle
-20          rounding, sign and saturation, AI and AQ
-21 to 36    update products and residual reads of tap groups 0 to 15
-22 to 37    updated tap group g in the residual file from cycle 22 + g
-21          template address of tap 0 of the next scan
-23          tap 0 in the sample and broadcast registers
+4 to 9      pair sums of reads 0 to 5
+5 to 10     running maximum of the power
+11          winner's delay, I, Q and E, stop decision
+12 to 20    nine update fetch addresses
+12          divider operands, zero and overflow tests, quotient bit 17
+13 to 20    quotient bits 16 to 1, two a cycle
+21          rounding, sign and saturation, AI and AQ
+22 to 37    update products and residual reads of tap groups 0 to 15
+23 to 38    updated tap group g in the residual file from cycle 23 + g
+22          template address of tap 0 of the next scan
+24          tap 0 in the sample and broadcast registers
 =========== =============================================================
 
-The next scan reads tap 4g from the file in cycle 22 + 4g, in the first cycle
+The next scan reads tap 4g from the file in cycle 23 + 4g, in the first cycle
 in which group 0 holds its update and 3g cycles after group g does. The update
 steps follow the decision, so the margin is the same at every ``LANES``. An RTL assertion in the sequencer fails when a
 turnaround exceeds 28 cycles, and another in the template store fails when a
@@ -711,7 +724,7 @@ LANES    Turnaround  Cycles per four-path shape    Shapes a second
 ======== =========== ============================= =======================
 
 With one gain per type (RTL f814aa5) the figures were 19, 21 and 23 cycles.
-The retimed RTL (8980c84) adds the pair stage's cycle: 21 cycles at 8 lanes
-in the turnaround harness, and 8,278 cycles a shape (123,570 shapes a second)
-in the bench's workload. At 12 and 16 lanes the harness gave 23 and 25 cycles
-on ``workload`` and ``edges``.
+The retimed RTL adds the pair stage's cycle and the capture's: 22 cycles at 8
+lanes in the turnaround harness, and 8,282 cycles a shape (123,510 shapes a
+second) in the bench's workload. The first retimed RTL (8980c84), with the
+pair stage alone, gave 21, 23 and 25 cycles at 8, 12 and 16 lanes.

@@ -400,7 +400,8 @@ report_checks -path_delay max -fields {slew cap fanout} -digits 1
 # Slew and capacitance carry a 20% margin, the rise of the worst high-fanout net's slew from global-route
 # parasitics to extraction in the last routed run.
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0 -repair_tns 100
+# Setup keeps the placement stage's 120 ps margin, which holds the stage spread.
+repair_timing -setup -setup_margin 120 -repair_tns 100
 
 # Hold takes the margin of the global-route stage, not more. A direct scan hop between flops on equal clocks has
 # about 12 ps of hold slack at FF, so a larger margin buffers thousands of hops that meet hold, and a buffer placed

@@ -42,7 +42,8 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $::env(FLOW_REPORTS)/groute_congestion_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0 -repair_tns 100
+# Setup keeps the placement stage's 120 ps margin, which holds the stage spread.
+repair_timing -setup -setup_margin 120 -repair_tns 100
 repair_timing -hold -hold_margin 10 -max_buffer_percent 30
 global_route -start_incremental
 detailed_placement

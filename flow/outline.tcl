@@ -35,7 +35,7 @@ foreach inst [$block getInsts] {
 # SIZE
 # The outline was sized at the second RTL freeze for 54% of the L core and is fixed here. The die is its bounding box less the
 # top-right quarter, and the core keeps the margin on every edge, the notch's included.
-set die_width 191.700
+set die_width 190.296
 set die_height 190.080
 set tap_master [[ord::get_db] findMaster $::env(TAP_CELL_NAME)]
 set rows [expr {($die_height - 2 * $margin) / $row_height}]

@@ -80,7 +80,9 @@ global_connect
 # REPAIR
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100
+# Setup is repaired to 120 ps of slack where the logic allows, not to zero. The stage spread must stay within
+# 195.5 ps, and a stage that meets the clock exactly sits 300 ps above the SRAM-bound update fetch.
+repair_timing -setup -setup_margin 120 -repair_tns 100
 global_connect
 
 # DETAILED PLACEMENT

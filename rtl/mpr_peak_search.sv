@@ -185,12 +185,10 @@ module mpr_peak_search #(
   end
 
   // PAIR
-  // The pair stage sums the four vectors of each lane to its power and
-  // compares the two lanes from all eight vectors at once, so the compare
-  // stage below starts from plain powers and knows which lane of the pair is
-  // larger. It also turns each folded I and Q into sign and magnitude: a
-  // negative value x is held as |x| - 1, so its magnitude is that plus one,
-  // kept to 25 bits as the divider takes it.
+  // The pair stage sums the four vectors of each lane to its power, so the
+  // compare stage below starts from plain powers. It also turns each folded I
+  // and Q into sign and magnitude: a negative value x is held as |x| - 1, so
+  // its magnitude is that plus one, kept to 25 bits as the divider takes it.
   function automatic logic [49:0] power_of(input logic [49:0] v0, input logic [49:0] v1,
                                            input logic [49:0] v2, input logic [49:0] v3);
     logic [49:0] s0;
@@ -202,42 +200,6 @@ module mpr_peak_search #(
     s1 = s0 ^ c0 ^ v3;
     c1 = ((s0 & c0) | (s0 & v3) | (c0 & v3)) << 1;
     return s1 + c1;
-  endfunction
-
-  // Sign of (a0 + a1 + a2 + a3) - (b0 + b1 + b2 + b3) in 52 bits: each b
-  // vector enters as its complement plus one, so the eight vectors and the
-  // constant 4 are reduced to a carry-save pair before one add.
-  function automatic logic b_above_a(input logic [50*POWER_VECTORS-1:0] a, input logic [50*POWER_VECTORS-1:0] b);
-    logic [51:0] rows [9];
-    logic [51:0] next [9];
-    int          count;
-    int          triples;
-    logic [51:0] margin;
-    for (int v = 0; v < 4; v++) begin
-      rows[v] = {2'b00, a[50*v +: 50]};
-      rows[4+v] = ~{2'b00, b[50*v +: 50]};
-    end
-    rows[8] = 52'd4;
-    count = 9;
-    for (int v = 0; v < 4; v++) begin        // 9, 6, 4, 3 and 2 rows
-      triples = count / 3;
-      for (int r = 0; r < 9; r++) begin
-        next[r] = rows[r];
-      end
-      for (int t = 0; t < triples; t++) begin
-        next[2*t] = rows[3*t] ^ rows[3*t+1] ^ rows[3*t+2];
-        next[2*t+1] = ((rows[3*t] & rows[3*t+1]) | (rows[3*t] & rows[3*t+2]) | (rows[3*t+1] & rows[3*t+2])) << 1;
-      end
-      for (int t = 3 * triples; t < count; t++) begin
-        next[t - triples] = rows[t];
-      end
-      for (int r = 0; r < 9; r++) begin
-        rows[r] = next[r];
-      end
-      count = 2 * triples + count % 3;
-    end
-    margin = rows[0] + rows[1];
-    return margin[51];
   endfunction
 
   function automatic logic [25:0] magnitude(input logic [25:0] value);
@@ -252,7 +214,6 @@ module mpr_peak_search #(
   logic                        pair_valid_b;
   logic [7:0]                  pair_delay;
   logic [49:0]                 pair_power [2];
-  logic                        pair_b_above;
   logic [72:0]                 pair_snapshot [2];
 
   for (genvar s = 0; s < 2; s++) begin : g_pair
@@ -279,48 +240,73 @@ module mpr_peak_search #(
       pair_power[s] <= power_of(pair_vectors[s][49:0], pair_vectors[s][99:50], pair_vectors[s][149:100],
                                 pair_vectors[s][199:150]);
     end
-    pair_b_above <= b_above_a(pair_vectors[0], pair_vectors[1]);
     pair_snapshot[0] <= {power_snapshot_a[72:52], magnitude(power_snapshot_a[51:26]), magnitude(power_snapshot_a[25:0])};
     pair_snapshot[1] <= {power_snapshot_b[72:52], magnitude(power_snapshot_b[51:26]), magnitude(power_snapshot_b[25:0])};
   end
 
   // COMPARE
-  // Two comparisons with the running maximum, one for each lane, and the
-  // pair's own order from the pair stage. The running maximum holds the
-  // lowest delay seen so far, so lane a wins a tie against lane b and the
-  // running maximum wins a tie against both.
+  // Three comparisons side by side: each lane with the running maximum and
+  // the two lanes with each other. The running maximum holds the lowest delay
+  // seen so far, so lane a wins a tie against lane b and the running maximum
+  // wins a tie against both. Only the power is kept in the loop. The winner's
+  // delay, I, Q and E are loaded a cycle later from copies of the pair
+  // registers under the registered decision, which keeps the decision's
+  // fanout to the 50 power registers.
   logic signed [51:0] margin_a;
   logic signed [51:0] margin_b;
+  logic signed [51:0] margin_ab;
   logic               take_a;
   logic               take_b;
+  logic               peak_take_a;
+  logic               peak_take_b;
+  logic               peak_final;
+  logic [7:0]         peak_hold_delay;
+  logic [72:0]        peak_hold_snapshot [2];
 
   assign margin_a = $signed({2'b00, peak_power}) - $signed({2'b00, pair_power[0]});
   assign margin_b = $signed({2'b00, peak_power}) - $signed({2'b00, pair_power[1]});
+  assign margin_ab = $signed({2'b00, pair_power[0]}) - $signed({2'b00, pair_power[1]});
 
-  assign take_b = pair_valid_b && (pair_first || margin_b[51]) && (!pair_valid_a || pair_b_above);
-  assign take_a = pair_valid_a && (pair_first || margin_a[51]) && !take_b;
+  assign take_b = pair_valid && pair_valid_b && (pair_first || margin_b[51]) && (!pair_valid_a || margin_ab[51]);
+  assign take_a = pair_valid && pair_valid_a && (pair_first || margin_a[51]) && !take_b;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      peak_take_a <= 1'b0;
+      peak_take_b <= 1'b0;
+      peak_final <= 1'b0;
       peak_done <= 1'b0;
     end else begin
-      peak_done <= pair_valid && pair_final;
+      peak_take_a <= take_a;
+      peak_take_b <= take_b;
+      peak_final <= pair_valid && pair_final;
+      peak_done <= peak_final;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pair_valid && take_b) begin
+    if (take_b) begin
       peak_power <= pair_power[1];
-      peak_delay <= pair_delay + 8'd1;
-      peak_i <= pair_snapshot[1][25:0];
-      peak_q <= pair_snapshot[1][51:26];
-      peak_energy <= pair_snapshot[1][72:52];
-    end else if (pair_valid && take_a) begin
+    end else if (take_a) begin
       peak_power <= pair_power[0];
-      peak_delay <= pair_delay;
-      peak_i <= pair_snapshot[0][25:0];
-      peak_q <= pair_snapshot[0][51:26];
-      peak_energy <= pair_snapshot[0][72:52];
+    end
+    peak_hold_delay <= pair_delay;
+    peak_hold_snapshot[0] <= pair_snapshot[0];
+    peak_hold_snapshot[1] <= pair_snapshot[1];
+  end
+
+  // CAPTURE
+  always_ff @(posedge clk) begin
+    if (peak_take_b) begin
+      peak_delay <= peak_hold_delay + 8'd1;
+      peak_i <= peak_hold_snapshot[1][25:0];
+      peak_q <= peak_hold_snapshot[1][51:26];
+      peak_energy <= peak_hold_snapshot[1][72:52];
+    end else if (peak_take_a) begin
+      peak_delay <= peak_hold_delay;
+      peak_i <= peak_hold_snapshot[0][25:0];
+      peak_q <= peak_hold_snapshot[0][51:26];
+      peak_energy <= peak_hold_snapshot[0][72:52];
     end
   end
 
