@@ -445,7 +445,7 @@ correlator bank. The notch is blocked for placement and routing and holds no
 rows. The core keeps 1.08 um (20 sites, 4 rows) from every edge, the notch's
 included.
 
-The outline was sized at the third RTL freeze (commit RTLFREEZE) for 54%
+The outline was sized at the third RTL freeze (commit 0ac48cf) for 54%
 utilization of the L core by the scan-inserted netlist at floorplan
 (``2_6_scan``), counting every cell that it holds. Utilization is standard
 cells (taps, scan flops and the scan stage's tie cells included, fill and decap

@@ -18,27 +18,15 @@ and the shape-input pins on the two notch edges.
 
 ## Status
 
-The block is **not signed off**. The RTL is frozen at 8980c84: the retiming
-of the long pipeline stages (a pair stage in the peak search, a radix-4
-divider and a three-operand update subtract) is its last change, called for by
-run 9's routed stage spread of 275.2 ps (`runs/r09_fifth_routed.rst`,
-`runs/r08_stage_spread.rst`). The outline was sized again from the frozen
-netlist at 54%: 191.700 x 190.080 um, 53.98% of a 26,508.8 um2 L core
-(`doc/plan.rst`, Floorplan). The figures below are still run 9's, on the RTL of
-d072876, until the run of the frozen RTL is recorded. Run 9 built the block with `make` in a
-clean clone (through the clock tree at 96b0f8f, then `make signoff
-RECORD=--record` after the global-route and ECO stage changes a81926a and
-c68447e were pulled in; `runs/r09_fifth_routed.rst`) and judged it with one
-whole sign-off run: SIGNOFF FAIL, with 21 checks passing. Equivalence, the
-RTL check, gate-level simulation, the grid, LVS and drc failed only on their
-open-items rows, which nothing failed under any more, and the routing check
-on 11 markers of the router's own V1 rule, which the final database still
-carried. With that rule taken out in the final stage (f790cf7), the final
-stage and the whole sign-off ran again in the same clone: SIGNOFF FAIL with
-27 checks passing, routing failing only on its open-items row (now removed)
-and faults ending in error on the three stage-spread faults, since the spread
-itself fails. The own checks pass but the stage spread. What remains open is
-listed in `signoff/pending`.
+The block is **not signed off**. The RTL is frozen at 0ac48cf: the retiming
+of the long pipeline stages (a pair stage in the peak search, a compare stage
+that keeps only the power in its loop, a radix-4 divider and a three-operand
+update subtract) is its last change, called for by run 9's routed stage spread
+of 275.2 ps (`runs/r09_fifth_routed.rst`, `runs/r08_stage_spread.rst`) and by
+the first placement of the retimed RTL. The outline was sized again from the
+frozen netlist at 54%: 190.296 x 190.080 um (`doc/plan.rst`, Floorplan). The
+figures below are still run 9's, on the RTL of d072876, until the run of the
+frozen RTL is recorded.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
