@@ -13,7 +13,9 @@ the cases of a stalled result port, ties across the new pair stage, the last
 hypothesis of a scan, zero energy and saturating quotients, the saturations
 of the update subtract, a stop at the first path and the turnaround counted
 cycle by cycle (R18, R20 and R21). R19 was found by comparing the power bits
-that the RTL stores with the constants that synthesis finds. Each fault below is fixed in the
+that the RTL stores with the constants that synthesis finds. The compare
+stage's second change (the winner's data a cycle later) was read again the
+same way (R22 and R23). Each fault below is fixed in the
 specification and covered by a test or a run, or its reason for no fix is
 given. Bench runs are named by their ``+test`` argument.
 
@@ -246,3 +248,22 @@ given. Bench runs are named by their ``+test`` argument.
        register split.
      - Bench runs ``backpressure``, ``buffer_fill``, ``edges`` and ``stops``;
        ``make test-peak``; ``make turnaround``.
+   * - R22
+     - Used alone, the peak search now needs one idle cycle between the last
+       read of a scan and the first read of the next. With none, the next
+       scan's first read overwrites the power in the cycle of ``peak_done``
+       (scan A's peak at delay 0 read as power 1000001).
+     - minor
+     - None in the RTL. In the block, the next scan's first read comes about
+       80 cycles after the decision at 8 lanes, since the update and the next
+       scan's first pass lie between them. The plan states the spacing.
+     - Bench runs ``workload`` and ``phases``; ``make test-peak`` leaves 0 to
+       3 idle cycles between passes.
+   * - R23
+     - ``make test-peak`` sampled the outputs one cycle after ``peak_done``,
+       so a ``peak_done`` one cycle early still passed.
+     - moderate
+     - The testbench samples the outputs in the cycle of ``peak_done``, and
+       every fourth scan has its peak in the last read.
+     - ``make test-peak``: fails 100 of 400 scans with ``peak_done`` one
+       cycle early, and 192 of 400 with R19's missing bit.

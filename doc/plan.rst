@@ -633,7 +633,10 @@ the logic of those stages was cut in the RTL, with the results unchanged:
   also gives the divider the sign and magnitude of I and Q.
 - The compare stage keeps only the power in its loop. The winner's delay, I, Q
   and E are loaded a cycle later from copies of the pair registers under the
-  registered decision, so the decision drives 50 registers and not 131.
+  registered decision, so the decision drives 52 registers (the power and the
+  two registered takes) and not 131. A scan's first read may then follow the
+  last read of the scan before it only after one idle cycle, which the lanes'
+  passes always leave.
 - The divider takes one radix-4 step a cycle in place of two chained restoring
   steps, from its own copies of E, 3E and the signs.
 - The update subtract forms the residual less the multiply's carry-save pair

@@ -38,7 +38,7 @@ module peak_search_tb;
   function automatic longint draw_value(input int style);
     int pick;
     case (style)
-      0: return longint'($urandom_range(0, 6)) - 3;
+      0, 3: return longint'($urandom_range(0, 6)) - 3;
       1: begin
         pick = $urandom_range(0, 3);
         return pick == 0 ? -(longint'(1) << 24) : pick == 1 ? longint'(1) << 24
@@ -53,10 +53,24 @@ module peak_search_tb;
   logic [20:0] energies [256];
   int failures = 0;
   int checks = 0;
-  logic done_seen = 1'b0;
+  logic        done_seen = 1'b0;
+  logic [49:0] done_power;
+  logic [7:0]  done_delay;
+  logic [25:0] done_i;
+  logic [25:0] done_q;
+  logic [20:0] done_energy;
 
-  always @(posedge clk) begin
-    if (peak_done) done_seen <= 1'b1;
+  // The consumers read the peak only in the cycle of peak_done, so it is
+  // sampled there.
+  always @(negedge clk) begin
+    if (peak_done) begin
+      done_seen <= 1'b1;
+      done_power <= peak_power;
+      done_delay <= peak_delay;
+      done_i <= peak_i;
+      done_q <= peak_q;
+      done_energy <= peak_energy;
+    end
   end
 
   task automatic check_scan(input int scan);
@@ -64,12 +78,16 @@ module peak_search_tb;
     int     best_delay;
     longint power;
     int     style;
-    style = scan % 3;
+    style = scan % 4;
     done_seen = 1'b0;
     foreach (values_i[d]) begin
       values_i[d] = draw_value(style);
       values_q[d] = draw_value(style);
       energies[d] = 21'($urandom);
+    end
+    // Every fourth scan has its peak in the last read of the scan.
+    if (scan % 4 == 3) begin
+      values_i[254 + scan % 8 / 4] = longint'(1) << 24;
     end
     best_power = -1;
     best_delay = 0;
@@ -102,15 +120,16 @@ module peak_search_tb;
     end
 
     while (!done_seen) @(negedge clk);
+    @(negedge clk);
     checks++;
-    if (peak_power !== 50'(best_power) || peak_delay !== 8'(best_delay)
-        || peak_i !== {values_i[best_delay] < 0, 25'(values_i[best_delay] < 0 ? -values_i[best_delay] : values_i[best_delay])}
-        || peak_q !== {values_q[best_delay] < 0, 25'(values_q[best_delay] < 0 ? -values_q[best_delay] : values_q[best_delay])}
-        || peak_energy !== energies[best_delay]) begin
+    if (done_power !== 50'(best_power) || done_delay !== 8'(best_delay)
+        || done_i !== {values_i[best_delay] < 0, 25'(values_i[best_delay] < 0 ? -values_i[best_delay] : values_i[best_delay])}
+        || done_q !== {values_q[best_delay] < 0, 25'(values_q[best_delay] < 0 ? -values_q[best_delay] : values_q[best_delay])}
+        || done_energy !== energies[best_delay]) begin
       failures++;
       if (failures <= 5) begin
         $display("FAIL scan %0d: peak power %0d delay %0d, expected %0d delay %0d (I %0d, Q %0d)",
-                 scan, peak_power, peak_delay, best_power, best_delay, values_i[best_delay], values_q[best_delay]);
+                 scan, done_power, done_delay, best_power, best_delay, values_i[best_delay], values_q[best_delay]);
       end
     end
   endtask
