@@ -468,8 +468,10 @@ stack on the west edge. With the die width W and height H, the L core is
 (W - 2.16)(H - 2.16) - (W/2)(H/2) = 140.4 W - 405.9 um2 at this height. W must
 be an even number of sites so that the notch edge lies on a site, and
 W = 190.296 um (3,524 sites) is the smallest that reaches 26,306.9 um2. It
-gives an L core of 26,311.7 um2 and a bounding box of 36,171.464 um2. The
-figures are fixed in ``flow/outline.tcl``.
+gives an L core of 26,311.7 um2 and a bounding box of 36,171.464 um2. In it
+the scan-inserted netlist, with the taps of the narrower rows (9,628.6 um2 of
+standard cells), fills 53.98% of the L core. The figures are fixed in
+``flow/outline.tcl``.
 
 The first freeze (f814aa5) had an outline 184.032 um wide, sized from an
 estimate that left out the tie cells, at which run 6 came to 54.005%. The
