@@ -434,14 +434,29 @@ def sby(name, config, work, timeout):
 def sweep(name, work, timeout):
     # Signal correspondence under the assumptions merges the registers that
     # two copies of the same logic hold in common, which k-induction and
-    # PDR alone do not find in time, and PDR then proves what is left.
+    # PDR alone do not find in time. PDR then proves what is left. When no
+    # register is left, PDR ends undecided at once, so the remaining
+    # network is given to a SAT check instead.
     aig = work / name / "model" / "design_aiger.aig"
     if not aig.is_file():
         return "UNKNOWN"
-    command = f"read_aiger {aig}; strash; scorr -c; print_stats; fold; pdr -T {timeout}"
+    swept = f"{name}_swept.aig"
+    command = f"read_aiger {aig}; strash; scorr -c; fold; print_stats; write_aiger {swept}"
     status = run(["yosys-abc", "-c", command], work / f"{name}_sweep.log", work, timeout + 120)
-    log = (work / f"{name}_sweep.log").read_text()
-    if status == 0 and re.search(r"^Property proved\.", log, flags=re.M) and "asserted in frame" not in log:
+    registers = re.findall(r"\blat =\s*(\d+)", (work / f"{name}_sweep.log").read_text())
+    if status != 0 or not registers or not (work / swept).is_file():
+        return "UNKNOWN"
+
+    if int(registers[-1]) == 0:
+        command = f"read_aiger {swept}; print_stats; iprove"
+        proved = r"^UNSATISFIABLE\b"
+    else:
+        command = f"read_aiger {swept}; print_stats; pdr -T {timeout}"
+        proved = r"^Property proved\."
+    status = run(["yosys-abc", "-c", command], work / f"{name}_check.log", work, timeout + 120)
+    log = (work / f"{name}_check.log").read_text()
+    failed = re.search(r"^SATISFIABLE|asserted in frame|^Error", log, flags=re.M)
+    if status == 0 and re.search(proved, log, flags=re.M) and not failed:
         return "PASS"
     return "UNKNOWN"
 

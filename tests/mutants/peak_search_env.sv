@@ -56,12 +56,16 @@ module peak_search_env #(
   );
 
   // INPUT MONITOR
-  // armed is set by a first pass and cleared by reset. settled follows it
-  // by a cycle, once the first read of that pass has reached the peak.
+  // armed is set by a first pass and cleared by reset. armed_power, settled
+  // and captured follow it by one, two and three cycles, as the first read of
+  // that pass moves through the power and pair stages to the running maximum
+  // and then to the capture registers.
   logic [3:0]  reads_left;
   logic [5:0]  pass_index;
   logic        armed = 1'b0;
+  logic        armed_power = 1'b0;
   logic        settled = 1'b0;
+  logic        captured = 1'b0;
   logic        idle;
   logic [72:0] held_a;
   logic [72:0] held_b;
@@ -78,7 +82,9 @@ module peak_search_env #(
 
   always_ff @(posedge clk) begin
     armed <= rst_n && (armed || (snapshot_ready && snapshot_first_pass));
-    settled <= rst_n && armed;
+    armed_power <= rst_n && armed;
+    settled <= rst_n && armed_power;
+    captured <= rst_n && settled;
     if (snapshot_ready) begin
       pass_index <= snapshot_first_pass ? 6'd0 : pass_index + 6'd1;
     end
@@ -88,19 +94,10 @@ module peak_search_env #(
 
   assign idle = !snapshot_ready && reads_left == 4'd0;
 
-  function automatic logic bounded(input logic [72:0] snapshot);
-    return snapshot[24:0] <= 25'h1540000 && snapshot[50:26] <= 25'h1540000;
-  endfunction
-
   // LANE ARRAY GUARANTEES
-  // A pair read by the peak search has I and Q within 64 products of at
-  // most 85 * 2^12 (0x1540000), a scan is one first pass and at most
-  // PASSES - 1 more, and while the peak search is idle the pair holds or
-  // reads as zero.
+  // A scan is one first pass and at most PASSES - 1 more, and while the
+  // peak search is idle the pair holds or reads as zero.
   always_comb begin
-    if (snapshot_ready || reads_left != 4'd0) begin
-      assume (bounded(snapshot_a) && bounded(snapshot_b));
-    end
     if (snapshot_ready && !snapshot_first_pass) begin
       assume (armed && pass_index < 6'(PASSES - 1));
     end
@@ -111,104 +108,147 @@ module peak_search_env #(
 
   // POWER TREES
   // The script merges the equal trees of both copies and cuts them, so that
-  // the proof does not unfold the squarers. What the proof needs of them is
-  // assumed here, and power_tree_check proves it of the real trees.
-  logic [99:0] tree [2];
-  logic [99:0] held_tree [2];
-  logic [51:0] tree_power [2];
+  // the proof does not unfold the squarers. What the proof needs of the bits
+  // that the power registers keep is assumed here, and power_tree_check
+  // proves it of the real trees.
+  function automatic logic [191:0] kept(input logic [199:0] vectors);
+    return {vectors[199:158], vectors[149:100], vectors[98:52], vectors[49:0]};
+  endfunction
 
-  assign tree[0] = u_original.g_tree[0].tree;
-  assign tree[1] = u_original.g_tree[1].tree;
+  logic [199:0] tree [2];
+  logic [199:0] held_tree [2];
+
+  assign tree = u_original.tree_vectors;
 
   always_ff @(posedge clk) begin
     held_tree <= tree;
   end
 
-  for (genvar s = 0; s < 2; s++) begin : g_tree
-    assign tree_power[s] = {2'b00, tree[s][49:0]} + {2'b00, tree[s][99:52], 2'b00};
-  end
-
   always_comb begin
-    assume (snapshot_a[51:0] != held_a[51:0] || tree[0] == held_tree[0]);
-    assume (snapshot_b[51:0] != held_b[51:0] || tree[1] == held_tree[1]);
-    assume (snapshot_a[51:0] != '0 || tree[0] == '0);
-    assume (snapshot_b[51:0] != '0 || tree[1] == '0);
-    assume (!bounded(snapshot_a) || tree_power[0] < 52'h4000000000000);
-    assume (!bounded(snapshot_b) || tree_power[1] < 52'h4000000000000);
+    assume (snapshot_a[51:0] != held_a[51:0] || kept(tree[0]) == kept(held_tree[0]));
+    assume (snapshot_b[51:0] != held_b[51:0] || kept(tree[1]) == kept(held_tree[1]));
+    assume (snapshot_a[51:0] != '0 || kept(tree[0]) == '0);
+    assume (snapshot_b[51:0] != '0 || kept(tree[1]) == '0);
   end
 
   // EQUIVALENCE
   // Outside the scan that a first pass begins, the mutant may take a pair
   // into the running maximum that the original never read, for example
   // after a reset in the middle of a read sequence. Nothing reads the peak
-  // there: the sequencer and the template store take it at peak_done, and
-  // the scale-and-subtract unit from peak_done to the end of its division.
-  logic [3:0] division = '0;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      division <= '0;
-    end else if (done[0]) begin
-      division <= 4'd1;
-    end else if (division == 4'd9) begin
-      division <= '0;
-    end else if (division != 4'd0) begin
-      division <= division + 4'd1;
-    end
-  end
-
+  // there, because the sequencer, the template store and the divider take
+  // it at peak_done alone. The power follows the decision at once, and the
+  // delay, I, Q and E a cycle later.
   always_comb begin
-    assert (u_mutant.g_tree[0].tree == tree[0] && u_mutant.g_tree[1].tree == tree[1]);
+    assert (u_mutant.tree_vectors == u_original.tree_vectors);
     assert (done[0] == done[1]);
-    assert (!done[0] || settled);
-    assert (division == 4'd0 || settled);
+    assert (!done[0] || captured);
     if (settled) begin
-      assert (power[0] == power[1] && delay[0] == delay[1]);
-      assert (peak_i[0] == peak_i[1] && peak_q[0] == peak_q[1] && energy[0] == energy[1]);
+      assert (power[0] == power[1]);
+    end
+    if (captured) begin
+      assert (delay[0] == delay[1] && peak_i[0] == peak_i[1] && peak_q[0] == peak_q[1] && energy[0] == energy[1]);
     end
   end
 
 `ifndef PROPERTY_ONLY
   // INDUCTION LEMMAS
-  logic [8:0]  pass_delay;
-  logic [51:0] held_power [2];
-  logic [51:0] mutant_power [2];
+  // The power and pair registers load in every cycle from the shared trees
+  // and snapshots, so they match in both copies. Valid bits and delays match
+  // while the original holds a read. An idle power slot repeats the vectors
+  // of the slot before it or is zero, so an idle pair slot of a settled scan
+  // repeats the powers of the slot before it, which the running maximum
+  // already covers, and the mutant never takes it.
+  function automatic logic [49:0] carry_save_power(input logic [199:0] vectors);
+    logic [49:0] s0;
+    logic [49:0] c0;
+    logic [49:0] s1;
+    logic [49:0] c1;
+    s0 = vectors[49:0] ^ vectors[99:50] ^ vectors[149:100];
+    c0 = ((vectors[49:0] & vectors[99:50]) | (vectors[49:0] & vectors[149:100])
+       | (vectors[99:50] & vectors[149:100])) << 1;
+    s1 = s0 ^ c0 ^ vectors[199:150];
+    c1 = ((s0 & c0) | (s0 & vectors[199:150]) | (c0 & vectors[199:150])) << 1;
+    return s1 + c1;
+  endfunction
 
+  logic [199:0] vectors [2];
+  logic [199:0] held_vectors [2];
+  logic [49:0]  pair_power [2];
+  logic [8:0]   pass_delay;
+
+  assign vectors = u_original.pair_vectors;
   assign pass_delay = u_original.pass_delay;
 
-  for (genvar s = 0; s < 2; s++) begin : g_power
-    assign held_power[s] = {2'b00, u_original.power_sum[s]} + {2'b00, u_original.power_carry[s], 2'b00};
-    assign mutant_power[s] = {2'b00, u_mutant.power_sum[s]} + {2'b00, u_mutant.power_carry[s], 2'b00};
+  always_ff @(posedge clk) begin
+    held_vectors <= vectors;
+    pair_power[0] <= carry_save_power(vectors[0]);
+    pair_power[1] <= carry_save_power(vectors[1]);
   end
 
   always_comb begin
+    // Read sequence
     assert (u_original.read_count == reads_left && u_mutant.read_count == reads_left);
+    assert (reads_left < 4'(READS));
     assert (u_mutant.pass_delay == pass_delay && u_mutant.pass_last == u_original.pass_last);
-    assert (u_mutant.power_first == u_original.power_first && u_mutant.power_final == u_original.power_final);
     assert (reads_left == 4'd0 || (armed && u_mutant.read_delay == u_original.read_delay));
-    assert (!u_original.power_final || armed);
-    assert (!settled || armed);
     if (armed) begin
       assert (pass_index < 6'(PASSES) && pass_delay == 9'(LANES) * 9'(pass_index));
       assert (reads_left == 4'd0 || u_original.read_delay == pass_delay + 9'(2 * READS) - 9'(2 * reads_left));
-      if (idle) begin
-        assert (bounded(held_a) && bounded(held_b));
-      end
     end
+
+    // Stage flags
+    assert (!armed_power || armed);
+    assert (!settled || armed_power);
+    assert (!captured || settled);
+    assert (!armed || armed_power || u_original.power_first);
+    assert (!armed_power || settled || u_original.pair_first);
+    assert (!settled || captured || u_original.peak_take_a || u_original.peak_take_b);
+    assert (!u_original.power_first || u_original.power_valid);
+    assert (!u_original.pair_first || u_original.pair_valid);
+    assert (!u_original.power_final || (u_original.power_valid && armed));
+    assert (!u_original.pair_final || (u_original.pair_valid && armed_power));
+    assert (!u_original.peak_final || settled);
+    assert (u_mutant.power_first == u_original.power_first && u_mutant.power_final == u_original.power_final);
+    assert (u_mutant.pair_first == u_original.pair_first && u_mutant.pair_final == u_original.pair_final);
+    assert (u_mutant.peak_final == u_original.peak_final);
+
+    // Power stage
+    assert (u_mutant.pair_vectors == vectors);
+    assert (kept(vectors[0]) == kept(held_tree[0]) && kept(vectors[1]) == kept(held_tree[1]));
+    assert (u_mutant.power_snapshot_a == u_original.power_snapshot_a);
+    assert (u_mutant.power_snapshot_b == u_original.power_snapshot_b);
     if (u_original.power_valid) begin
+      assert (u_mutant.power_valid && u_original.power_valid_a && u_original.power_valid_b);
       assert (u_mutant.power_valid_a == u_original.power_valid_a && u_mutant.power_valid_b == u_original.power_valid_b);
       assert (u_mutant.power_delay == u_original.power_delay);
-      assert (u_mutant.power_sum[0] == u_original.power_sum[0] && u_mutant.power_carry[0] == u_original.power_carry[0]);
-      assert (u_mutant.power_sum[1] == u_original.power_sum[1] && u_mutant.power_carry[1] == u_original.power_carry[1]);
-      assert (u_mutant.power_snapshot_a == u_original.power_snapshot_a);
-      assert (u_mutant.power_snapshot_b == u_original.power_snapshot_b);
     end
-    if (settled && u_original.power_valid) begin
-      assert (u_original.power_valid_a && u_original.power_valid_b);
-      assert (held_power[0] < 52'h4000000000000 && held_power[1] < 52'h4000000000000);
+    if (armed_power && !u_original.power_valid) begin
+      assert (vectors == held_vectors || (vectors[0] == '0 && vectors[1] == '0));
     end
-    if (settled && !u_original.power_valid) begin
-      assert (mutant_power[0] <= {2'b00, power[1]} && mutant_power[1] <= {2'b00, power[1]});
+
+    // Pair stage
+    assert (u_mutant.pair_power == u_original.pair_power && u_original.pair_power == pair_power);
+    assert (pair_power[0] == carry_save_power(held_vectors[0]) && pair_power[1] == carry_save_power(held_vectors[1]));
+    assert (u_mutant.pair_snapshot == u_original.pair_snapshot);
+    if (u_original.pair_valid) begin
+      assert (u_mutant.pair_valid && u_original.pair_valid_a && u_original.pair_valid_b);
+      assert (u_mutant.pair_valid_a == u_original.pair_valid_a && u_mutant.pair_valid_b == u_original.pair_valid_b);
+      assert (u_mutant.pair_delay == u_original.pair_delay);
+    end
+    if (settled && !u_original.pair_valid) begin
+      assert (pair_power[0] <= power[0] && pair_power[1] <= power[0]);
+    end
+
+    // Compare and capture
+    if (armed_power) begin
+      assert (u_mutant.take_a == u_original.take_a && u_mutant.take_b == u_original.take_b);
+    end
+    if (settled) begin
+      assert (u_mutant.peak_take_a == u_original.peak_take_a && u_mutant.peak_take_b == u_original.peak_take_b);
+    end
+    assert (u_mutant.peak_hold_snapshot == u_original.peak_hold_snapshot);
+    if (u_original.peak_take_a || u_original.peak_take_b) begin
+      assert (u_mutant.peak_hold_delay == u_original.peak_hold_delay);
     end
   end
 `endif

@@ -45,31 +45,25 @@ module power_tree_check (
     .peak_energy         ()
   );
 
-  function automatic logic bounded(input logic [72:0] snapshot);
-    return snapshot[24:0] <= 25'h1540000 && snapshot[50:26] <= 25'h1540000;
+  function automatic logic [191:0] kept(input logic [199:0] vectors);
+    return {vectors[199:158], vectors[149:100], vectors[98:52], vectors[49:0]};
   endfunction
 
-  function automatic logic [51:0] power(input logic [99:0] tree);
-    return {2'b00, tree[49:0]} + {2'b00, tree[99:52], 2'b00};
-  endfunction
-
-  logic [72:0] snapshot [2];
-  logic [99:0] tree [2];
-  logic [99:0] other_tree [2];
+  logic [72:0]  snapshot [2];
+  logic [199:0] tree [2];
+  logic [199:0] other_tree [2];
 
   assign snapshot[0] = snapshot_a;
   assign snapshot[1] = snapshot_b;
-  assign tree[0] = u_first.g_tree[0].tree;
-  assign tree[1] = u_first.g_tree[1].tree;
-  assign other_tree[0] = u_second.g_tree[0].tree;
-  assign other_tree[1] = u_second.g_tree[1].tree;
+  assign tree = u_first.tree_vectors;
+  assign other_tree = u_second.tree_vectors;
 
   // TREE FACTS
+  // Only the bits that the power registers keep are checked.
   always_comb begin
     for (int s = 0; s < 2; s++) begin
-      assert (tree[s] == other_tree[s]);
-      assert (snapshot[s][51:0] != '0 || tree[s] == '0);
-      assert (!bounded(snapshot[s]) || power(tree[s]) < 52'h4000000000000);
+      assert (kept(tree[s]) == kept(other_tree[s]));
+      assert (snapshot[s][51:0] != '0 || kept(tree[s]) == '0);
     end
   end
 

@@ -1,4 +1,4 @@
-// Sequencer and lane array under free inputs: the scan structure and snapshot range that peak_search_env assumes.
+// Sequencer and lane array under free inputs: the scan structure that peak_search_env assumes, and the snapshot range.
 module scan_env #(
   parameter int LANES = 8
 ) (
