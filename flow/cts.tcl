@@ -25,13 +25,14 @@ if {[llength $sram_pins] != 5} {
 
 # TREE
 # Clock wires are estimated on M5, where most of the trunk runs. The platform's default is 51 ohm/um, M5 has 19.
-# The tree is built without obstruction awareness. With it, the branch for the lower left of the L lands east of the
-# template SRAMs, whose registers then hang on leaf wires of up to 120 um, and the gated branches are balanced by
-# coarse delay buffers: 107 ps of skew at this stage against 46 without. Detailed placement moves buffers off macros.
+# Clusters may be up to 80% unbalanced. With the default, the branch for the lower left of the L lands east of the
+# template SRAMs, whose registers then hang on leaf wires of up to 120 um: 108 ps of skew in a tree alone on run 9's
+# placement against 62. Building without obstruction awareness gave 43 ps there, but the repair after it stops with a
+# segmentation fault on the frozen netlist's placement.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-    -sink_clustering_enable -repair_clock_nets -apply_ndr none -no_obstruction_aware
+    -sink_clustering_enable -clustering_unbalance_ratio 0.8 -repair_clock_nets -apply_ndr none
 
 # LEAVES FOR THE SRAMS
 # Leaves are the nets of the ungated clk tree that drive registers or clock gates. Each SRAM starts from the leaf
