@@ -1,4 +1,4 @@
-# Deliberate test bug: the sequencer waits nine cycles longer before the next scan, so a turnaround takes 29 cycles.
+# Deliberate test bug: the sequencer waits seven cycles longer before the next scan, so a turnaround takes 29 cycles.
 set path rtl/mpr_sequencer.sv
 set channel [open $path]
 set text [read $channel]
@@ -6,7 +6,7 @@ close $channel
 
 set edits {
     {logic [3:0]  turn_count;}          {logic [4:0]  turn_count;}
-    {turn_count == 4'(SCAN_WAIT - 1)}   {turn_count == 5'(SCAN_WAIT + 8)}
+    {turn_count == 4'(SCAN_WAIT - 1)}   {turn_count == 5'(SCAN_WAIT + 6)}
     {turn_count + 4'd1}                 {turn_count + 5'd1}
 }
 foreach {old new} $edits {

@@ -10,8 +10,8 @@ samples that its delay reads. It is one flat ASAP7 block, `acacia_mpr`, at
 
 ![Routed layout](runs/routed.png)
 
-The picture is the routed and filled block of run 9 (RTL of d072876, flow of
-c68447e): the L of 188.028 x 190.080 um with the notch at the top right, left
+The picture is the routed and filled block of run 10 (RTL of 0ac48cf, flow of
+f52b2a0): the L of 190.296 x 190.080 um with the notch at the top right, left
 to the correlator bank, the two template SRAMs stacked on the west edge, the
 input-queue SRAMs below the inner corner, the result buffer on the bottom edge,
 and the shape-input pins on the two notch edges.
@@ -24,31 +24,43 @@ that keeps only the power in its loop, a radix-4 divider and a three-operand
 update subtract) is its last change, called for by run 9's routed stage spread
 of 275.2 ps (`runs/r09_fifth_routed.rst`, `runs/r08_stage_spread.rst`) and by
 the first placement of the retimed RTL. The outline was sized again from the
-frozen netlist at 54%: 190.296 x 190.080 um (`doc/plan.rst`, Floorplan). The
-figures below are still run 9's, on the RTL of d072876, until the run of the
-frozen RTL is recorded.
+frozen netlist at 54%: 190.296 x 190.080 um, 53.98% of a 26,311.7 um2 L core
+(`doc/plan.rst`, Floorplan).
+
+Run 10 (`runs/r10_frozen_retimed.rst`) built it with `make signoff
+RECORD=--record` in a clean clone, on the flow of f52b2a0, in three
+invocations: the first stopped at the clock tree on a tool crash, which
+f52b2a0 fixed, and the second was stopped by hand after the tree stage to
+judge it; each later invocation rebuilt only the stages whose inputs had
+changed. The routed stage spread is 161.7 ps, within the 195.5 ps that the
+specification allows, and every own check passes. The whole sign-off run
+ended SIGNOFF FAIL with 25 checks passing: slack on two hold endpoints in
+shift mode at FF (-9.3 ps), rtl on the names that synthesis gives one
+register array, and faults on a fault whose expected message the longer
+turnaround changed (fixed since, not yet run again). What remains open is
+listed in `signoff/pending` and below.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| throughput (`FIGURE shapes_per_s`) | at least 96,000 | 123,632 | run 9 |
-| loop turnaround | at most 28 cycles | 20 (285 turnarounds in `workload`, `stops` and `edges`, own harness; RTL assertion in every bench run) | run 9 |
-| `LANES` | 8 to 16, nearest 50,000 placed cells | 8 (74,256 standard cells placed with tree, hold and repair buffers) | run 9 |
-| amplitude at the window edges | within one unit of the least-squares projection | exact rounding of C x 2^10 / E[d*] (model against exact rationals at every d*, bench run `edges`) | d072876 |
-| setup, both modes, SS to FF | no negative slack | met: func +23.0 ps at SS, +196.4 ps at TT, +246.8 ps at FF; shift +4.735 ns at SS | run 9 |
-| hold, both modes, SS to FF | no negative slack | met: worst +12.4 ps at SS, +5.9 ps at TT, +3.3 ps at FF | run 9 |
-| hold buffers, clock skew | no bar of the specification | 5,551 hold buffers (7.5% of cells, 4,403 on scan hops); clk latency 302.5 to 402.1 ps at SS (mean 358.5, skew 99.6), pclk mean 385.6 ps | run 9, own `clock_report.tcl` |
-| slew, capacitance, fanout | the kit's limits | met | run 9 |
-| pipeline-stage spread, routed | within 195.5 ps | **275.2 ps, missed** (update fetch 679.4 ps, power 954.5 ps) | run 9 |
-| utilization of the L at floorplan | 54% at RTL freeze | 53.88% of a 25,993.2 um2 L core (routed 56.65%) | run 9 |
-| SLVT share of cells | at most 35% | 12.11% | run 9 |
-| static IR drop | 3% per rail | met: 1.36% on VDD (9.5 mV), 1.97% on VSS (13.8 mV), an estimate on the SRAMs' Liberty power | run 9 |
-| global-route overflow | none | 0 | run 9 |
-| router markers, DRC, LVS | none | router 0; routing check clean after the final stage's change; DRC clean in the 76 windows read; the deck's two V1.M1.EN.1 lines find 0 markers on the whole GDS; LVS clean | run 9 |
-| supply grid connected | every rail | met | run 9 |
-| layout netlist equal to the RTL | every register | met | run 9 |
-| scan | 16 chains within 2%, shift and capture | 524 to 527 flops, 8 lockup latches; shift of every chain and a capture with 0 mismatches | run 9 |
-| bench, coverage, mutants | every run; 90% of lines and branches; 85% of 30 and 70% of 20 caught | 16 of 16 items; coverage 4 of 4 items (run 7: 99.73% lines, 99.33% branches); 29 of 30, control 20 of 20; bench 34.9 s of simulation | run 9 |
-| power in the workload | recorded | 43.39 mW (an estimate on the SRAMs' Liberty power) | run 9 |
+| throughput (`FIGURE shapes_per_s`) | at least 96,000 | 123,512 | run 10 |
+| loop turnaround | at most 28 cycles | 22 (285 turnarounds in `workload`, `stops` and `edges`, own harness; RTL assertion in every bench run) | run 10 |
+| `LANES` | 8 to 16, nearest 50,000 placed cells | 8 (74,362 standard cells placed with tree, hold and repair buffers) | run 10 |
+| amplitude at the window edges | within one unit of the least-squares projection | exact rounding of C x 2^10 / E[d*] (model against exact rationals at every d*, bench run `edges`) | 0ac48cf |
+| setup, both modes, SS to FF | no negative slack | met: func +100.9 ps at SS, +207.1 ps at TT, +247.8 ps at FF; shift +4.708 ns at SS | run 10 |
+| hold, both modes, SS to FF | no negative slack | **missed at two endpoints**: shift at FF -9.3 ps (`u_apb_regs/cmd_wdata[19]`, and `[15]` at -5.8 ps); func +12.5/+12.3/+8.3 ps at SS/TT/FF | run 10 |
+| hold buffers, clock skew | no bar of the specification | 5,567 hold buffers (7.5% of cells, 4,286 on scan hops); clk latency 317.9 to 391.8 ps at SS (mean 351.1, skew 73.9), pclk mean 360.1 ps | run 10, own `clock_report.tcl` |
+| slew, capacitance, fanout | the kit's limits | met | run 10 |
+| pipeline-stage spread, routed | within 195.5 ps | 161.7 ps (update fetch 667.4 ps, update multiply 829.1 ps) | run 10 |
+| utilization of the L at floorplan | 54% at RTL freeze | 53.98% of a 26,311.7 um2 L core (routed 56.65%) | run 10 |
+| SLVT share of cells | at most 35% | 12.79% | run 10 |
+| static IR drop | 3% per rail | met: 1.89% on VDD (13.2 mV), 1.48% on VSS (10.3 mV), an estimate on the SRAMs' Liberty power | run 10 |
+| global-route overflow | none | 0 | run 10 |
+| router markers, DRC, LVS | none | router 0; routing check clean; DRC clean in the 80 windows read; LVS clean | run 10 |
+| supply grid connected | every rail | met | run 10 |
+| layout netlist equal to the RTL | every register | equivalence with the synthesized netlist proved; the rtl check fails on 205 registers whose names synthesis changed (`update_residual_q`); gate-level simulation passes | run 10 |
+| scan | 16 chains within 2%, shift and capture | 565 to 570 flops, 9 lockup latches; shift of every chain and a capture with 0 mismatches | run 10 |
+| bench, coverage, mutants | every run; 90% of lines and branches; 85% of 30 and 70% of 20 caught | 16 of 16 items; 99.75% lines, 99.34% branches; 29 of 30, control 20 of 20 | run 10 |
+| power in the workload | recorded | 45.46 mW (26.44 mW of it the SRAMs' Liberty estimate) | run 10 |
 
 The block is flat, so the sign-off tool's timing of it is already flat timing
 and no script of ours crosses levels. The drc check reads a sample of the
@@ -56,46 +68,50 @@ die's 10 um windows (a fifth of them on this block), so a clean drc covers
 that sample only. The SRAMs have typical-corner Liberty only, so their timing
 at SS and FF and their share of the power are estimates.
 
-What is closed: the specification with the least-squares amplitude and its
-design review, the interface, the reference model and its vectors, the frozen
-RTL, the testbench (12 runs) with 99.7% line coverage, the constraints of both
+What is closed: the specification with the least-squares amplitude, the
+retiming and their design reviews, the interface, the reference model and its
+vectors, the frozen RTL, the testbench (12 runs) with 99.7% line coverage,
+the peak search's own check against exact powers, the constraints of both
 modes, and the flow from synthesis to the GDS and the hand-off views: L
-floorplan fixed at the freeze, macro and pin placement, one supply grid of M1
+floorplan sized at the freeze, macro and pin placement, one supply grid of M1
 rails and M8 and M9 straps, scan replacement and stitching, clock-gate
-cloning, a clock tree with the SRAMs clocked early and the pclk root delayed,
+cloning, setup repaired to 120 ps of slack at placement, tree and global
+route, a clock tree with the SRAMs clocked early and the pclk root delayed,
 scan order by clock arrival, routing on M2 to M7 with a V1 enclosure rule for
 the router, a post-route ECO on extracted parasitics that routes the block
-again, fill, and the abstract LEF with the L as OVERLAP shapes. The surviving
-mutant of the peak search is shown unobservable by five decided formal proofs
-(`tests/mutants/README.rst`). The integration notes are in
-`doc/integration.rst`, with run 7's figures.
+again, fill, and the abstract LEF with the L as OVERLAP shapes. The stage
+spread holds (161.7 ps). The surviving mutant of the peak search is shown
+unobservable on the frozen RTL by five decided formal proofs
+(`tests/mutants/README.rst`).
 
 What is open:
 
-- stage spread: 275.2 ps against 195.5 ps. The update fetch's worst path is
-  a select from a control register through the SRAM half select and the
-  alignment (679.4 ps), against 954.5 ps for the power stage. Three attempts
-  missed it (`runs/r08_stage_spread.rst`); the fix needs an RTL retiming of the
-  peak search and divider stages, and with it a new freeze and outline;
-- the faults check, whose three stage-spread faults cannot show a failure
-  while the spread fails without them;
-- the surviving mutant's proof: the five proofs are decided, but the step from
-  them to the top level is argued, not machine-checked;
-- one uninterrupted `make signoff` of the head: run 9's clone was built by
-  make alone, but in four invocations, with the global-route, ECO and final
-  stage changes pulled in between them.
+- hold in shift mode at FF: two endpoints in the register interface miss by
+  9.3 and 5.8 ps after the ECO stage's full reroute. A scripted hold repair of
+  the two inputs on the routed database was not run;
+- the rtl check: synthesis names the unpacked array `update_residual_q` as
+  two 52-bit words, so 205 registers compared by name differ; the fix is a
+  packed declaration at the next RTL change;
+- the faults check: the turnaround fault now gives its expected 29 cycles
+  (seen by hand), but the whole sign-off run has not been repeated with it;
+- the surviving mutant's proof: the five proofs are decided, one of them by
+  signal correspondence and a SAT check, but the step from them to the top
+  level is argued, and the whole-design miter is undecided;
+- the integration notes (`doc/integration.rst`) carry run 7's figures and
+  outline, not run 10's;
+- run 10 came from three `make` invocations in one clean clone, not one.
 
 CI (`.ci/run`) runs the tests beside the flow through detailed placement and
-the placed checks. On a clean clone of fffe609 with an empty HOME it passed
-in 28.3 minutes with nothing else running (36.9 minutes on 3753ee8 beside two
-flow runs). Global placement,
-16 to 19 minutes of it, is the critical path.
+the placed checks. On a clean clone of 22bbb9f with a bare environment and an
+empty HOME it passed in 34.1 minutes beside run 10's flow (28.3 minutes on
+fffe609 with nothing else running). Global placement, about 20 minutes of it,
+is the critical path.
 
 ## The project's own checks
 
 `make own-checks` runs these on the final layout and netlist; each has been
 seen to fail on a bad input (the `[[fault]]` entries of the sign-off
-configuration). In run 9 every one passed but the stage spread (275.2 ps).
+configuration). In run 10 every one passed.
 
 | Check | Script |
 |---|---|
