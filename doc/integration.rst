@@ -7,20 +7,23 @@ on M4 and M5 at the die edge, its supplies are M9 straps, and it comes with an
 abstract LEF, Liberty views at three corners, the final netlist, its SPEF and
 its functional SDC.
 
-Every coordinate and figure below is from run 7 (RTL of d072876, flow of 34e08fd)
+Every coordinate and figure below is from run 10 (RTL 0ac48cf, flow f52b2a0)
 unless a row names another source. The abstract with the OVERLAP shapes was
-written from run 7's final database by the views script. The outline was fixed
-at the second RTL freeze (Acacia-MPR plan, section Floorplan), and the pins are
+written from run 10's final database by the views script. The outline was fixed
+at the third RTL freeze (Acacia-MPR plan, section Floorplan), and the pins are
 placed from the outline and the macro sizes alone, so an RTL change that keeps
-the ports leaves the die, the notch and every pin where they are. Run 7 is not
-signed off: its layout netlist differs from the RTL in 25 registers and its
-supply grid fails the grid check (README, Status), so these views serve the
-top's floorplan and timing budgets, not its sign-off.
+the ports leaves the die, the notch and every pin where they are. Run 10 is
+not signed off. Its sign-off run ended in SIGNOFF FAIL, because 205 registers
+compared by name with the RTL differ (synthesis renames one register array;
+the final netlist is proved equal to the synthesized one), two hold paths of
+the shift mode miss by up to 9.3 ps at FF, and one fault of the project's own
+checks expected the old turnaround. These views therefore serve the top's
+floorplan and timing budgets, not its sign-off.
 
 Outline
 -------
 
-The die is the rectangle 188.028 x 190.080 um less its top-right quarter. The
+The die is the rectangle 190.296 x 190.080 um less its top-right quarter. The
 origin is the lower-left corner of the die, and the macro is placed without
 rotation.
 
@@ -28,30 +31,33 @@ rotation.
 Corner of the L                     Position (um)
 =================================== ======================
 lower left                          (0.000, 0.000)
-lower right                         (188.028, 0.000)
-notch, lower right                  (188.028, 95.040)
-notch, inner corner                 (94.014, 95.040)
-notch, upper left                   (94.014, 190.080)
+lower right                         (190.296, 0.000)
+notch, lower right                  (190.296, 95.040)
+notch, inner corner                 (95.148, 95.040)
+notch, upper left                   (95.148, 190.080)
 upper left                          (0.000, 190.080)
 =================================== ======================
 
-The notch is 94.014 x 95.040 um (8,935.1 um2) and the L covers 26,805.3 um2
-of the 35,740.4 um2 rectangle. The block's core keeps 1.08 um from every edge,
+The notch is 95.148 x 95.040 um (9,042.9 um2) and the L covers 27,128.6 um2
+of the 36,171.5 um2 rectangle. The block's core keeps 1.08 um from every edge,
 the notch edges included, so no cell of the block lies within 1.08 um of the
 notch.
 
-The abstract LEF is ``CLASS BLOCK`` with ``SIZE 188.028 BY 190.080``. Its
+The abstract LEF is ``CLASS BLOCK`` with ``SIZE 190.296 BY 190.080``. Its
 obstruction section holds:
 
-- two rectangles on the layer ``OVERLAP``, (0, 0) to (188.028, 95.040) and
-  (0, 95.040) to (94.014, 190.080), which together are the L;
+- two rectangles on the layer ``OVERLAP``, (0, 0) to (190.296, 95.040) and
+  (0, 95.040) to (95.148, 190.080), which together are the L;
 - on M1 to M9 and the threshold-voltage layers, the same L cut back to the
-  block's own shapes, that is (0, 0) to (186.948, 95.040) and (0, 95.040) to
-  (94.014, 189.040).
+  block's own shapes, that is (0, 0) to (189.880, 95.040) and (0, 95.040) to
+  (95.148, 189.040).
 
 No obstruction and no pin reaches into the notch, so the top may place and
 route there on every layer. The strips along the east and top edges that the
-obstructions leave free hold none of the block's shapes.
+obstructions leave free, 0.416 um and 1.04 um wide, hold none of the block's
+shapes. Note that the east strip is narrower than the core margin, because the
+last VSS strap (x = 188.28 to 189.88, see Supply pins) reaches past the core
+edge and the obstructions follow it.
 
 Note that the top's technology LEF must define a layer of ``TYPE OVERLAP``
 named ``OVERLAP``. The kit's technology LEF has this definition commented out.
@@ -72,27 +78,27 @@ highest bit at the last, evenly spread.
 Edge                Layer Pins                                           Position (um)
 =================== ===== ============================================== ======================
 bottom, y = 0       M5    ``apb_psel``, ``apb_penable``, ``apb_pwrite``  x = 22.188 to 23.820
-bottom, y = 0       M5    ``apb_paddr[15:0]``                            x = 24.588 to 36.636
-bottom, y = 0       M5    ``apb_pwdata[31:0]``                           x = 37.452 to 62.316
-bottom, y = 0       M5    ``apb_prdata[31:0]``                           x = 63.132 to 87.996
-bottom, y = 0       M5    ``apb_pready``, ``apb_pslverr``                x = 88.812, 89.628
-bottom, y = 0       M5    ``pclk``, ``presetn``, ``rst_n``, ``clk``      x = 91.740, 93.276,
-                                                                         94.764, 96.252
-bottom, y = 0       M5    ``m_axis_tready``, ``m_axis_tvalid``,          x = 98.652, 99.948,
-                          ``m_axis_tlast``                               101.244
-bottom, y = 0       M5    ``m_axis_tdata[63:0]``                         x = 102.492 to 183.372
-notch, y = 95.040   M5    ``s_axis_tvalid``, ``s_axis_tready``,          x = 94.812, 95.436,
-                          ``s_axis_tlast``                               96.012
-notch, y = 95.040   M5    ``s_axis_tuser[6:0]``                          x = 96.636 to 100.236
-notch, y = 95.040   M5    ``s_axis_tdata[47:24]``                        x = 101.532 to 124.524
-notch, x = 94.014   M4    ``s_axis_tdata[23:0]``                         y = 96.540 to 119.532
+bottom, y = 0       M5    ``apb_paddr[15:0]``                            x = 24.636 to 36.876
+bottom, y = 0       M5    ``apb_pwdata[31:0]``                           x = 37.692 to 62.988
+bottom, y = 0       M5    ``apb_prdata[31:0]``                           x = 63.804 to 89.100
+bottom, y = 0       M5    ``apb_pready``, ``apb_pslverr``                x = 89.916, 90.732
+bottom, y = 0       M5    ``pclk``, ``presetn``, ``rst_n``, ``clk``      x = 92.892, 94.380,
+                                                                         95.916, 97.404
+bottom, y = 0       M5    ``m_axis_tready``, ``m_axis_tvalid``,          x = 99.804, 101.100,
+                          ``m_axis_tlast``                               102.396
+bottom, y = 0       M5    ``m_axis_tdata[63:0]``                         x = 103.692 to 185.628
+notch, y = 95.040   M5    ``s_axis_tvalid``, ``s_axis_tready``,          x = 95.964, 96.540,
+                          ``s_axis_tlast``                               97.164
+notch, y = 95.040   M5    ``s_axis_tuser[6:0]``                          x = 97.740 to 101.340
+notch, y = 95.040   M5    ``s_axis_tdata[47:24]``                        x = 102.636 to 125.628
+notch, x = 95.148   M4    ``s_axis_tdata[23:0]``                         y = 96.540 to 119.532
 west, x = 0         M4    ``scan_en``, ``test_mode``                     y = 6.684, 12.012
 west, x = 0         M4    ``scan_in[15:0]``                              y = 17.388 to 97.740
 west, x = 0         M4    ``scan_out[15:0]``                             y = 103.068 to 183.420
 =================== ===== ============================================== ======================
 
 The pins on the notch's horizontal edge lie below it (y = 94.848 to 95.040)
-and those on its vertical edge left of it (x = 93.822 to 94.014), so the bank
+and those on its vertical edge left of it (x = 94.956 to 95.148), so the bank
 reaches them from inside the notch.
 
 Supply pins
@@ -106,14 +112,14 @@ M8 lies under the block's obstruction, so the top joins the straps on M9.
 ======= ========= ===================== ========================================
 Net     Straps    Left edges (um)       Extent in y (um)
 ======= ========= ===================== ========================================
-VSS     31        x = 2.28 + 6k         1.04 to 189.04 for k = 0 to 14,
-                                        1.04 to 94.04 for k = 15 to 30
-                                        (from 1.071 for k = 22 to 24)
+VSS     32        x = 2.28 + 6k         1.04 to 189.04 for k = 0 to 15,
+                                        1.04 to 94.04 for k = 16 to 31
+                                        (from 1.071 for k = 22 to 25)
 VDD     31        x = 5.28 + 6k         1.071 to 189.009 for k = 0 to 14,
                                         1.071 to 94.04 for k = 15 to 30
 ======= ========= ===================== ========================================
 
-Every strap from x = 92.28 eastward stops 1 um below the notch, so no supply
+Every strap from x = 95.28 eastward stops 1 um below the notch, so no supply
 shape lies in it.
 
 IR drop
@@ -122,53 +128,52 @@ IR drop
 The static drop on each rail may be 3% of the 0.70 V supply for block and top
 together. The drops of the two levels add: the top's drop from its supply to
 the block's M9 straps comes on top of the block's own drop from its straps to
-the cells. The block's figure is from run 6 and was measured with every one of
-its 30 strap shapes on each rail held at the ideal supply, so the top must feed
-every strap. Run 7 has 31 straps on each rail, and its drop has not been
-measured yet.
+the cells. The block's figure is from run 10's sign-off and was measured with
+every one of its strap shapes held at the ideal supply (31 on VDD, 32 on VSS),
+so the top must feed every strap.
 
 ======= ============ ==================== =====================
-Rail    Limit        Block, run 6         Left for the top
+Rail    Limit        Block, run 10        Left for the top
 ======= ============ ==================== =====================
-VDD     3% (21.0 mV) 1.28% (8.95 mV)      1.72% (12.0 mV)
-VSS     3% (21.0 mV) 1.38% (9.64 mV)      1.62% (11.4 mV)
+VDD     3% (21.0 mV) 1.89% (13.23 mV)     1.11% (7.8 mV)
+VSS     3% (21.0 mV) 1.48% (10.34 mV)     1.52% (10.7 mV)
 ======= ============ ==================== =====================
 
-Run 6's drop was computed at the workload's power of 41.77 mW at TT, of which
-26.43 mW are the SRAMs' Liberty figures (see Estimates below).
+Run 10's drop was computed at the workload's power of 45.46 mW at TT, of which
+26.44 mW are the SRAMs' Liberty figures (see Estimates below).
 
 Clock latency
 -------------
 
 Both clocks enter on the bottom edge and are buffered inside the block. The
 ``pclk`` tree starts with delay buffers that bring its register latency close
-to that of ``clk`` (23.7 ps above it at SS) for the test mode, where one
+to that of ``clk`` (11.1 ps above it at SS) for the test mode, where one
 tester clock drives both ports. The table gives the latency from the ``clk``
 and ``pclk`` pins to the clock pins of the registers, midway between early and
-late arrival, from an STA run on run 7's final database and the final stage's
+late arrival, from an STA run on run 10's final database and the final stage's
 SPEF with ``func`` constraints, one corner loaded per session. The port
 registers are those that capture an AXI4-Stream or APB input or launch an
 output (204 in ``clk``, 83 in ``pclk``). The means over every register equal
-the sign-off tool's clock arrivals for run 7 at every corner.
+the sign-off tool's clock arrivals for run 10 at every corner.
 
 ====== ====== ============================== ============================== ==================
 Corner Clock  Port registers, min/mean/max   Every register, min/mean/max   Liberty view,
               (ps)                           (ps)                           min/max (ps)
 ====== ====== ============================== ============================== ==================
-SS     clk    321.8 / 342.1 / 348.7          282.0 / 336.2 / 378.8          178.2 / 334.1
-TT     clk    235.6 / 252.0 / 256.9          208.5 / 249.3 / 286.9          135.9 / 262.1
-FF     clk    186.7 / 201.2 / 206.5          166.8 / 200.3 / 235.0          110.9 / 220.8
-SS     pclk   352.3 / 358.3 / 363.9          352.3 / 359.9 / 397.5          310.7 / 330.3
-TT     pclk   256.1 / 261.8 / 267.0          256.1 / 262.7 / 279.5          230.8 / 247.3
-FF     pclk   200.3 / 205.9 / 210.9          200.3 / 206.4 / 214.9          184.1 / 198.8
+SS     clk    304.6 / 327.9 / 344.7          296.2 / 327.8 / 366.5          154.1 / 330.8
+TT     clk    224.5 / 246.6 / 262.4          218.2 / 244.2 / 280.8          123.5 / 255.1
+FF     clk    179.3 / 200.9 / 216.2          173.4 / 197.4 / 233.2          105.5 / 216.3
+SS     pclk   331.3 / 337.9 / 343.9          331.3 / 338.9 / 370.0          289.2 / 310.0
+TT     pclk   240.1 / 246.3 / 252.3          240.1 / 247.2 / 260.1          214.7 / 232.9
+FF     pclk   188.1 / 194.2 / 200.1          188.1 / 194.6 / 200.4          171.8 / 188.3
 ====== ====== ============================== ============================== ==================
 
 The SRAMs are not counted as registers. Their clock pins are fed ahead of the
-register leaves, at 226.1 to 322.3 ps at SS, and the result buffer, which takes
-``m_axis_tready`` in the cycle it arrives, sees the clock at 309.6 ps.
+register leaves, at 196.6 to 295.8 ps at SS, and the result buffer, which takes
+``m_axis_tready`` in the cycle it arrives, sees the clock at 295.8 ps.
 
 The last column is the rising-edge ``min_clock_tree_path`` and
-``max_clock_tree_path`` of each Liberty view, which lie 42 to 104 ps below the
+``max_clock_tree_path`` of each Liberty view, which lie 36 to 142 ps below the
 register latencies at SS. The port budgets below count from the mean over every
 register of the clock, so the top balances the bank's tree to that mean.
 
@@ -244,9 +249,9 @@ is balanced to that latency gets them back.
 Corner ``s_axis_*`` setup (ps)         ``s_axis_*`` hold (ps)          ``s_axis_tready``, clock to
                                                                        output at 5.76 fF (ps)
 ====== =============================== =============================== =============================
-SS     -170.5 to -123.2                159.3 to 203.0                  467.4 to 474.2
-TT     -135.4 to -108.6                129.1 to 156.6                  342.9 to 344.7
-FF     -112.9 to -95.8                 111.6 to 133.9                  270.1
+SS     -169.0 to -137.5                166.7 to 201.6                  453.1 to 462.0
+TT     -137.1 to -114.2                133.5 to 158.4                  335.1 to 337.1
+FF     -115.7 to -98.7                 113.5 to 135.7                  265.5
 ====== =============================== =============================== =============================
 
 Timing views
@@ -264,8 +269,8 @@ File                                 Content
 ``acacia_mpr.lef``                   abstract: pins, supply straps, obstructions cut back to the
                                      L, OVERLAP shapes of the L
 ``acacia_mpr_slow.lib``              ``write_timing_model``, SS, 0.63 V, 100 C
-``acacia_mpr_typical.lib``           ``write_timing_model``, TT, 0.70 V, 0 C
-``acacia_mpr_fast.lib``              ``write_timing_model``, FF, 0.77 V, 25 C
+``acacia_mpr_typical.lib``           ``write_timing_model``, TT, 0.70 V, 25 C
+``acacia_mpr_fast.lib``              ``write_timing_model``, FF, 0.77 V, 0 C
 ``acacia_mpr.v``                     final netlist, without fill and tap cells
 ``acacia_mpr.spef``                  the final stage's extraction, one RC corner
 ``acacia_mpr.sdc``                   ``func`` constraints read on the routed block and written
@@ -275,8 +280,8 @@ File                                 Content
 The Liberty views are written in ``func`` with the environment above, except
 that the clock ports have no driving cell. ``write_timing_model`` counts that
 cell's delay into every arc of the view, and the top drives the clocks with its
-own tree. On run 7 at SS, a ``BUFx2_ASAP7_75t_L`` on the clock ports moved
-every setup, hold and clock-to-output arc by 38 to 50 ps. On the data inputs
+own tree. On run 10 at SS, a ``BUFx2_ASAP7_75t_L`` on the clock ports moved
+every setup, hold and clock-to-output arc by 38 to 44 ps. On the data inputs
 the driving cell sets only the slew at the port, and its delay stays out of
 the arcs. Input constraints are scalars, and clock-to-output arcs are tables
 over the output load from 1.44 to 92.16 fF. All three views use the one
@@ -292,10 +297,10 @@ The SRAM macros (``fakeram_256x64``, ``fakeram_256x128``,
 views read at every corner with 10% of derate. The following rest on it and
 are estimates:
 
-- the block's power (26.43 of the 41.77 mW in the workload on run 6), hence
+- the block's power (26.44 of the 45.46 mW in the workload on run 10), hence
   its IR drop and the share left to the top;
 - every path into or out of an SRAM at SS and FF inside the block, which the
-  sign-off timing of run 7 covers;
+  sign-off timing of run 10 covers;
 - the setup and hold arcs of ``m_axis_tready`` at SS and FF, because it
   reaches the result buffer's chip enable and address in the same cycle as the
   output stage's load enables. Every other port is registered at the boundary,

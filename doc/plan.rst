@@ -679,8 +679,10 @@ the clock tree and at global route, and the compare stage was cut once more to
 the form above (three comparisons side by side, the winner's data a cycle
 later).
 
-The figures after placement, after the clock tree and routed are in the run
-record of the block that was built from this RTL.
+The figures after placement, after the clock tree and routed are in the
+record of run 10 (``runs/r10_frozen_retimed.rst``), which built this RTL: the
+routed spread is 161.7 ps, from the update fetch (667.4 ps) to the update
+multiply (829.1 ps).
 
 Turnaround cycles
 ~~~~~~~~~~~~~~~~~

@@ -189,7 +189,8 @@ The three failures:
   turnaround of 29 cycles, which its nine extra cycles gave on the old
   schedule; on the new one it gave 31. It now adds seven cycles and gives 29
   again (``tests/faults/slow_turnaround.tcl``, seen failing on ``workload``
-  with that message).
+  with that message). ``signoff run --only faults`` on this build, at
+  0586a2a, then passed 20 of 20 items in 453 s.
 
 Open after this run: the two hold endpoints, the rtl check's register naming,
 and the surviving peak-search mutant's last step (``signoff/pending``). The

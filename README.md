@@ -37,7 +37,7 @@ specification allows, and every own check passes. The whole sign-off run
 ended SIGNOFF FAIL with 25 checks passing: slack on two hold endpoints in
 shift mode at FF (-9.3 ps), rtl on the names that synthesis gives one
 register array, and faults on a fault whose expected message the longer
-turnaround changed (fixed since, not yet run again). What remains open is
+turnaround changed (fixed since; the faults check alone then passed). What remains open is
 listed in `signoff/pending` and below.
 
 | Target | Limit | Measured | Run, commit |
@@ -80,7 +80,8 @@ route, a clock tree with the SRAMs clocked early and the pclk root delayed,
 scan order by clock arrival, routing on M2 to M7 with a V1 enclosure rule for
 the router, a post-route ECO on extracted parasitics that routes the block
 again, fill, and the abstract LEF with the L as OVERLAP shapes. The stage
-spread holds (161.7 ps). The surviving mutant of the peak search is shown
+spread holds (161.7 ps). The integration notes (`doc/integration.rst`) carry
+run 10's outline, pins, straps, clock arrivals and port timing. The surviving mutant of the peak search is shown
 unobservable on the frozen RTL by five decided formal proofs
 (`tests/mutants/README.rst`).
 
@@ -92,13 +93,12 @@ What is open:
 - the rtl check: synthesis names the unpacked array `update_residual_q` as
   two 52-bit words, so 205 registers compared by name differ; the fix is a
   packed declaration at the next RTL change;
-- the faults check: the turnaround fault now gives its expected 29 cycles
-  (seen by hand), but the whole sign-off run has not been repeated with it;
+- the faults check: with the turnaround fault changed to give its expected
+  29 cycles, `signoff run --only faults` on run 10's build passed 20 of 20
+  items, but the whole sign-off run has not been repeated with it;
 - the surviving mutant's proof: the five proofs are decided, one of them by
   signal correspondence and a SAT check, but the step from them to the top
   level is argued, and the whole-design miter is undecided;
-- the integration notes (`doc/integration.rst`) carry run 7's figures and
-  outline, not run 10's;
 - run 10 came from three `make` invocations in one clean clone, not one.
 
 CI (`.ci/run`) runs the tests beside the flow through detailed placement and
