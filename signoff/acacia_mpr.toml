@@ -241,3 +241,7 @@ build = "cp tests/mutants/read_active_stuck.patch tests/mutants/read_active_redu
 command = "python3 scripts/mutant_equiv.py tests/mutants/read_active_reduction.patch"
 says = "NOT EQUIVALENT"
 needs = []
+
+[[retimed]]
+registers = ["u_scale_subtract.update_residual_q*"]
+reason = "synthesis stores the unpacked array update_residual_q (eight taps of 13 bits) as two 52-bit words, so its bits carry other names in the netlist"

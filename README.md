@@ -37,8 +37,11 @@ specification allows, and every own check passes. The whole sign-off run
 ended SIGNOFF FAIL with 25 checks passing: slack on two hold endpoints in
 shift mode at FF (-9.3 ps), rtl on the names that synthesis gives one
 register array, and faults on a fault whose expected message the longer
-turnaround changed (fixed since; the faults check alone then passed). What remains open is
-listed in `signoff/pending` and below.
+turnaround changed. Both of the last two are fixed since and passed when
+their checks ran alone on run 10's build: rtl with the array listed as
+renamed by synthesis, faults with the fault's cycles corrected. The whole
+sign-off run has not been repeated with them. What remains open is listed in
+`signoff/pending` and below.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -57,7 +60,7 @@ listed in `signoff/pending` and below.
 | global-route overflow | none | 0 | run 10 |
 | router markers, DRC, LVS | none | router 0; routing check clean; DRC clean in the 80 windows read; LVS clean | run 10 |
 | supply grid connected | every rail | met | run 10 |
-| layout netlist equal to the RTL | every register | equivalence with the synthesized netlist proved; the rtl check fails on 205 registers whose names synthesis changed (`update_residual_q`); gate-level simulation passes | run 10 |
+| layout netlist equal to the RTL | every register | equivalence with the synthesized netlist proved; the rtl check failed in the whole run on 205 registers whose names synthesis changed (`update_residual_q`) and passed alone with that array listed as renamed; gate-level simulation passes | run 10 |
 | scan | 16 chains within 2%, shift and capture | 565 to 570 flops, 9 lockup latches; shift of every chain and a capture with 0 mismatches | run 10 |
 | bench, coverage, mutants | every run; 90% of lines and branches; 85% of 30 and 70% of 20 caught | 16 of 16 items; 99.75% lines, 99.34% branches; 29 of 30, control 20 of 20 | run 10 |
 | power in the workload | recorded | 45.46 mW (26.44 mW of it the SRAMs' Liberty estimate) | run 10 |
@@ -90,12 +93,10 @@ What is open:
 - hold in shift mode at FF: two endpoints in the register interface miss by
   9.3 and 5.8 ps after the ECO stage's full reroute. A scripted hold repair of
   the two inputs on the routed database was not run;
-- the rtl check: synthesis names the unpacked array `update_residual_q` as
-  two 52-bit words, so 205 registers compared by name differ; the fix is a
-  packed declaration at the next RTL change;
-- the faults check: with the turnaround fault changed to give its expected
-  29 cycles, `signoff run --only faults` on run 10's build passed 20 of 20
-  items, but the whole sign-off run has not been repeated with it;
+- the rtl and faults checks failed in the whole run and passed alone on run
+  10's build after their fixes (the array that synthesis renames listed under
+  `[[retimed]]`, 7 of 7 items at 0a7a19f; the turnaround fault's cycles
+  corrected, 20 of 20 items); the whole sign-off run has not been repeated;
 - the surviving mutant's proof: the five proofs are decided, one of them by
   signal correspondence and a SAT check, but the step from them to the top
   level is argued, and the whole-design miter is undecided;
@@ -151,7 +152,7 @@ ASAP7 platform, Verilator 5, Icarus Verilog 13, KLayout's Python module
 
 ## Use
 
-    make test        # model unit tests, then sign-off of lock, design, bench, coverage and mutants
+    make test        # model unit tests, the peak search against exact powers, then sign-off of lock, design, bench, coverage and mutants
     make gds         # synthesis and every stage of the flow to build/flow/6_final.gds
     make views       # abstract LEF, Liberty per corner, netlist, SPEF and SDC in build/flow/views
     make own-checks  # the project's own checks on the final layout
