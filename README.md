@@ -95,8 +95,9 @@ What is open:
   the two inputs on the routed database was not run;
 - the rtl and faults checks failed in the whole run and passed alone on run
   10's build after their fixes (the array that synthesis renames listed under
-  `[[retimed]]`, 7 of 7 items at 0a7a19f; the turnaround fault's cycles
-  corrected, 20 of 20 items); the whole sign-off run has not been repeated;
+  `[[retimed]]`, every item but the open-items row that it made empty, on
+  0586a2a with the entry added; the turnaround fault's cycles corrected, 20
+  of 20 items); the whole sign-off run has not been repeated;
 - the surviving mutant's proof: the five proofs are decided, one of them by
   signal correspondence and a SAT check, but the step from them to the top
   level is argued, and the whole-design miter is undecided;
