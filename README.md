@@ -104,9 +104,9 @@ What is open:
 - run 10 came from three `make` invocations in one clean clone, not one.
 
 CI (`.ci/run`) runs the tests beside the flow through detailed placement and
-the placed checks. On a clean clone of 22bbb9f with a bare environment and an
-empty HOME it passed in 34.1 minutes beside run 10's flow (28.3 minutes on
-fffe609 with nothing else running). Global placement, about 20 minutes of it,
+the placed checks. On a clean clone of 0586a2a with a bare environment and an
+empty HOME it passed in 26.3 minutes beside two sign-off checks (34.1 minutes
+on 22bbb9f beside run 10's flow). Global placement, about 20 minutes of it,
 is the critical path.
 
 ## The project's own checks
