@@ -40,7 +40,7 @@ define run_stage
 	@cat $(FLOW_BUILD)/logs/$(1).time
 endef
 
-.PHONY: FORCE synth floorplan macros pins taps pdn scan global stitch place cts groute route eco fill final gds flow-clean
+.PHONY: FORCE synth floorplan macros pins taps pdn scan global stitch place cts groute route eco hold fill final gds flow-clean
 
 # SYNTHESIS
 synth: $(FLOW_BUILD)/1_2_yosys.v
@@ -81,8 +81,9 @@ $(FLOW_BUILD)/stamps/4_cts: $(FLOW_BUILD)/3_place.odb flow/cts.tcl flow/scan_tim
 $(FLOW_BUILD)/stamps/5_1_groute: $(FLOW_BUILD)/4_cts.odb flow/groute.tcl flow/scan_timing.tcl
 $(FLOW_BUILD)/stamps/5_2_route: $(FLOW_BUILD)/5_1_groute.odb flow/route.tcl flow/scan_timing.tcl
 $(FLOW_BUILD)/stamps/5_3_eco: $(FLOW_BUILD)/5_2_route.odb flow/eco.tcl flow/scan_timing.tcl
-$(FLOW_BUILD)/stamps/5_4_fill: $(FLOW_BUILD)/5_3_eco.odb flow/fill.tcl flow/scan_timing.tcl
-$(FLOW_BUILD)/stamps/6_final: $(FLOW_BUILD)/5_4_fill.odb flow/final.tcl flow/scan_timing.tcl
+$(FLOW_BUILD)/stamps/5_4_hold: $(FLOW_BUILD)/5_3_eco.odb flow/hold.tcl flow/scan_timing.tcl
+$(FLOW_BUILD)/stamps/5_5_fill: $(FLOW_BUILD)/5_4_hold.odb flow/fill.tcl flow/scan_timing.tcl
+$(FLOW_BUILD)/stamps/6_final: $(FLOW_BUILD)/5_5_fill.odb flow/final.tcl flow/scan_timing.tcl
 
 STAGE_COMMON := flow/session.tcl $(FLOW_BUILD)/platform.tcl constraints/flow.sdc $(wildcard constraints/*.tcl)
 
@@ -105,7 +106,8 @@ cts: $(FLOW_BUILD)/4_cts.odb
 groute: $(FLOW_BUILD)/5_1_groute.odb
 route: $(FLOW_BUILD)/5_2_route.odb
 eco: $(FLOW_BUILD)/5_3_eco.odb
-fill: $(FLOW_BUILD)/5_4_fill.odb
+hold: $(FLOW_BUILD)/5_4_hold.odb
+fill: $(FLOW_BUILD)/5_5_fill.odb
 final: $(FLOW_BUILD)/6_final.odb
 gds: $(FLOW_BUILD)/6_final.gds
 

@@ -408,7 +408,12 @@ lockup latch stays at its clock change, and the last stage of a chain stays
 last, because the buffers between it and ``scan_out`` can also drive its
 functional loads. Hold is repaired to a 10 ps margin at the tree and at
 global route, and once more on extracted parasitics after detailed routing,
-in an ECO stage of its own. Most hold buffers that remain sit on scan hops
+in an ECO stage of its own. That stage routes the whole block again, which
+moves a few hold paths by up to 20 ps (in run 10, two register-interface
+endpoints in shift at FF ended at -9.3 and -5.8 ps). A hold stage therefore
+reads the ECO's extracted parasitics, puts delay buffers ahead of every
+capture pin still below 5 ps of hold slack (one ``BUFx2`` for each 8 ps
+short), and routes only their nets again. Most hold buffers that remain sit on scan hops
 between flops on equal clocks, whose hold slack at FF is about 12 ps before
 any margin.
 

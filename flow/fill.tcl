@@ -1,6 +1,6 @@
 set ::clock_tree_built 1
 source flow/session.tcl
-open_design $::env(FLOW_BUILD)/5_3_eco.odb
+open_design $::env(FLOW_BUILD)/5_4_hold.odb
 source flow/scan_timing.tcl
 
 # FILL
@@ -10,4 +10,4 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 
-save_stage 5_4_fill
+save_stage 5_5_fill

@@ -1,6 +1,6 @@
 set ::clock_tree_built 1
 source flow/session.tcl
-open_design $::env(FLOW_BUILD)/5_4_fill.odb
+open_design $::env(FLOW_BUILD)/5_5_fill.odb
 source flow/scan_timing.tcl
 set block [ord::get_db_block]
 global_connect
