@@ -50,7 +50,7 @@ echo "note RTL from $source, $(echo "$sources" | wc -w) files, work folder $work
 
 # COMPILE
 started=$SECONDS
-if ! timeout 60 iverilog -g2012 -o "$work/xcheck.vvp" -s xcheck_tb \
+if ! timeout 300 iverilog -g2012 -o "$work/xcheck.vvp" -s xcheck_tb \
         tests/xcheck/xcheck_tb.sv tests/xcheck/icg_cell.sv $sources > "$work/compile.log" 2>&1; then
     sed 's/^/  /' "$work/compile.log" | head -n 20
     fail "compile, see $work/compile.log"
@@ -69,10 +69,12 @@ done < "$work/compile.log"
 echo "PASS compile with $warnings warnings"
 
 # SIMULATE
+# The run takes about 15 s alone and timed out at 50 s beside the sign-off tool's other checks, so the bound only
+# catches a simulation that never ends.
 status=0
-timeout 50 vvp -n "$work/xcheck.vvp" "+vcd=$work/ports.vcd" > "$work/sim.log" 2>&1 || status=$?
+timeout 300 vvp -n "$work/xcheck.vvp" "+vcd=$work/ports.vcd" > "$work/sim.log" 2>&1 || status=$?
 if [ $status -eq 124 ]; then
-    fail "simulation timed out after 50 s, see $work/sim.log"
+    fail "simulation timed out after 300 s, see $work/sim.log"
 elif [ $status -ne 0 ]; then
     fail "simulation exited with status $status, see $work/sim.log"
 fi
