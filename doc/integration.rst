@@ -7,18 +7,18 @@ on M4 and M5 at the die edge, its supplies are M9 straps, and it comes with an
 abstract LEF, Liberty views at three corners, the final netlist, its SPEF and
 its functional SDC.
 
-Every coordinate and figure below is from run 10 (RTL 0ac48cf, flow f52b2a0)
-unless a row names another source. The abstract with the OVERLAP shapes was
-written from run 10's final database by the views script. The outline was fixed
+Every coordinate and figure below is from run 11 (RTL 0ac48cf, flow e0bb455)
+unless a row names another source. Run 11 is run 10's block with four delay
+buffers added on two internal hold paths of the register interface, so the
+outline, pins, straps and clock tree are run 10's. The clock-latency table
+and the Liberty arcs of the shape port were measured on run 10's final
+database, and the sign-off tool's mean clock arrivals of run 11 equal them at
+every corner to 0.1 ps. The abstract with the OVERLAP shapes and the views
+were written from run 11's final database by the views script. The outline was fixed
 at the third RTL freeze (Acacia-MPR plan, section Floorplan), and the pins are
 placed from the outline and the macro sizes alone, so an RTL change that keeps
-the ports leaves the die, the notch and every pin where they are. Run 10 is
-not signed off. Its sign-off run ended in SIGNOFF FAIL, because 205 registers
-compared by name with the RTL differ (synthesis renames one register array;
-the final netlist is proved equal to the synthesized one), two hold paths of
-the shift mode miss by up to 9.3 ps at FF, and one fault of the project's own
-checks expected the old turnaround. These views therefore serve the top's
-floorplan and timing budgets, not its sign-off.
+the ports leaves the die, the notch and every pin where they are.
+Run 11 is signed off: its whole sign-off run ended in SIGNOFF PASS.
 
 Outline
 -------
@@ -128,18 +128,18 @@ IR drop
 The static drop on each rail may be 3% of the 0.70 V supply for block and top
 together. The drops of the two levels add: the top's drop from its supply to
 the block's M9 straps comes on top of the block's own drop from its straps to
-the cells. The block's figure is from run 10's sign-off and was measured with
+the cells. The block's figure is from run 11's sign-off and was measured with
 every one of its strap shapes held at the ideal supply (31 on VDD, 32 on VSS),
 so the top must feed every strap.
 
 ======= ============ ==================== =====================
-Rail    Limit        Block, run 10        Left for the top
+Rail    Limit        Block, run 11        Left for the top
 ======= ============ ==================== =====================
 VDD     3% (21.0 mV) 1.89% (13.23 mV)     1.11% (7.8 mV)
 VSS     3% (21.0 mV) 1.48% (10.34 mV)     1.52% (10.7 mV)
 ======= ============ ==================== =====================
 
-Run 10's drop was computed at the workload's power of 45.46 mW at TT, of which
+Run 11's drop was computed at the workload's power of 45.46 mW at TT, of which
 26.44 mW are the SRAMs' Liberty figures (see Estimates below).
 
 Clock latency
@@ -154,7 +154,7 @@ late arrival, from an STA run on run 10's final database and the final stage's
 SPEF with ``func`` constraints, one corner loaded per session. The port
 registers are those that capture an AXI4-Stream or APB input or launch an
 output (204 in ``clk``, 83 in ``pclk``). The means over every register equal
-the sign-off tool's clock arrivals for run 10 at every corner.
+the sign-off tool's clock arrivals for runs 10 and 11 at every corner.
 
 ====== ====== ============================== ============================== ==================
 Corner Clock  Port registers, min/mean/max   Every register, min/mean/max   Liberty view,
@@ -297,10 +297,10 @@ The SRAM macros (``fakeram_256x64``, ``fakeram_256x128``,
 views read at every corner with 10% of derate. The following rest on it and
 are estimates:
 
-- the block's power (26.44 of the 45.46 mW in the workload on run 10), hence
+- the block's power (26.44 of the 45.46 mW in the workload on run 11), hence
   its IR drop and the share left to the top;
 - every path into or out of an SRAM at SS and FF inside the block, which the
-  sign-off timing of run 10 covers;
+  sign-off timing of run 11 covers;
 - the setup and hold arcs of ``m_axis_tready`` at SS and FF, because it
   reaches the result buffer's chip enable and address in the same cycle as the
   output stage's load enables. Every other port is registered at the boundary,

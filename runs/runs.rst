@@ -22,6 +22,7 @@ Run Netlist                  Lanes Stage        WNS (ps)  TNS (ns)  Hold (ps) Ov
 8   d072876, flow 6364970    8     route        n/a       n/a       n/a       0          0     n/a
 9   d072876, flow c68447e    8     GDS          +23.0     0         +3.3      0          0     14,725
 10  0ac48cf, flow f52b2a0    8     GDS          +100.9    0         -9.3      0          0     14,806
+11  0ac48cf, flow e0bb455    8     GDS          +100.9    0         +8.3      0          0     14,807
 === ======================== ===== ============ ========= ========= ========= ========== ===== ============
 
 Run 4 is CI's own script (``.ci/run``) on a fresh clone of commit 809d44c with an
@@ -38,8 +39,10 @@ databases served the stage-spread studies (``r08_stage_spread.rst``). Run 9 is
 recorded in ``r09_fifth_routed.rst``; its area is the ECO stage's design
 area. Run 10, the retimed RTL with the setup margin, is recorded in
 ``r10_frozen_retimed.rst``; its area is sign-off's cell and macro area, its
-hold the miss of two endpoints in shift mode at FF, and ``signoff.csv`` now
-holds its figures.
+hold the miss of two endpoints in shift mode at FF. Run 11 (``r11_signoff.rst``) is run 10's block
+with the hold stage after the ECO, built to the whole sign-off run in one
+invocation from a build folder whose earlier stages had equal inputs;
+``signoff.csv`` now holds its figures.
 
 Runs 1, 3, 5, 6 and 7 are recorded in ``r01_first_placement.rst``,
 ``r03_balanced_stages.rst``, ``r05_first_routed.rst``,

@@ -10,15 +10,17 @@ samples that its delay reads. It is one flat ASAP7 block, `acacia_mpr`, at
 
 ![Routed layout](runs/routed.png)
 
-The picture is the routed and filled block of run 10 (RTL of 0ac48cf, flow of
-f52b2a0): the L of 190.296 x 190.080 um with the notch at the top right, left
+The picture is the routed and filled block of run 11 (RTL of 0ac48cf, flow of
+e0bb455): the L of 190.296 x 190.080 um with the notch at the top right, left
 to the correlator bank, the two template SRAMs stacked on the west edge, the
 input-queue SRAMs below the inner corner, the result buffer on the bottom edge,
 and the shape-input pins on the two notch edges.
 
 ## Status
 
-The block is **not signed off**. The RTL is frozen at 0ac48cf: the retiming
+The block is **signed off**: run 11's whole sign-off run ended SIGNOFF PASS
+(28 checks passed; lock, frozen, antenna, rebuilt and levels not
+applicable), and every own check passes. The RTL is frozen at 0ac48cf: the retiming
 of the long pipeline stages (a pair stage in the peak search, a compare stage
 that keeps only the power in its loop, a radix-4 divider and a three-operand
 update subtract) is its last change, called for by run 9's routed stage spread
@@ -27,43 +29,36 @@ the first placement of the retimed RTL. The outline was sized again from the
 frozen netlist at 54%: 190.296 x 190.080 um, 53.98% of a 26,311.7 um2 L core
 (`doc/plan.rst`, Floorplan).
 
-Run 10 (`runs/r10_frozen_retimed.rst`) built it with `make signoff
-RECORD=--record` in a clean clone, on the flow of f52b2a0, in three
-invocations: the first stopped at the clock tree on a tool crash, which
-f52b2a0 fixed, and the second was stopped by hand after the tree stage to
-judge it; each later invocation rebuilt only the stages whose inputs had
-changed. The routed stage spread is 161.7 ps, within the 195.5 ps that the
-specification allows, and every own check passes. The whole sign-off run
-ended SIGNOFF FAIL with 25 checks passing: slack on two hold endpoints in
-shift mode at FF (-9.3 ps), rtl on the names that synthesis gives one
-register array, and faults on a fault whose expected message the longer
-turnaround changed. Both of the last two are fixed since and passed when
-their checks ran alone on run 10's build: rtl with the array listed as
-renamed by synthesis, faults with the fault's cycles corrected. The whole
-sign-off run has not been repeated with them. What remains open is listed in
-`signoff/pending` and below.
+Run 11 (`runs/r11_signoff.rst`) is run 10's block with a hold stage after the
+ECO. It was built by one `make signoff RECORD=--record` in a clean clone of
+e0bb455, whose build folder already held the stages that an earlier
+invocation had built from inputs of equal content (synthesis to global route
+from a clone of e069369, detailed route to GDS from a clone of a6346d6, whose
+sign-off run failed one fault on a time-out of our own reset check, since
+raised). The hold stage mended the two shift-mode hold endpoints that run 10
+missed at FF with four delay buffers and a reroute of their eight nets.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| throughput (`FIGURE shapes_per_s`) | at least 96,000 | 123,512 | run 10 |
-| loop turnaround | at most 28 cycles | 22 (285 turnarounds in `workload`, `stops` and `edges`, own harness; RTL assertion in every bench run) | run 10 |
-| `LANES` | 8 to 16, nearest 50,000 placed cells | 8 (74,362 standard cells placed with tree, hold and repair buffers) | run 10 |
+| throughput (`FIGURE shapes_per_s`) | at least 96,000 | 123,512 | run 11 |
+| loop turnaround | at most 28 cycles | 22 (285 turnarounds in `workload`, `stops` and `edges`, own harness; RTL assertion in every bench run) | run 11 |
+| `LANES` | 8 to 16, nearest 50,000 placed cells | 8 (74,366 standard cells placed with tree, hold and repair buffers) | run 11 |
 | amplitude at the window edges | within one unit of the least-squares projection | exact rounding of C x 2^10 / E[d*] (model against exact rationals at every d*, bench run `edges`) | 0ac48cf |
-| setup, both modes, SS to FF | no negative slack | met: func +100.9 ps at SS, +207.1 ps at TT, +247.8 ps at FF; shift +4.708 ns at SS | run 10 |
-| hold, both modes, SS to FF | no negative slack | **missed at two endpoints**: shift at FF -9.3 ps (`u_apb_regs/cmd_wdata[19]`, and `[15]` at -5.8 ps); func +12.5/+12.3/+8.3 ps at SS/TT/FF | run 10 |
-| hold buffers, clock skew | no bar of the specification | 5,567 hold buffers (7.5% of cells, 4,286 on scan hops); clk latency 317.9 to 391.8 ps at SS (mean 351.1, skew 73.9), pclk mean 360.1 ps | run 10, own `clock_report.tcl` |
-| slew, capacitance, fanout | the kit's limits | met | run 10 |
-| pipeline-stage spread, routed | within 195.5 ps | 161.7 ps (update fetch 667.4 ps, update multiply 829.1 ps) | run 10 |
-| utilization of the L at floorplan | 54% at RTL freeze | 53.98% of a 26,311.7 um2 L core (routed 56.65%) | run 10 |
-| SLVT share of cells | at most 35% | 12.79% | run 10 |
-| static IR drop | 3% per rail | met: 1.89% on VDD (13.2 mV), 1.48% on VSS (10.3 mV), an estimate on the SRAMs' Liberty power | run 10 |
-| global-route overflow | none | 0 | run 10 |
-| router markers, DRC, LVS | none | router 0; routing check clean; DRC clean in the 80 windows read; LVS clean | run 10 |
-| supply grid connected | every rail | met | run 10 |
-| layout netlist equal to the RTL | every register | equivalence with the synthesized netlist proved; the rtl check failed in the whole run on 205 registers whose names synthesis changed (`update_residual_q`) and passed alone with that array listed as renamed; gate-level simulation passes | run 10 |
-| scan | 16 chains within 2%, shift and capture | 565 to 570 flops, 9 lockup latches; shift of every chain and a capture with 0 mismatches | run 10 |
-| bench, coverage, mutants | every run; 90% of lines and branches; 85% of 30 and 70% of 20 caught | 16 of 16 items; 99.75% lines, 99.34% branches; 29 of 30, control 20 of 20 | run 10 |
-| power in the workload | recorded | 45.46 mW (26.44 mW of it the SRAMs' Liberty estimate) | run 10 |
+| setup, both modes, SS to FF | no negative slack | met: func +100.9 ps at SS, +207.1 ps at TT, +247.8 ps at FF; shift +4.708 ns at SS | run 11 |
+| hold, both modes, SS to FF | no negative slack | met: +12.5/+12.3/+8.3 ps at SS/TT/FF in both modes (run 10: shift at FF -9.3 ps at `u_apb_regs/cmd_wdata[19]`, mended by the hold stage) | run 11 |
+| hold buffers, clock skew | no bar of the specification | 5,571 hold buffers (7.5% of cells, 4,286 on scan hops, 4 of the hold stage); clk latency 317.9 to 391.8 ps at SS (mean 351.1, skew 73.9), 43.8 ps of skew at FF, pclk mean 360.1 ps | run 11, own `clock_report.tcl` |
+| slew, capacitance, fanout | the kit's limits | met | run 11 |
+| pipeline-stage spread, routed | within 195.5 ps | 161.7 ps (update fetch 667.4 ps, update multiply 829.1 ps) | run 11 |
+| utilization of the L at floorplan | 54% at RTL freeze | 53.98% of a 26,311.7 um2 L core (routed 56.65%) | run 11 |
+| SLVT share of cells | at most 35% | 12.79% | run 11 |
+| static IR drop | 3% per rail | met: 1.89% on VDD (13.2 mV), 1.48% on VSS (10.3 mV), an estimate on the SRAMs' Liberty power | run 11 |
+| global-route overflow | none | 0 | run 11 |
+| router markers, DRC, LVS | none | router 0; routing check clean; DRC clean in the 80 windows read; LVS clean | run 11 |
+| supply grid connected | every rail | met | run 11 |
+| layout netlist equal to the RTL | every register | equivalence with the synthesized netlist proved; rtl check passes with `update_residual_q` listed as renamed by synthesis (343 of 27,931 compare points rest on 20,000 random cycles); gate-level simulation passes | run 11 |
+| scan | 16 chains within 2%, shift and capture | 565 to 570 flops, 9 lockup latches; shift of every chain and a capture with 0 mismatches | run 11 |
+| bench, coverage, mutants | every run; 90% of lines and branches; 85% of 30 and 70% of 20 caught | 16 of 16 items; 99.75% lines, 99.34% branches; 29 of 30, control 20 of 20 | run 11 |
+| power in the workload | recorded | 45.46 mW (26.44 mW of it the SRAMs' Liberty estimate) | run 11 |
 
 The block is flat, so the sign-off tool's timing of it is already flat timing
 and no script of ours crosses levels. The drc check reads a sample of the
@@ -82,38 +77,35 @@ cloning, setup repaired to 120 ps of slack at placement, tree and global
 route, a clock tree with the SRAMs clocked early and the pclk root delayed,
 scan order by clock arrival, routing on M2 to M7 with a V1 enclosure rule for
 the router, a post-route ECO on extracted parasitics that routes the block
-again, fill, and the abstract LEF with the L as OVERLAP shapes. The stage
+again, a hold stage that mends the last hold endpoints with delay buffers and
+routes only their nets, fill, and the abstract LEF with the L as OVERLAP shapes. The stage
 spread holds (161.7 ps). The integration notes (`doc/integration.rst`) carry
-run 10's outline, pins, straps, clock arrivals and port timing. The surviving mutant of the peak search is shown
+run 11's outline, pins, straps, clock arrivals and port timing. The surviving mutant of the peak search is shown
 unobservable on the frozen RTL by five decided formal proofs
 (`tests/mutants/README.rst`).
 
 What is open:
 
-- hold in shift mode at FF: two endpoints in the register interface miss by
-  9.3 and 5.8 ps after the ECO stage's full reroute. A scripted hold repair of
-  the two inputs on the routed database was not run;
-- the rtl and faults checks failed in the whole run and passed alone on run
-  10's build after their fixes (the array that synthesis renames listed under
-  `[[retimed]]`, every item but the open-items row that it made empty, on
-  0586a2a with the entry added; the turnaround fault's cycles corrected, 20
-  of 20 items); the whole sign-off run has not been repeated;
 - the surviving mutant's proof: the five proofs are decided, one of them by
   signal correspondence and a SAT check, but the step from them to the top
-  level is argued, and the whole-design miter is undecided;
-- run 10 came from three `make` invocations in one clean clone, not one.
+  level is argued, and the whole-design miter is undecided. The mutants check
+  passes with it set aside (`signoff/pending`);
+- the clock report's hold-buffer pattern does not count the hold stage's
+  four `hold_eco*` buffers (5,567 reported, 5,571 in the block);
+- the drc check reads 80 of the die's 400 windows.
 
 CI (`.ci/run`) runs the tests beside the flow through detailed placement and
-the placed checks. On a clean clone of 0586a2a with a bare environment and an
-empty HOME it passed in 26.3 minutes beside two sign-off checks (34.1 minutes
-on 22bbb9f beside run 10's flow). Global placement, about 20 minutes of it,
+the placed checks. On a clean clone of e0bb455 with a bare environment and an
+empty HOME it passed in 45.5 minutes at low priority beside run 11's sign-off
+run (29.6 minutes on a6346d6 beside run 11's detailed route, 26.3 on
+0586a2a). Global placement, about 20 minutes of it,
 is the critical path.
 
 ## The project's own checks
 
 `make own-checks` runs these on the final layout and netlist; each has been
 seen to fail on a bad input (the `[[fault]]` entries of the sign-off
-configuration). In run 10 every one passed.
+configuration). In run 11 every one passed.
 
 | Check | Script |
 |---|---|
