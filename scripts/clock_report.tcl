@@ -10,7 +10,9 @@ set db_file       [setting CLOCK_DB build/flow/6_final.odb]
 set spef_file     [setting CLOCK_SPEF ""]
 set estimate      [setting CLOCK_ESTIMATE placement]      ;# without SPEF: placement or global_routing
 set settings_file [setting FLOW_SETTINGS build/flow/platform.tcl]
-set hold_pattern  [setting CLOCK_HOLD_PATTERN {^hold[0-9]+$}]   ;# last name of a hold buffer
+# Last name of a hold buffer: repair_timing's hold<N>, and the hold stage's hold_eco with the number insert_buffer
+# appends.
+set hold_pattern  [setting CLOCK_HOLD_PATTERN {^hold([0-9]+|_eco_?[0-9]*)$}]
 set clock_names   {clk pclk}
 set slack_window  1000.0                          ;# ps, min paths reported per endpoint
 
