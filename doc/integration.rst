@@ -18,7 +18,13 @@ were written from run 11's final database by the views script. The outline was f
 at the third RTL freeze (Acacia-MPR plan, section Floorplan), and the pins are
 placed from the outline and the macro sizes alone, so an RTL change that keeps
 the ports leaves the die, the notch and every pin where they are.
-Run 11 is signed off: its whole sign-off run ended in SIGNOFF PASS.
+
+Run 12 (flow a9e838d) built the same head from an empty build folder in one
+invocation of ``make signoff`` and gave every figure of run 11 again: the same
+cells, wire length, slack, clock arrivals, IR drop and power. The figures below
+therefore stand for both runs.
+
+Runs 11 and 12 are signed off: each whole sign-off run ended in SIGNOFF PASS.
 
 Outline
 -------

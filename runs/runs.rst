@@ -23,6 +23,7 @@ Run Netlist                  Lanes Stage        WNS (ps)  TNS (ns)  Hold (ps) Ov
 9   d072876, flow c68447e    8     GDS          +23.0     0         +3.3      0          0     14,725
 10  0ac48cf, flow f52b2a0    8     GDS          +100.9    0         -9.3      0          0     14,806
 11  0ac48cf, flow e0bb455    8     GDS          +100.9    0         +8.3      0          0     14,807
+12  0ac48cf, flow a9e838d    8     GDS          +100.9    0         +8.3      0          0     14,807
 === ======================== ===== ============ ========= ========= ========= ========== ===== ============
 
 Run 4 is CI's own script (``.ci/run``) on a fresh clone of commit 809d44c with an
@@ -42,7 +43,9 @@ area. Run 10, the retimed RTL with the setup margin, is recorded in
 hold the miss of two endpoints in shift mode at FF. Run 11 (``r11_signoff.rst``) is run 10's block
 with the hold stage after the ECO, built to the whole sign-off run in one
 invocation from a build folder whose earlier stages had equal inputs;
-``signoff.csv`` now holds its figures.
+``signoff.csv`` holds its figures. Run 12 (``r12_uninterrupted.rst``) built
+the final head from an empty build folder in one invocation of ``make signoff
+RECORD=--record`` and wrote the same figures to ``signoff.csv``.
 
 Runs 1, 3, 5, 6 and 7 are recorded in ``r01_first_placement.rst``,
 ``r03_balanced_stages.rst``, ``r05_first_routed.rst``,
