@@ -80,3 +80,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_shapes_per_s"
 min = 96000
+
+# OUTLINE
+# The L's bounding box, fixed at the RTL freeze: 190.296 x 190.080 um.
+[[goal]]
+figure = "die_area_um2"
+max = 36171.5
