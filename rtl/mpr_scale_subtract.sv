@@ -36,7 +36,7 @@ module mpr_scale_subtract (
   // registers. Eight cycles of one radix-4 step each give bits 16 to 1, and
   // the last cycle rounds, applies the sign and saturates. The peak registers
   // hold C and E until the next scan's peak.
-  localparam int DOUBLE_STEPS = 8;
+  localparam int RADIX4_STEPS = 8;
 
   // Returns {quotient bit, remainder} of one restoring step.
   function automatic logic [20:0] divide_step(input logic [19:0] remainder, input logic next_bit,
@@ -89,8 +89,8 @@ module mpr_scale_subtract (
 
   assign correlation[0] = peak_i;
   assign correlation[1] = peak_q;
-  assign division_steps = division_count != 4'd0 && division_count <= 4'(DOUBLE_STEPS);
-  assign division_last = division_count == 4'(DOUBLE_STEPS + 1);
+  assign division_steps = division_count != 4'd0 && division_count <= 4'(RADIX4_STEPS);
+  assign division_last = division_count == 4'(RADIX4_STEPS + 1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -206,8 +206,9 @@ module mpr_scale_subtract (
   // Each sample is recoded into four radix-4 Booth digits {negative, double,
   // single}, with the sign and a nonzero flag for the rounding. The multiply
   // reduces the four rows, their carry-in bits and the rounding constant to a
-  // carry-save pair, and the subtract stage adds the pair and saturates. Sums
-  // are kept modulo 2^24, which holds every biased product.
+  // carry-save pair and registers it. The subtract stage does not add the
+  // pair: it takes it into one three-operand sum with the residual (SUBTRACT
+  // below). Sums are kept modulo 2^24, which holds every biased product.
   function automatic logic [13:0] booth_encode(input logic [7:0] sample);
     logic [8:0] extended;
     logic [2:0] bits;
