@@ -179,17 +179,30 @@ check-floorplan: $(FLOW_BUILD)/3_place.odb
 	  $(OPENROAD) -exit -no_init -threads 2 scripts/check_floorplan.tcl
 
 # HAND-OFF VIEWS
-# Abstract LEF, netlist, SPEF and SDC in one session, and each Liberty view in a session of its own with one corner
-# loaded, since with several loaded the fast view takes the slow clock-to-output.
+# The whole hand-off set in one folder: GDS, abstract LEF, netlist, SPEF, the constraints of each mode and a Liberty
+# view at each corner. Abstract, netlist and SPEF come from one session, the constraints of each mode from a session
+# of their own, and each Liberty view from a session with one corner loaded, since with several loaded the fast view
+# takes the slow clock-to-output.
 VIEWS        := $(FLOW_BUILD)/views
 VIEW_CORNERS := slow typical fast
+VIEW_MODES   := func shift
 .PHONY: views check-views
 
-views: $(VIEWS)/acacia_mpr.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/acacia_mpr_$(corner).lib)
+views: $(VIEWS)/acacia_mpr.gds $(VIEWS)/acacia_mpr.lef $(foreach mode,$(VIEW_MODES),$(VIEWS)/acacia_mpr_$(mode).sdc) \
+       $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/acacia_mpr_$(corner).lib)
 
-$(VIEWS)/acacia_mpr.lef $(VIEWS)/acacia_mpr.v $(VIEWS)/acacia_mpr.spef $(VIEWS)/acacia_mpr.sdc &: \
-    $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/6_final.spef flow/views.tcl constraints/func.sdc $(STAGE_COMMON)
+$(VIEWS)/acacia_mpr.gds: $(FLOW_BUILD)/6_final.gds
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/acacia_mpr.lef $(VIEWS)/acacia_mpr.v $(VIEWS)/acacia_mpr.spef &: \
+    $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/6_final.spef flow/views.tcl $(STAGE_COMMON)
 	$(call run_stage,views,views)
+
+$(VIEWS)/acacia_mpr_%.sdc: export VIEW_MODE = $*
+$(VIEWS)/acacia_mpr_%.sdc: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.spef flow/views_sdc.tcl constraints/%.sdc \
+    $(STAGE_COMMON)
+	$(call run_stage,views_sdc_$*,views_sdc)
 
 $(VIEWS)/acacia_mpr_%.lib: export VIEW_CORNER = $*
 $(VIEWS)/acacia_mpr_%.lib: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.spef flow/timing_view.tcl constraints/views.sdc $(STAGE_COMMON)
@@ -230,9 +243,14 @@ stage-spread: $(FINAL_DB) $(FLOW_BUILD)/6_final.spef
 	$(CHECK_ENV) SPREAD_DB=$(FINAL_DB) SPREAD_SPEF=$(FLOW_BUILD)/6_final.spef \
 	  $(OPENROAD) -exit -no_init -threads 2 scripts/stage_spread.tcl
 
+# Hold buffers by class on the flow's own view, then the clock latency at each corner in a session of its own.
 clock-report: $(FINAL_DB) $(FLOW_BUILD)/6_final.spef
 	$(CHECK_ENV) CLOCK_DB=$(FINAL_DB) CLOCK_SPEF=$(FLOW_BUILD)/6_final.spef \
 	  $(OPENROAD) -exit -no_init -threads 2 scripts/clock_report.tcl
+	for corner in $(VIEW_CORNERS); do \
+	  $(CHECK_ENV) CLOCK_DB=$(FINAL_DB) CLOCK_SPEF=$(FLOW_BUILD)/6_final.spef CLOCK_CORNER=$$corner \
+	    $(OPENROAD) -exit -no_init -threads 2 scripts/clock_report.tcl || exit 1; \
+	done
 
 # Every own check runs, and the summary names each one that failed.
 own-checks:

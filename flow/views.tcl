@@ -80,12 +80,3 @@ close $handle
 # The final stage's netlist already leaves out fill and tap cells, and its SPEF is the only extraction.
 exec cp $::env(FLOW_BUILD)/6_final.v $views/acacia_mpr.v
 exec cp $::env(FLOW_BUILD)/6_final.spef $views/acacia_mpr.spef
-
-# CONSTRAINTS
-# The functional constraints are written out once read on the routed block, so that the port budgets stand as
-# numbers against fixed reference pins and the file needs none of the sourced scripts.
-foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(FLOW_BUILD)/6_final.spef
-}
-read_sdc constraints/func.sdc
-write_sdc -no_timestamp $views/acacia_mpr.sdc

@@ -12,6 +12,12 @@ CORNERS = ["slow", "typical", "fast"]
 CLOCKS = {"clk", "pclk"}
 SUPPLIES = {"VDD", "VSS"}
 PHYSICAL_ONLY = re.compile(r"^(FILLER|TAPCELL|DECAP)")
+MODES = {"func": {"scan_en": 0, "test_mode": 0}, "shift": {"scan_en": 1, "test_mode": 1}}
+SRAM_PREFIX = "fakeram"
+SRAM_COUNT = 5
+# Layers that the platform's stream script writes beside the mask layers: the DEF's die area and its placement
+# blockages, the notch's among them.
+ANNOTATION_LAYERS = {(235, 0): "die area", (31, 0): "placement blockages"}
 
 # Ports registered in each clock, as the interface note lists them. Inputs need setup and hold arcs from the
 # clock, outputs a rising_edge arc.
@@ -76,6 +82,79 @@ def outline():
 
 
 DIE_SIZE, NOTCH = outline()
+
+
+# CONSTRAINTS
+# Each mode's constraints create both clocks and hold the scan enable and test_mode at the mode's values.
+def check_sdc(mode):
+    name = f"{DESIGN}_{mode}.sdc"
+    sdc = read(name)
+    for clock in sorted(CLOCKS):
+        if not re.search(rf"create_clock -name {clock}\b", sdc):
+            fail(f"{name} creates no clock {clock}")
+    for port, value in MODES[mode].items():
+        found = re.findall(rf"^set_case_analysis (\S+) \[get_ports \{{?{re.escape(port)}\}}?\]", sdc, re.M)
+        if found != [str(value)]:
+            fail(f"{name} holds {port} at {' and '.join(found) or 'no value'}, not {value}")
+    delays = len(re.findall(r"^set_(input|output)_delay ", sdc, re.M))
+    if delays == 0:
+        fail(f"{name} sets no port delay")
+    print(f"{name}: clocks {' '.join(sorted(CLOCKS))}, {delays} port delays, "
+          f"{' '.join(f'{port}={value}' for port, value in MODES[mode].items())}")
+
+
+# GDS
+# The stream holds one top cell, the block, whose shapes lie inside the die, none of them in the notch on a mask
+# layer, and which places the five SRAM macros. The macros' cells are empty, since the kit's SRAM
+# models ship no layout.
+def check_gds():
+    path = os.path.join(VIEWS, f"{DESIGN}.gds")
+    read(f"{DESIGN}.gds", 16)
+    try:
+        import klayout.db as kdb
+    except ImportError:
+        give_up("the klayout Python module is missing, so the GDS cannot be read")
+    layout = kdb.Layout()
+    try:
+        layout.read(path)
+    except RuntimeError as error:
+        give_up(f"{path} cannot be read: {error}")
+    tops = [cell.name for cell in layout.top_cells()]
+    if tops != [DESIGN]:
+        fail(f"GDS top cells are {' '.join(tops) or 'none'}, not {DESIGN} alone")
+        return
+    top = layout.top_cell()
+    box = top.dbbox()
+    found = (box.left, box.bottom, box.right, box.top)
+    if box.empty() or outside_die(found):
+        fail(f"GDS {DESIGN} spans {found}, outside the die 0 0 {DIE_SIZE[0]:.3f} {DIE_SIZE[1]:.3f}")
+    notch = kdb.DBox(NOTCH[0], NOTCH[1], DIE_SIZE[0], DIE_SIZE[1])
+    in_notch_shapes = {}
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        if (info.layer, info.datatype) in ANNOTATION_LAYERS:
+            continue
+        shapes = top.begin_shapes_rec_overlapping(index, notch)
+        count = 0
+        while not shapes.at_end():
+            count += 1
+            shapes.next()
+        if count:
+            in_notch_shapes[f"{info.layer}/{info.datatype}"] = count
+    if in_notch_shapes:
+        fail(f"GDS shapes reach into the notch on layers "
+             f"{' '.join(f'{layer} ({count})' for layer, count in sorted(in_notch_shapes.items()))}")
+    macros = {}
+    for instance in top.each_inst():
+        cell_name = layout.cell(instance.cell_index).name
+        if cell_name.startswith(SRAM_PREFIX):
+            macros[cell_name] = macros.get(cell_name, 0) + 1
+    count = sum(macros.values())
+    if count != SRAM_COUNT:
+        fail(f"GDS {DESIGN} places {count} SRAM macros, not {SRAM_COUNT}")
+    print(f"GDS: top cell {DESIGN}, shapes from ({found[0]:.3f}, {found[1]:.3f}) to ({found[2]:.3f}, {found[3]:.3f}), "
+          f"{len(layout.layer_indexes())} layers, {sum(in_notch_shapes.values())} mask shapes in the notch; "
+          f"SRAMs {' '.join(f'{name} x{number}' for name, number in sorted(macros.items()))}")
 
 
 # NETLIST
@@ -464,10 +543,9 @@ def main():
     spef = read(f"{DESIGN}.spef", 4096)
     if not re.search(rf'^\*DESIGN\s+"{DESIGN}"', spef, re.M):
         fail(f"SPEF header names no design {DESIGN}")
-    sdc = read(f"{DESIGN}.sdc")
-    for clock in sorted(CLOCKS):
-        if not re.search(rf"create_clock -name {clock}\b", sdc):
-            fail(f"SDC creates no clock {clock}")
+    for mode in MODES:
+        check_sdc(mode)
+    check_gds()
 
     check_lef(ports)
     arcs = {corner: check_liberty(corner, ports) for corner in CORNERS}

@@ -13,6 +13,9 @@ set settings_file [setting FLOW_SETTINGS build/flow/platform.tcl]
 # Last name of a hold buffer: repair_timing's hold<N>, and the hold stage's hold_eco with the number insert_buffer
 # appends.
 set hold_pattern  [setting CLOCK_HOLD_PATTERN {^hold([0-9]+|_eco_?[0-9]*)$}]
+# With CLOCK_CORNER (slow, typical or fast), the report gives the clock latency at that corner alone, with only its
+# libraries loaded and the functional constraints that sign-off reads, and leaves out the hold buffers.
+set latency_corner [setting CLOCK_CORNER ""]
 set clock_names   {clk pclk}
 set slack_window  1000.0                          ;# ps, min paths reported per endpoint
 
@@ -25,10 +28,24 @@ foreach path [list $db_file $settings_file $spef_file] {
 # DESIGN
 source $settings_file
 source $::env(PLATFORM_TCL)
-define_corners {*}$::env(CORNERS)
-foreach corner $::env(CORNERS) {
-    foreach lib $::env([string toupper $corner]_LIB_FILES) {
-        read_liberty -corner $corner $lib
+set corner_libs [dict create slow WC_NLDM_LIB_FILES typical TC_NLDM_LIB_FILES fast BC_NLDM_LIB_FILES]
+if {$latency_corner ne ""} {
+    if {![dict exists $corner_libs $latency_corner]} {
+        error "CLOCK_CORNER is $latency_corner, not one of [dict keys $corner_libs]"
+    }
+    if {$spef_file eq ""} {
+        error "the latency at one corner needs the final SPEF (CLOCK_SPEF)"
+    }
+    define_corners $latency_corner
+    foreach lib [concat $::env([dict get $corner_libs $latency_corner]) $::env(ADDITIONAL_LIBS)] {
+        read_liberty $lib
+    }
+} else {
+    define_corners {*}$::env(CORNERS)
+    foreach corner $::env(CORNERS) {
+        foreach lib $::env([string toupper $corner]_LIB_FILES) {
+            read_liberty -corner $corner $lib
+        }
     }
 }
 read_db $db_file
@@ -48,10 +65,17 @@ foreach name $clock_names {
     }
 }
 
-# The flow's own view: tester-clock hold checks between clk and pclk are back in, as in the flow after the tree.
+# The flow's own view: tester-clock hold checks between clk and pclk are back in, as in the flow after the tree. The
+# latency at one corner is read with the functional mode's constraints, as sign-off times the block.
 set ::clock_tree_built 1
-read_sdc constraints/flow.sdc
-source flow/scan_timing.tcl
+if {$latency_corner ne ""} {
+    read_sdc constraints/func.sdc
+    set constraints func.sdc
+} else {
+    read_sdc constraints/flow.sdc
+    source flow/scan_timing.tcl
+    set constraints "flow.sdc with the tester-clock checks"
+}
 set_propagated_clock [all_clocks]
 source $::env(SET_RC_TCL)
 if {$spef_file ne ""} {
@@ -76,8 +100,8 @@ foreach name $clock_names {
 }
 
 # CLOCK PINS
-# Latency is the clock arrival at a pin. The slow corner gives the latest arrival and the fast corner the earliest,
-# so the maximum arrival stands for SS and the minimum for FF. Clock gates and SRAMs are not counted as registers.
+# Latency is the clock arrival at a clock pin, from the clock port. Clock gates and SRAMs are not counted as
+# registers. Port registers capture an input or launch an output of their clock's interface, through logic alone.
 set register_pins [dict create]
 foreach name $clock_names {
     set pins {}
@@ -104,26 +128,105 @@ if {[llength $sram_pins] == 0} {
     error "no SRAM in $db_file"
 }
 
-proc latency_row {label pins} {
+# Returns the clock pins among PINS whose instance is in the dict INSTS.
+proc pins_of {pins insts} {
+    set found {}
+    foreach pin $pins {
+        if {[dict exists $insts [get_full_name [get_cells -of_objects $pin]]]} {
+            lappend found $pin
+        }
+    }
+    return $found
+}
+
+proc interface_port {port} {
+    set name [get_full_name $port]
+    foreach pattern {clk pclk rst_n presetn scan_en test_mode scan_in* scan_out*} {
+        if {[string match $pattern $name]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc port_register_pins {pins} {
+    set inputs {}
+    foreach port [all_inputs] {
+        if {[interface_port $port]} {
+            lappend inputs $port
+        }
+    }
+    set outputs {}
+    foreach port [all_outputs] {
+        if {[interface_port $port]} {
+            lappend outputs $port
+        }
+    }
+    set insts [dict create]
+    foreach inst [get_fanout -from $inputs -endpoints_only -flat -only_cells] {
+        dict set insts [get_full_name $inst] 1
+    }
+    foreach inst [get_fanin -to $outputs -startpoints_only -flat -only_cells] {
+        dict set insts [get_full_name $inst] 1
+    }
+    return [pins_of $pins $insts]
+}
+
+# Returns {count min mean max} of the rising arrival PROPERTY over PINS.
+proc arrival_stats {label pins property} {
     if {[llength $pins] == 0} {
         error "no clock pins for $label"
     }
-    set row [list $label [llength $pins]]
-    foreach property {arrival_max_rise arrival_min_rise} {
-        set values {}
-        foreach pin $pins {
-            set value [get_property $pin $property]
-            if {![string is double -strict $value]} {
-                error "no clock arrival at [get_full_name $pin]"
-            }
-            lappend values $value
+    set values {}
+    foreach pin $pins {
+        set value [get_property $pin $property]
+        if {![string is double -strict $value]} {
+            error "no clock arrival at [get_full_name $pin]"
         }
-        set low [tcl::mathfunc::min {*}$values]
-        set high [tcl::mathfunc::max {*}$values]
-        set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-        lappend row $low $mean $high [expr {$high - $low}]
+        lappend values $value
     }
-    return $row
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    return [list [llength $values] $low [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] $high]
+}
+
+# LATENCY AT ONE CORNER
+# Early and late arrivals carry the functional constraints' OCV derates (0.95 and 1.05 on cells and nets). The
+# underated arrival is read again with the derates taken off; skew is its spread over the pins of a row.
+if {$latency_corner ne ""} {
+    set rows [list \
+        "clk port registers"  [port_register_pins [dict get $register_pins clk]] \
+        "clk every register"  [dict get $register_pins clk] \
+        "clk SRAM clock pins" $sram_pins \
+        "pclk port registers" [port_register_pins [dict get $register_pins pclk]] \
+        "pclk every register" [dict get $register_pins pclk]]
+    set table [dict create]
+    foreach {label pins} $rows {
+        dict set table $label early [arrival_stats $label $pins arrival_min_rise]
+        dict set table $label late [arrival_stats $label $pins arrival_max_rise]
+    }
+    unset_timing_derate
+    foreach {label pins} $rows {
+        dict set table $label underated [arrival_stats $label $pins arrival_max_rise]
+    }
+    puts "database    $db_file"
+    puts "parasitics  $parasitics"
+    puts "constraints $constraints, corner $latency_corner alone"
+    puts "clock latency at $latency_corner (ps): rising arrival at the clock pin from the clock port"
+    puts [format "%-20s %5s | %-23s | %-23s | %-23s %6s" "" pins "early (derated 0.95)" "late (derated 1.05)" \
+        "underated" skew]
+    puts [format "%-20s %5s | %7s %7s %7s | %7s %7s %7s | %7s %7s %7s %6s" "" "" \
+        min mean max min mean max min mean max ""]
+    foreach {label pins} $rows {
+        set early [dict get $table $label early]
+        set late [dict get $table $label late]
+        set underated [dict get $table $label underated]
+        puts [format "%-20s %5d | %7.1f %7.1f %7.1f | %7.1f %7.1f %7.1f | %7.1f %7.1f %7.1f %6.1f" $label \
+            [lindex $early 0] {*}[lrange $early 1 3] {*}[lrange $late 1 3] {*}[lrange $underated 1 3] \
+            [expr {[lindex $underated 3] - [lindex $underated 1]}]]
+    }
+    puts "CLOCK LATENCY $latency_corner DONE"
+    exit 0
 }
 
 # HOLD PATHS
@@ -254,14 +357,6 @@ dict for {class label} $labels {
     puts [format "%-46s %8d %6.1f%%" $label $count [expr {100.0 * $count / max(1, $hold_count)}]]
 }
 puts ""
-puts [format "%-12s %6s | %8s %8s %8s %8s | %8s %8s %8s %8s" "clock pins" pins \
-    "SS min" mean max skew "FF min" mean max skew]
-foreach name $clock_names {
-    puts [format "%-12s %6d | %8.1f %8.1f %8.1f %8.1f | %8.1f %8.1f %8.1f %8.1f" {*}[latency_row $name [dict get $register_pins $name]]]
-}
-puts [format "%-12s %6d | %8.1f %8.1f %8.1f %8.1f | %8.1f %8.1f %8.1f %8.1f" {*}[latency_row "SRAM clk" $sram_pins]]
-puts ""
-
 foreach corner $::env(CORNERS) {
     foreach {kind check} {max setup min hold} {
         set paths [find_timing_paths -path_delay $kind -corner $corner -group_path_count 1]

@@ -215,8 +215,9 @@ name = "views_lef_pin_removed"
 build = "python3 tests/faults/views_lef_pin_removed.py"
 command = "python3 scripts/check_views.py"
 says = "LEF has no pin s_axis_tdata[0]"
-needs = ["build/flow/views/acacia_mpr.lef", "build/flow/views/acacia_mpr.v", "build/flow/views/acacia_mpr.spef",
-         "build/flow/views/acacia_mpr.sdc", "build/flow/views/acacia_mpr_slow.lib",
+needs = ["build/flow/views/acacia_mpr.gds", "build/flow/views/acacia_mpr.lef", "build/flow/views/acacia_mpr.v",
+         "build/flow/views/acacia_mpr.spef", "build/flow/views/acacia_mpr_func.sdc",
+         "build/flow/views/acacia_mpr_shift.sdc", "build/flow/views/acacia_mpr_slow.lib",
          "build/flow/views/acacia_mpr_typical.lib", "build/flow/views/acacia_mpr_fast.lib"]
 
 [[fault]]
@@ -224,8 +225,29 @@ name = "views_lef_overlap_removed"
 build = "python3 tests/faults/views_lef_overlap_removed.py"
 command = "python3 scripts/check_views.py"
 says = "LEF has no OVERLAP shape"
-needs = ["build/flow/views/acacia_mpr.lef", "build/flow/views/acacia_mpr.v", "build/flow/views/acacia_mpr.spef",
-         "build/flow/views/acacia_mpr.sdc", "build/flow/views/acacia_mpr_slow.lib",
+needs = ["build/flow/views/acacia_mpr.gds", "build/flow/views/acacia_mpr.lef", "build/flow/views/acacia_mpr.v",
+         "build/flow/views/acacia_mpr.spef", "build/flow/views/acacia_mpr_func.sdc",
+         "build/flow/views/acacia_mpr_shift.sdc", "build/flow/views/acacia_mpr_slow.lib",
+         "build/flow/views/acacia_mpr_typical.lib", "build/flow/views/acacia_mpr_fast.lib"]
+
+[[fault]]
+name = "views_shift_sdc_removed"
+build = "python3 tests/faults/views_file_removed.py acacia_mpr_shift.sdc"
+command = "python3 scripts/check_views.py"
+says = "acacia_mpr_shift.sdc not found"
+needs = ["build/flow/views/acacia_mpr.gds", "build/flow/views/acacia_mpr.lef", "build/flow/views/acacia_mpr.v",
+         "build/flow/views/acacia_mpr.spef", "build/flow/views/acacia_mpr_func.sdc",
+         "build/flow/views/acacia_mpr_shift.sdc", "build/flow/views/acacia_mpr_slow.lib",
+         "build/flow/views/acacia_mpr_typical.lib", "build/flow/views/acacia_mpr_fast.lib"]
+
+[[fault]]
+name = "views_gds_removed"
+build = "python3 tests/faults/views_file_removed.py acacia_mpr.gds"
+command = "python3 scripts/check_views.py"
+says = "acacia_mpr.gds not found"
+needs = ["build/flow/views/acacia_mpr.gds", "build/flow/views/acacia_mpr.lef", "build/flow/views/acacia_mpr.v",
+         "build/flow/views/acacia_mpr.spef", "build/flow/views/acacia_mpr_func.sdc",
+         "build/flow/views/acacia_mpr_shift.sdc", "build/flow/views/acacia_mpr_slow.lib",
          "build/flow/views/acacia_mpr_typical.lib", "build/flow/views/acacia_mpr_fast.lib"]
 
 [[fault]]
@@ -234,6 +256,13 @@ build = "openroad -exit -no_init tests/faults/pclk_net_removed.tcl"
 command = "openroad -exit -no_init -threads 2 scripts/clock_report.tcl"
 says = "no clock net pclk"
 needs = ["build/flow/6_final.odb", "build/flow/platform.tcl"]
+
+[[fault]]
+name = "pclk_net_removed_latency"
+build = "openroad -exit -no_init tests/faults/pclk_net_removed.tcl"
+command = "CLOCK_CORNER=fast CLOCK_SPEF=build/flow/6_final.spef openroad -exit -no_init -threads 2 scripts/clock_report.tcl"
+says = "no clock net pclk"
+needs = ["build/flow/6_final.odb", "build/flow/6_final.spef", "build/flow/platform.tcl"]
 
 [[fault]]
 name = "mutant_proof_on_stuck_condition"
