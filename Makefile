@@ -211,6 +211,11 @@ $(VIEWS)/acacia_mpr_%.lib: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.spef 
 check-views: views
 	VIEWS_DIR=$(VIEWS) python3 scripts/check_views.py
 
+# The Liberty arcs that the integration notes give, read from the views.
+.PHONY: view-arcs
+view-arcs: views
+	VIEWS_DIR=$(VIEWS) python3 scripts/view_arcs.py
+
 # OWN CHECKS
 # The targets that the sign-off tool does not measure, on the scan-inserted floorplan and the final layout.
 OWN_CHECKS := xcheck turnaround check-utilization check-routed check-scan scan-shift slvt-share stage-spread check-views clock-report
@@ -269,8 +274,13 @@ signoff: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/6_final
 	@own=0; $(MAKE) --no-print-directory own-checks || own=1; \
 	  signoff run signoff/acacia_mpr.toml $(RECORD) || exit 1; exit $$own
 
-# LAYOUT PICTURE
-.PHONY: picture
+# LAYOUT PICTURES
+# The placed block from its DEF, and the routed block from the final GDS, with the SRAM outlines drawn in.
+.PHONY: picture picture-routed
 picture: $(FLOW_BUILD)/3_place.odb scripts/layout_picture.py
 	echo "read_db $(FLOW_BUILD)/3_place.odb; write_def $(FLOW_BUILD)/3_place.def" | $(OPENROAD) -no_init -exit > /dev/null
 	$(PYTHON_EXE) scripts/layout_picture.py $(FLOW_BUILD)/3_place.def $(FLOW_REPORTS)/3_place.png
+
+picture-routed: $(FLOW_BUILD)/6_final.gds scripts/layout_picture_gds.py
+	@mkdir -p $(FLOW_REPORTS)
+	python3 scripts/layout_picture_gds.py $(FLOW_BUILD)/6_final.gds $(FLOW_REPORTS)/6_final.png
