@@ -231,10 +231,13 @@ given. Bench runs are named by their ``+test`` argument.
      - minor
      - The stage table, the divider text, the turnaround schedule (17 + G)
        and the measured figures (21, 23 and 25 cycles at 8, 12 and 16 lanes)
-       are brought to the retimed RTL. Two comments of the frozen RTL still
-       describe the old subtract and divider (the UPDATE MULTIPLY comment and
-       the name ``DOUBLE_STEPS``). They stay until the next RTL change, so
-       that the frozen RTL is the one that was built.
+       are brought to the retimed RTL. Two comments of the frozen RTL
+       described the old subtract and divider: the UPDATE MULTIPLY comment
+       and the name ``DOUBLE_STEPS``. For release 1.0 the comment now says
+       that the subtract takes the carry-save pair into one three-operand
+       sum, and the name is ``RADIX4_STEPS`` (c865163). The synthesized
+       netlist equals 0ac48cf's apart from source-line attributes (run 13
+       record, Netlist under the comment change).
      - ``make turnaround`` (21 cycles on ``workload``, ``stops`` and
        ``edges``) and the 28-cycle RTL assertion in every bench run.
    * - R21

@@ -305,6 +305,12 @@ energy), peak search 12,010, scale and subtract 9,791 (two dividers in place of
 the multiplier), residual file 8,392, template store 8,586, registers 7,303
 (without the gains), sequencer 1,537 and input queue 1,229.
 
+The planned size of about 50,000 placed cells is therefore not met at any
+accepted lane count, and ``LANES`` stands at 8, the smallest accepted value.
+The frozen RTL (0ac48cf) synthesizes to 68,733 cells, and the routed block of
+runs 12 and 13 holds 74,366 standard cells, with the clock tree, 5,571 hold
+buffers and the repair buffers, beside the five SRAMs.
+
 Sequencer and result path
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -41,6 +41,11 @@ for name in SRAMS:
 
 view.load_layer_props(os.path.join(platform, "KLayout", "asap7.lyp"))
 view.add_missing_layers()
+# Only the signal metals M2 to M7 and the SRAM outlines are shown: the supply layers M1, M8 and M9, the base layers,
+# and the die area and placement blockages that the platform's stream script writes cover the whole block.
+shown = {(layer, 0) for layer in (20, 30, 40, 50, 60, 70, 1000, 1001)}
+for node in view.each_layer():
+    node.visible = (node.source_layer, node.source_datatype) in shown
 view.max_hier()
 view.zoom_fit()
 view.save_image(sys.argv[2], 640, 592)
