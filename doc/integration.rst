@@ -4,27 +4,17 @@ Acacia-MPR integration
 The SoC top sees ``acacia_mpr`` as one hard macro: an L-shaped block whose
 missing quarter, the notch, belongs to the correlator bank. Its signal pins lie
 on M4 and M5 at the die edge, its supplies are M9 straps, and it comes with an
-abstract LEF, Liberty views at three corners, the final netlist, its SPEF and
-its functional SDC.
+GDS, an abstract LEF, Liberty views at three corners, the final netlist, its
+SPEF and the SDC of both modes.
 
-Every coordinate and figure below is from run 11 (RTL 0ac48cf, flow e0bb455)
-unless a row names another source. Run 11 is run 10's block with four delay
-buffers added on two internal hold paths of the register interface, so the
-outline, pins, straps and clock tree are run 10's. The clock-latency table
-and the Liberty arcs of the shape port were measured on run 10's final
-database, and the sign-off tool's mean clock arrivals of run 11 equal them at
-every corner to 0.1 ps. The abstract with the OVERLAP shapes and the views
-were written from run 11's final database by the views script. The outline was fixed
-at the third RTL freeze (Acacia-MPR plan, section Floorplan), and the pins are
-placed from the outline and the macro sizes alone, so an RTL change that keeps
-the ports leaves the die, the notch and every pin where they are.
-
-Run 12 (flow a9e838d) built the same head from an empty build folder in one
-invocation of ``make signoff`` and gave every figure of run 11 again: the same
-cells, wire length, slack, clock arrivals, IR drop and power. The figures below
-therefore stand for both runs.
-
-Runs 11 and 12 are signed off: each whole sign-off run ended in SIGNOFF PASS.
+Every coordinate and figure below is from run 13 (commit 2334926, release
+1.0, RTL of c865163, whose netlist equals that of the frozen RTL 0ac48cf),
+measured on its final database and the final stage's SPEF, and every view
+was written from it by ``make views``. Run 13 ended in SIGNOFF PASS. The
+outline was fixed at the third RTL freeze (Acacia-MPR plan, section
+Floorplan), and the pins are placed from the outline and the macro sizes
+alone, so an RTL change that keeps the ports leaves the die, the notch and
+every pin where they are.
 
 Outline
 -------
@@ -134,54 +124,76 @@ IR drop
 The static drop on each rail may be 3% of the 0.70 V supply for block and top
 together. The drops of the two levels add: the top's drop from its supply to
 the block's M9 straps comes on top of the block's own drop from its straps to
-the cells. The block's figure is from run 11's sign-off and was measured with
+the cells. The block's figure is from run 13's sign-off and was measured with
 every one of its strap shapes held at the ideal supply (31 on VDD, 32 on VSS),
 so the top must feed every strap.
 
 ======= ============ ==================== =====================
-Rail    Limit        Block, run 11        Left for the top
+Rail    Limit        Block, run 13        Left for the top
 ======= ============ ==================== =====================
 VDD     3% (21.0 mV) 1.89% (13.23 mV)     1.11% (7.8 mV)
 VSS     3% (21.0 mV) 1.48% (10.34 mV)     1.52% (10.7 mV)
 ======= ============ ==================== =====================
 
-Run 11's drop was computed at the workload's power of 45.46 mW at TT, of which
-26.44 mW are the SRAMs' Liberty figures (see Estimates below).
+Run 13's drop was computed at the workload's power of 45.46 mW at TT, whose
+SRAM part comes from the SRAMs' typical Liberty (see Estimates below). The
+worst points were at a hold buffer (121.149, 60.21) on VDD and a clock load
+(154.332, 8.1) on VSS.
 
 Clock latency
 -------------
 
 Both clocks enter on the bottom edge and are buffered inside the block. The
 ``pclk`` tree starts with delay buffers that bring its register latency close
-to that of ``clk`` (11.1 ps above it at SS) for the test mode, where one
-tester clock drives both ports. The table gives the latency from the ``clk``
-and ``pclk`` pins to the clock pins of the registers, midway between early and
-late arrival, from an STA run on run 10's final database and the final stage's
-SPEF with ``func`` constraints, one corner loaded per session. The port
-registers are those that capture an AXI4-Stream or APB input or launch an
-output (204 in ``clk``, 83 in ``pclk``). The means over every register equal
-the sign-off tool's clock arrivals for runs 10 and 11 at every corner.
+to that of ``clk`` for the test mode, where one tester clock drives both
+ports.
 
-====== ====== ============================== ============================== ==================
-Corner Clock  Port registers, min/mean/max   Every register, min/mean/max   Liberty view,
-              (ps)                           (ps)                           min/max (ps)
-====== ====== ============================== ============================== ==================
-SS     clk    304.6 / 327.9 / 344.7          296.2 / 327.8 / 366.5          154.1 / 330.8
-TT     clk    224.5 / 246.6 / 262.4          218.2 / 244.2 / 280.8          123.5 / 255.1
-FF     clk    179.3 / 200.9 / 216.2          173.4 / 197.4 / 233.2          105.5 / 216.3
-SS     pclk   331.3 / 337.9 / 343.9          331.3 / 338.9 / 370.0          289.2 / 310.0
-TT     pclk   240.1 / 246.3 / 252.3          240.1 / 247.2 / 260.1          214.7 / 232.9
-FF     pclk   188.1 / 194.2 / 200.1          188.1 / 194.6 / 200.4          171.8 / 188.3
-====== ====== ============================== ============================== ==================
+Latency here is the rising clock arrival at a register's clock pin, counted
+from the block's clock pin. It is measured by ``make clock-report``
+(``scripts/clock_report.tcl`` with ``CLOCK_CORNER``) on run 13's final
+database and the final stage's SPEF, with the ``func`` constraints that
+sign-off reads, one corner loaded per session. The main figure is the
+underated arrival: the late (maximum) arrival with the OCV derates taken
+off. The early and late arrivals carry the constraints' derates of 0.95 and
+1.05. The early arrival lies more than 5% below the underated one (mean
+304.5 against 334.4 ps for ``clk`` at SS): the minimum analysis has delays
+of its own, which the table does not separate. Port
+registers are those that capture an AXI4-Stream or APB input or launch an
+output through logic alone (204 in ``clk``, 83 in ``pclk``);
+every register counts all flops and latches of the clock, without clock gates
+and SRAMs. The README and the run record give the same figures.
+
+====== ====== ======================== ============================== ============== ===============
+Corner Clock  Port registers,          Every register, underated      Every          Liberty view,
+              underated                min / mean / max, skew (ps)    register,      min / max (ps)
+              min / mean / max (ps)                                   early min /
+                                                                      late max (ps)
+====== ====== ======================== ============================== ============== ===============
+SS     clk    308.5 / 333.8 / 351.7    302.7 / 334.4 / 373.1, 70.4    274.6 / 391.8  154.1 / 330.8
+TT     clk    227.2 / 251.0 / 267.7    222.4 / 248.9 / 279.5, 57.1    202.3 / 293.5  123.5 / 255.1
+FF     clk    181.3 / 204.3 / 220.4    176.2 / 201.0 / 231.7, 55.5    161.8 / 243.3  105.5 / 216.3
+SS     pclk   334.8 / 342.1 / 348.4    334.8 / 343.0 / 348.7, 13.9    311.1 / 366.1  289.2 / 310.0
+TT     pclk   242.3 / 249.2 / 255.6    242.3 / 250.0 / 255.8, 13.5    225.7 / 268.6  214.7 / 232.9
+FF     pclk   189.6 / 196.3 / 202.6    189.6 / 196.7 / 202.9, 13.2    177.0 / 213.0  171.8 / 188.3
+====== ====== ======================== ============================== ============== ===============
+
+Every ``clk`` register is 8,801 clock pins and every ``pclk`` register 256.
 
 The SRAMs are not counted as registers. Their clock pins are fed ahead of the
-register leaves, at 196.6 to 295.8 ps at SS, and the result buffer, which takes
-``m_axis_tready`` in the cycle it arrives, sees the clock at 295.8 ps.
+register leaves, at 198.2 to 298.9 ps at SS (underated; 208.1 to 313.9 late).
 
 The last column is the rising-edge ``min_clock_tree_path`` and
-``max_clock_tree_path`` of each Liberty view, which lie 36 to 142 ps below the
-register latencies at SS. The port budgets below count from the mean over every
-register of the clock, so the top balances the bank's tree to that mean.
+``max_clock_tree_path`` of each Liberty view (``scripts/view_arcs.py``),
+which lie below the register latencies. The port budgets below count from the
+mean clock arrival over the clock's registers as the constraints compute it
+when they are read, and ``acacia_mpr_func.sdc`` holds it as numbers; the top
+balances the bank's tree to that mean.
+
+The records of runs 11 and 12 gave clk at SS as 317.9 / 351.1 / 391.8 ps,
+the late derated arrival, which is this table's late column; and the notes
+at run 11 gave 296.2 / 327.8 / 366.5 ps, midway between the early and late
+derated arrivals of run 10. Run 13's block is the same, so the figures differ
+only in their basis, which is now the underated late arrival throughout.
 
 Port environment
 ----------------
@@ -260,28 +272,42 @@ TT     -137.1 to -114.2                133.5 to 158.4                  335.1 to 
 FF     -115.7 to -98.7                 113.5 to 135.7                  265.5
 ====== =============================== =============================== =============================
 
-Timing views
-------------
+Hand-off views
+--------------
 
-``make views`` writes the views from the final database. The abstract,
-netlist, SPEF and SDC come from one session, and each Liberty view from a
-session of its own with only its corner's libraries loaded. With several
-corners loaded, ``write_timing_model`` gives the fast view the slow corner's
+``make views`` writes the whole hand-off set to ``build/flow/views`` from the
+final database. The abstract, netlist and SPEF come from one session, the
+constraints of each mode from a session of their own, and each Liberty view
+from a session with only its corner's libraries loaded. With several corners
+loaded, ``write_timing_model`` gives the fast view the slow corner's
 clock-to-output, which hides hold misses at the top.
 
 ==================================== ===========================================================
-File                                 Content
+File                                 For the top
 ==================================== ===========================================================
-``acacia_mpr.lef``                   abstract: pins, supply straps, obstructions cut back to the
-                                     L, OVERLAP shapes of the L
-``acacia_mpr_slow.lib``              ``write_timing_model``, SS, 0.63 V, 100 C
-``acacia_mpr_typical.lib``           ``write_timing_model``, TT, 0.70 V, 25 C
-``acacia_mpr_fast.lib``              ``write_timing_model``, FF, 0.77 V, 0 C
-``acacia_mpr.v``                     final netlist, without fill and tap cells
-``acacia_mpr.spef``                  the final stage's extraction, one RC corner
-``acacia_mpr.sdc``                   ``func`` constraints read on the routed block and written
+``acacia_mpr.gds``                   the block's layout to merge into the chip's stream: one
+                                     top cell, the SRAM cells empty (see Estimates)
+``acacia_mpr.lef``                   placement and routing: pins, supply straps, obstructions
+                                     cut back to the L, OVERLAP shapes of the L
+``acacia_mpr_slow.lib``              timing at the top, ``write_timing_model``, SS, 0.63 V,
+                                     100 C
+``acacia_mpr_typical.lib``           the same at TT, 0.70 V, 25 C
+``acacia_mpr_fast.lib``              the same at FF, 0.77 V, 0 C
+``acacia_mpr.v``                     the final netlist, without fill and tap cells, for flat
+                                     timing, simulation and LVS of the top
+``acacia_mpr.spef``                  the final stage's extraction, one RC corner, for flat
+                                     timing with the netlist
+``acacia_mpr_func.sdc``              ``func`` constraints read on the routed block and written
                                      out, port budgets as numbers against fixed reference pins
+``acacia_mpr_shift.sdc``             ``shift`` constraints written the same way: one 10 ns
+                                     tester clock on both clock ports, ``scan_en`` and
+                                     ``test_mode`` held high
 ==================================== ===========================================================
+
+Besides the mask layers, the GDS holds two layers that the platform's stream
+script writes from the DEF: the die rectangle on 235/0 and the placement
+blockages on 31/0, the notch's among them. The sign-off drc read the stream
+with them. No mask shape of the block lies in the notch.
 
 The Liberty views are written in ``func`` with the environment above, except
 that the clock ports have no driving cell. ``write_timing_model`` counts that
@@ -292,8 +318,9 @@ the driving cell sets only the slew at the port, and its delay stays out of
 the arcs. Input constraints are scalars, and clock-to-output arcs are tables
 over the output load from 1.44 to 92.16 fF. All three views use the one
 SPEF, since the flow extracts a single RC corner. ``make check-views`` holds
-the views to the netlist's ports, the L and the notch, and the slow
-clock-to-output above the fast one.
+the views to the netlist's ports, the L and the notch, the slow
+clock-to-output above the fast one, each mode's clocks and held test ports,
+and the GDS to one top cell inside the die with the five SRAMs placed.
 
 Estimates
 ---------
@@ -303,10 +330,10 @@ The SRAM macros (``fakeram_256x64``, ``fakeram_256x128``,
 views read at every corner with 10% of derate. The following rest on it and
 are estimates:
 
-- the block's power (26.44 of the 45.46 mW in the workload on run 11), hence
+- the SRAMs' part of the block's power (45.46 mW in the workload on run 13), hence
   its IR drop and the share left to the top;
 - every path into or out of an SRAM at SS and FF inside the block, which the
-  sign-off timing of run 11 covers;
+  sign-off timing of run 13 covers;
 - the setup and hold arcs of ``m_axis_tready`` at SS and FF, because it
   reaches the result buffer's chip enable and address in the same cycle as the
   output stage's load enables. Every other port is registered at the boundary,

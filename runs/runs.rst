@@ -24,6 +24,7 @@ Run Netlist                  Lanes Stage        WNS (ps)  TNS (ns)  Hold (ps) Ov
 10  0ac48cf, flow f52b2a0    8     GDS          +100.9    0         -9.3      0          0     14,806
 11  0ac48cf, flow e0bb455    8     GDS          +100.9    0         +8.3      0          0     14,807
 12  0ac48cf, flow a9e838d    8     GDS          +100.9    0         +8.3      0          0     14,807
+13  c865163, flow 2334926    8     GDS          +100.9    0         +8.3      0          0     14,807
 === ======================== ===== ============ ========= ========= ========= ========== ===== ============
 
 Run 4 is CI's own script (``.ci/run``) on a fresh clone of commit 809d44c with an
@@ -45,7 +46,10 @@ with the hold stage after the ECO, built to the whole sign-off run in one
 invocation from a build folder whose earlier stages had equal inputs;
 ``signoff.csv`` holds its figures. Run 12 (``r12_uninterrupted.rst``) built
 the final head from an empty build folder in one invocation of ``make signoff
-RECORD=--record`` and wrote the same figures to ``signoff.csv``.
+RECORD=--record`` and wrote the same figures to ``signoff.csv``. Run 13
+(``r13_release.rst``) is the release 1.0 run: the same from a clean clone of
+2334926, whose RTL differs from 0ac48cf only in two comments and a name and
+synthesizes to the same netlist; ``signoff.csv`` holds its figures.
 
 Runs 1, 3, 5, 6 and 7 are recorded in ``r01_first_placement.rst``,
 ``r03_balanced_stages.rst``, ``r05_first_routed.rst``,
