@@ -34,9 +34,10 @@ run 12's byte for byte.
 The lock is not applicable in a clone with no locked copy beside it;
 ``signoff lock`` in the project's own checkout gives LOCK PASS.
 
-This machine ran the flow about three times slower than run 12's, and
-``.ci/run`` on a clean clone of 2334926 ran beside the run's global
-placement. Stage times (seconds, ``build/flow/logs/*.time``): synthesis 298,
+This machine ran the flow about three times slower than run 12's.
+``.ci/run`` on a clean clone of 2334926 ran beside the run's synthesis and
+global placement, and the reference build of 950b1a8 (above) beside its
+synthesis until it was stopped at its own global route. Stage times (seconds, ``build/flow/logs/*.time``): synthesis 298,
 floorplan stages 116, global placement 1,249, stitching 26, repair and
 detailed placement 179, clock tree 732, global route 1,175, detailed route
 2,634 (9.8 GB), ECO 2,864 (11.9 GB), hold 1,390 (11.3 GB), fill 61, final
@@ -53,12 +54,13 @@ from 0ac48cf's RTL on this machine (a clone of 950b1a8, whose ``rtl/``
 equals 0ac48cf's), with Yosys's source-line attributes stripped::
 
     strip() { sed -E 's/\(\* src = "[^"]*" \*\) ?//g' "$1" | grep -v '^\s*$'; }
-    diff <(strip build_0ac48cf/flow/1_2_yosys.v) <(strip build_r13/flow/1_2_yosys.v)
+    diff <(strip OLD/build/flow/1_2_yosys.v) <(strip NEW/build/flow/1_2_yosys.v)
 
-The diff is empty (exit status 0; both stripped files have SHA-256
-457a86d0dff9bea5...). Unstripped, the files differ in 16,960 lines, 8,480 on
-each side, every one a ``src`` attribute: the clone's path and the line
-numbers after the comment, which grew by one line. The netlist is therefore
+with OLD the clone of 950b1a8 and NEW run 13's clone. The diff is empty
+(exit status 0; both stripped files have SHA-256 457a86d0dff9bea5...).
+Unstripped, the diff has 16,960 changed lines, and every one of them is a
+``src`` attribute: the clone's path and the line numbers after the comment,
+which grew by one line. The netlist is therefore
 0ac48cf's in every cell and net. The function checks on c865163 (``make
 test-peak test-bench``) passed: bench 16 of 16, coverage, and mutants 29 of
 30 and control 20 of 20, with the same single survivor as before
