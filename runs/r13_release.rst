@@ -239,4 +239,6 @@ CI
 
 ``.ci/run`` on a clean clone of 2334926 with a bare environment (``env -i``
 with only the system PATH) and an empty HOME passed in 2,079 s (34.7
-minutes), beside run 13's synthesis and global placement.
+minutes), beside run 13's synthesis and global placement. The same on a clean
+clone of c329e41, which adds the release records, passed in 1,829 s (30.5
+minutes) with nothing else running.

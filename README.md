@@ -122,4 +122,6 @@ pytest.
 The test command is `make test`. CI runs `.ci/run`: the tests, the reset and
 turnaround checks, the flow through detailed placement, early sign-off and
 the floorplan and scan checks on the placed database. On a clean checkout of
-2334926 with a bare environment and an empty HOME it passed in 34.7 minutes, beside run 13.
+2334926 with a bare environment and an empty HOME it passed in 34.7 minutes
+beside run 13, and on c329e41 (this README's figures, runs and notes added)
+in 30.5 minutes alone.
