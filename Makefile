@@ -40,7 +40,7 @@ define run_stage
 	@cat $(FLOW_BUILD)/logs/$(1).time
 endef
 
-.PHONY: FORCE synth floorplan macros pins taps pdn scan global stitch place cts groute route eco hold fill final gds flow-clean
+.PHONY: FORCE synth floorplan macros pins taps pdn scan global stitch place spares tree cts groute route eco hold fill final gds flow-clean
 
 # SYNTHESIS
 synth: $(FLOW_BUILD)/1_2_yosys.v
@@ -77,10 +77,12 @@ $(FLOW_BUILD)/stamps/2_6_scan: $(FLOW_BUILD)/2_5_pdn.odb flow/scan.tcl
 $(FLOW_BUILD)/stamps/3_1_global: $(FLOW_BUILD)/2_6_scan.odb flow/global.tcl
 $(FLOW_BUILD)/stamps/3_2_stitch: $(FLOW_BUILD)/3_1_global.odb flow/stitch.tcl
 $(FLOW_BUILD)/stamps/3_place: $(FLOW_BUILD)/3_2_stitch.odb flow/place.tcl
-$(FLOW_BUILD)/stamps/4_cts: $(FLOW_BUILD)/3_place.odb flow/cts.tcl flow/scan_timing.tcl
-$(FLOW_BUILD)/stamps/5_1_groute: $(FLOW_BUILD)/4_cts.odb flow/groute.tcl flow/scan_timing.tcl
+$(FLOW_BUILD)/stamps/3_3_spares: $(FLOW_BUILD)/3_place.odb flow/spares.tcl
+$(FLOW_BUILD)/stamps/4_1_tree: $(FLOW_BUILD)/3_3_spares.odb flow/tree.tcl flow/latency.tcl flow/scan_order.tcl flow/scan_timing.tcl scripts/scan_chains.tcl
+$(FLOW_BUILD)/stamps/4_cts: $(FLOW_BUILD)/4_1_tree.odb flow/cts.tcl flow/repair.tcl flow/scan_timing.tcl
+$(FLOW_BUILD)/stamps/5_1_groute: $(FLOW_BUILD)/4_cts.odb flow/groute.tcl flow/repair.tcl flow/scan_timing.tcl
 $(FLOW_BUILD)/stamps/5_2_route: $(FLOW_BUILD)/5_1_groute.odb flow/route.tcl flow/scan_timing.tcl
-$(FLOW_BUILD)/stamps/5_3_eco: $(FLOW_BUILD)/5_2_route.odb flow/eco.tcl flow/scan_timing.tcl
+$(FLOW_BUILD)/stamps/5_3_eco: $(FLOW_BUILD)/5_2_route.odb flow/eco.tcl flow/repair.tcl flow/scan_timing.tcl
 $(FLOW_BUILD)/stamps/5_4_hold: $(FLOW_BUILD)/5_3_eco.odb flow/hold.tcl flow/scan_timing.tcl
 $(FLOW_BUILD)/stamps/5_5_fill: $(FLOW_BUILD)/5_4_hold.odb flow/fill.tcl flow/scan_timing.tcl
 $(FLOW_BUILD)/stamps/6_final: $(FLOW_BUILD)/5_5_fill.odb flow/final.tcl flow/scan_timing.tcl
@@ -102,6 +104,8 @@ scan: $(FLOW_BUILD)/2_6_scan.odb
 global: $(FLOW_BUILD)/3_1_global.odb
 stitch: $(FLOW_BUILD)/3_2_stitch.odb
 place: $(FLOW_BUILD)/3_place.odb
+spares: $(FLOW_BUILD)/3_3_spares.odb
+tree: $(FLOW_BUILD)/4_1_tree.odb
 cts: $(FLOW_BUILD)/4_cts.odb
 groute: $(FLOW_BUILD)/5_1_groute.odb
 route: $(FLOW_BUILD)/5_2_route.odb
@@ -249,8 +253,9 @@ stage-spread: $(FINAL_DB) $(FLOW_BUILD)/6_final.spef
 	  $(OPENROAD) -exit -no_init -threads 2 scripts/stage_spread.tcl
 
 # Hold buffers by class on the flow's own view, then the clock latency at each corner in a session of its own.
+# The hold cells are held to release 1.1's target: at most 2,500 cells and 200 um2.
 clock-report: $(FINAL_DB) $(FLOW_BUILD)/6_final.spef
-	$(CHECK_ENV) CLOCK_DB=$(FINAL_DB) CLOCK_SPEF=$(FLOW_BUILD)/6_final.spef \
+	$(CHECK_ENV) CLOCK_DB=$(FINAL_DB) CLOCK_SPEF=$(FLOW_BUILD)/6_final.spef CLOCK_HOLD_TARGET="2500 200" \
 	  $(OPENROAD) -exit -no_init -threads 2 scripts/clock_report.tcl
 	for corner in $(VIEW_CORNERS); do \
 	  $(CHECK_ENV) CLOCK_DB=$(FINAL_DB) CLOCK_SPEF=$(FLOW_BUILD)/6_final.spef CLOCK_CORNER=$$corner \

@@ -1,5 +1,6 @@
 set ::clock_tree_built 1
 source flow/session.tcl
+source flow/repair.tcl
 open_design $::env(FLOW_BUILD)/5_2_route.odb
 source flow/scan_timing.tcl
 source $::env(FASTROUTE_TCL)
@@ -48,10 +49,13 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
-# The margins cover the gap to sign-off's own extraction and the wires that the reroute below changes.
+# The margins cover the gap to sign-off's own extraction and the wires that the reroute below changes. Since the
+# route below keeps every untouched wire, hold takes the final stage's 5 ps (release 1.0, which routed the whole
+# block again here: 10 ps).
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -hold -hold_margin 10 -max_buffer_percent 5
+repair_hold -hold_margin 5 -max_buffer_percent 5
+name_hold_cells eco
 
 # LEGALIZATION
 # Every unchanged cell is locked, so that only new and resized cells move and the routed wires of the rest stay valid.
@@ -123,20 +127,54 @@ global_route -end_incremental -congestion_report_file $::env(FLOW_REPORTS)/eco_c
 global_connect
 
 # DETAILED ROUTE
-# An incremental route of the touched nets stopped in its second or third pass on a pin without an access point
-# (DRT-1231) of a cell that the ECO did not touch, a different pin after each retry (run 8). Every signal wire is
-# therefore destroyed and the whole block routed again from its global-route guides.
-set destroyed 0
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr destroyed
+# Only the nets that the repair touched lost their wires; the router keeps every other wire and routes those nets
+# from their new guides, so that a later change can be made in the metal layers alone. Release 1.0 routed the whole
+# block again here (2,864 s in run 13), after an incremental route had stopped on a pin without an access point
+# (DRT-1231) of a cell that the ECO did not touch (run 8, whose ECO extracted in the same session and so routed over
+# the extraction's rewritten wires). Should the router stop so again, the net on the named pin loses its wire and
+# the route runs again, up to three times; after that the whole block is routed from its guides, as in release 1.0.
+set route_start [clock seconds]
+set attempts 0
+while 1 {
+    set failed [catch {
+        detailed_route -droute_end_iter 64 -verbose 1 \
+            -output_drc $::env(FLOW_REPORTS)/eco_drc.rpt \
+            -output_maze $::env(FLOW_BUILD)/logs/eco_maze.log
+    } message]
+    if {!$failed} {
+        break
     }
+    incr attempts
+    puts "ECO detailed route, attempt $attempts: $message"
+    if {![string match *DRT-1231* $message] || $attempts > 3} {
+        error "ECO detailed route stopped: $message"
+    }
+    if {$attempts == 3} {
+        set destroyed 0
+        foreach net [$block getNets] {
+            if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr destroyed
+            }
+        }
+        puts "signal wires destroyed for a whole route: $destroyed"
+        continue
+    }
+    if {![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+        error "ECO detailed route stopped on a pin that the message does not name: $message"
+    }
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+        error "ECO detailed route stopped on $pin_name, whose instance is not in the block"
+    }
+    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    puts "net [$net getName] on $pin_name loses its wire"
 }
-puts "signal wires destroyed: $destroyed"
-detailed_route -droute_end_iter 64 -verbose 1 \
-    -output_drc $::env(FLOW_REPORTS)/eco_drc.rpt \
-    -output_maze $::env(FLOW_BUILD)/logs/eco_maze.log
+puts [format "ECO detailed route: %d s, %d stops" [expr {[clock seconds] - $route_start}] $attempts]
 set markers [detailed_route_num_drvs]
 puts "router markers: $markers"
 if {$markers > 0} {

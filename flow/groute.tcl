@@ -1,5 +1,6 @@
 set ::clock_tree_built 1
 source flow/session.tcl
+source flow/repair.tcl
 open_design $::env(FLOW_BUILD)/4_cts.odb
 source flow/scan_timing.tcl
 source $::env(FASTROUTE_TCL)
@@ -44,7 +45,10 @@ global_route -end_incremental -congestion_report_file $::env(FLOW_REPORTS)/grout
 estimate_parasitics -global_routing
 # Setup keeps the placement stage's 120 ps margin, which holds the stage spread.
 repair_timing -setup -setup_margin 120 -repair_tns 100
-repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+# Hold takes the final stage's 5 ps, as at the tree stage (release 1.0: 10 ps); the run record gives the measured
+# drift of hold slack from this stage's estimate to extraction.
+repair_hold -hold_margin 5 -max_buffer_percent 30
+name_hold_cells groute
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(FLOW_REPORTS)/groute_congestion_timing.rpt

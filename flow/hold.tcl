@@ -39,7 +39,7 @@ foreach {pin_name slack} $endpoints {
     dict set touched [get_full_name [get_nets -of_objects $pin]] 1
     for {set index 0} {$index < $count} {incr index} {
         set buffer [insert_buffer -load_pins $pin -buffer_cell $buffer_cell \
-                        -buffer_name hold_eco -net_name hold_eco_net]
+                        -buffer_name hold_final -net_name hold_final_net]
         lappend added $buffer
     }
     dict set touched [get_full_name [get_nets -of_objects $pin]] 1

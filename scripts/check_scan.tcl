@@ -80,11 +80,23 @@ read_db $db_file
 set block [ord::get_db_block]
 
 # SCAN FLOPS AND CLOCK GATES
+# Spare flops (spare_*) stand outside the chains, every input held by a tie cell.
 set scan_flops {}
+set spare_flops 0
 set domain [dict create]
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     set kind [scan_element_kind [$inst getMaster]]
+    if {$kind eq "flop" && [string match spare_* [$inst getName]]} {
+        foreach pin {CLK D SI SE} {
+            set source [source_port [[$inst findITerm $pin] getNet]]
+            if {![string match "* (TIELO*)" $source]} {
+                fail "spare flop [plain [$inst getName]] takes $pin from $source, not a tie cell"
+            }
+        }
+        incr spare_flops
+        continue
+    }
     if {$kind eq "flop"} {
         lappend scan_flops $inst
         set clock [source_port [[$inst findITerm CLK] getNet] 1]
@@ -103,6 +115,7 @@ foreach inst [$block getInsts] {
 if {[llength $scan_flops] == 0} {
     fail "no scan flops in $db_file"
 }
+puts "spare flops outside the chains, inputs tied: $spare_flops"
 
 set first_stage [dict create]
 foreach pattern $first_stages {

@@ -10,9 +10,13 @@ set db_file       [setting CLOCK_DB build/flow/6_final.odb]
 set spef_file     [setting CLOCK_SPEF ""]
 set estimate      [setting CLOCK_ESTIMATE placement]      ;# without SPEF: placement or global_routing
 set settings_file [setting FLOW_SETTINGS build/flow/platform.tcl]
-# Last name of a hold buffer: repair_timing's hold<N>, and the hold stage's hold_eco with the number insert_buffer
-# appends.
-set hold_pattern  [setting CLOCK_HOLD_PATTERN {^hold([0-9]+|_eco_?[0-9]*)$}]
+# Last name of a hold cell: hold_<step>_<N> as each repairing stage renames repair_timing's hold<N> (cts, groute,
+# eco), the hold stage's hold_final with the number insert_buffer appends, and release 1.0's names, hold<N> and
+# hold_eco, which tell no step.
+set hold_pattern  [setting CLOCK_HOLD_PATTERN {^hold([0-9]+|_eco_?[0-9]*|_(cts|groute|eco)_[0-9]+|_final_?[0-9]*)$}]
+# Hold cells at most, and their area at most in um2 (the recovery release's target); empty for no target.
+set hold_target   [setting CLOCK_HOLD_TARGET ""]
+set neighbour_um  5.0                             ;# neighbour skew: clock pins of registers within this distance
 # With CLOCK_CORNER (slow, typical or fast), the report gives the clock latency at that corner alone, with only its
 # libraries loaded and the functional constraints that sign-off reads, and leaves out the hold buffers.
 set latency_corner [setting CLOCK_CORNER ""]
@@ -225,6 +229,57 @@ if {$latency_corner ne ""} {
             [lindex $early 0] {*}[lrange $early 1 3] {*}[lrange $late 1 3] {*}[lrange $underated 1 3] \
             [expr {[lindex $underated 3] - [lindex $underated 1]}]]
     }
+
+    # Neighbour skew: the largest difference of underated arrival between two registers of one clock whose clock
+    # pins lie within the neighbour distance, and the mean over registers of each one's largest such difference.
+    foreach name $clock_names {
+        set bucket_size [expr {$neighbour_um * [$block getDbUnitsPerMicron]}]
+        set limit [expr {$bucket_size * $bucket_size}]
+        set buckets [dict create]
+        set points {}
+        foreach pin [dict get $register_pins $name] {
+            set iterm [sta::sta_to_db_pin $pin]
+            set box [$iterm getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+            set arrival [get_property $pin arrival_max_rise]
+            set key [list [expr {int(floor($x / $bucket_size))}] [expr {int(floor($y / $bucket_size))}]]
+            dict lappend buckets $key [list $x $y $arrival]
+            lappend points [list $x $y $arrival {*}$key]
+        }
+        set worst 0.0
+        set total 0.0
+        set pairs 0
+        foreach point $points {
+            lassign $point x y arrival bx by
+            set own 0.0
+            foreach dx {-1 0 1} {
+                foreach dy {-1 0 1} {
+                    set key [list [expr {$bx + $dx}] [expr {$by + $dy}]]
+                    if {![dict exists $buckets $key]} {
+                        continue
+                    }
+                    foreach other [dict get $buckets $key] {
+                        lassign $other ox oy oarrival
+                        set distance [expr {($ox - $x) * ($ox - $x) + ($oy - $y) * ($oy - $y)}]
+                        if {$distance > $limit || ($ox == $x && $oy == $y && $oarrival == $arrival)} {
+                            continue
+                        }
+                        incr pairs
+                        set own [expr {max($own, abs($oarrival - $arrival))}]
+                    }
+                }
+            }
+            set worst [expr {max($worst, $own)}]
+            set total [expr {$total + $own}]
+        }
+        if {$pairs == 0} {
+            error "no two $name registers within $neighbour_um um"
+        }
+        puts [format "%s neighbour skew at %s (registers within %.0f um, underated): largest %.1f ps, mean of each\
+            register's largest %.1f ps, %d pairs" $name $latency_corner $neighbour_um $worst \
+            [expr {$total / [llength $points]}] [expr {$pairs / 2}]]
+    }
     puts "CLOCK LATENCY $latency_corner DONE"
     exit 0
 }
@@ -356,6 +411,49 @@ dict for {class label} $labels {
     set count [expr {[dict exists $counts $class] ? [dict get $counts $class] : 0}]
     puts [format "%-46s %8d %6.1f%%" $label $count [expr {100.0 * $count / max(1, $hold_count)}]]
 }
+
+# By the step that inserted each cell, with its area, and by class within each step.
+proc hold_step {name} {
+    set leaf [lindex [split $name /] end]
+    if {[regexp {^hold_(cts|groute|eco)_[0-9]+$} $leaf -> step]} {
+        return $step
+    }
+    if {[regexp {^hold_final} $leaf]} {
+        return final
+    }
+    return "unnamed"
+}
+set units [$block getDbUnitsPerMicron]
+set step_counts [dict create]
+set step_area [dict create]
+set step_class [dict create]
+set hold_area 0.0
+set hold_masters [dict create]
+dict for {name class} $hold_buffers {
+    set inst [$block findInst $name]
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($units * $units)}]
+    set step [hold_step $name]
+    dict incr step_counts $step
+    dict set step_area $step [expr {([dict exists $step_area $step] ? [dict get $step_area $step] : 0.0) + $area}]
+    dict incr step_class "$step $class"
+    dict incr hold_masters [$master getName]
+    set hold_area [expr {$hold_area + $area}]
+}
+puts ""
+puts [format "%-10s %8s %10s   %s" "hold cells by inserting step" "" "" ""]
+puts [format "%-10s %8s %10s   %s" step cells "area um2" "scan/crossing/sram/functional/ports/unattributed"]
+foreach step {cts groute eco final unnamed} {
+    if {![dict exists $step_counts $step]} {
+        continue
+    }
+    set split [lmap class {scan crossing sram functional ports unattributed} {
+        expr {[dict exists $step_class "$step $class"] ? [dict get $step_class "$step $class"] : 0}
+    }]
+    puts [format "%-10s %8d %10.2f   %s" $step [dict get $step_counts $step] [dict get $step_area $step] [join $split /]]
+}
+puts [format "%-10s %8d %10.2f" all $hold_count $hold_area]
+puts "hold cells by master: [join [lmap {master count} [lsort -stride 2 -index 0 $hold_masters] {expr {"$master $count"}}] {, }]"
 puts ""
 foreach corner $::env(CORNERS) {
     foreach {kind check} {max setup min hold} {
@@ -369,4 +467,14 @@ foreach corner $::env(CORNERS) {
 }
 foreach kind {max min} {
     report_tns -$kind -digits 1
+}
+if {$hold_target ne ""} {
+    lassign $hold_target most_cells most_area
+    if {$hold_count > $most_cells || $hold_area > $most_area} {
+        puts [format "FAIL: %d hold cells of %.2f um2, target at most %d cells and %.1f um2" \
+            $hold_count $hold_area $most_cells $most_area]
+        exit 1
+    }
+    puts [format "hold cells within the target: %d of at most %d, %.2f um2 of at most %.1f" \
+        $hold_count $most_cells $hold_area $most_area]
 }
