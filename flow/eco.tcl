@@ -55,7 +55,6 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 repair_hold -hold_margin 5 -max_buffer_percent 5
-name_hold_cells eco
 
 # LEGALIZATION
 # Every unchanged cell is locked, so that only new and resized cells move and the routed wires of the rest stay valid.
@@ -182,6 +181,9 @@ if {$markers > 0} {
 }
 check_antennas -report_file $::env(FLOW_REPORTS)/eco_antennas.rpt
 
+# The new hold cells take their stage's name only now: the incremental global route finds its new instances by
+# their names.
+name_hold_cells eco
 save_stage 5_3_eco
 
 # TIMING ON THE NEW WIRES

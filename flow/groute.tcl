@@ -48,7 +48,6 @@ repair_timing -setup -setup_margin 120 -repair_tns 100
 # Hold takes the final stage's 5 ps, as at the tree stage (release 1.0: 10 ps); the run record gives the measured
 # drift of hold slack from this stage's estimate to extraction.
 repair_hold -hold_margin 5 -max_buffer_percent 30
-name_hold_cells groute
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(FLOW_REPORTS)/groute_congestion_timing.rpt
@@ -67,4 +66,7 @@ report_tns
 report_worst_slack -min
 report_tns -min
 
+# The new hold cells take their stage's name only now: the incremental global route finds its new instances by
+# their names.
+name_hold_cells groute
 save_stage 5_1_groute
