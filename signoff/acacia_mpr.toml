@@ -97,6 +97,31 @@ reason = "the state register is reset to IDLE and only loaded with its six named
 [power]
 workload = "test=workload"
 
+# RELEASE 1.1 GOALS
+# The recovery release's targets against release 1.0 (run 13: cell area 10,232.1 um2, power 45.46 mW, of which the
+# standard cells 19.02 mW): cell area 3% less with the spare cells, power 5% less, standard cells at most 16.76 mW.
+[[goal]]
+figure = "cell_area_um2"
+max = 9925
+
+[[goal]]
+figure = "power_mw"
+max = 43.2
+
+[[goal]]
+figure = "standard_cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 16.76
+
+# FROZEN INTERFACE
+# Release 1.1 changes the implementation only: the pins, their order on each edge and the outline stay as release
+# 1.0 has them. The start is a DEF of release 1.0's die area, rows and pins, written by scripts/frozen_start.py from
+# the final DEF of a build of 2334926.
+[frozen]
+start = "signoff/release_1_0_pins.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "release 1.1 recovers area and power inside release 1.0's outline and pins"
+
 # OWN CHECKS ON BAD INPUTS
 [[fault]]
 name = "template_sram_unmirrored"
@@ -145,6 +170,13 @@ name = "scan_crossing_unlocked"
 build = "openroad -exit -no_init tests/faults/scan_crossing_unlocked.tcl"
 command = "openroad -exit -no_init -threads 2 scripts/check_scan.tcl"
 says = "with 0 lockup latches"
+needs = ["build/flow/6_final.odb", "build/flow/platform.tcl"]
+
+[[fault]]
+name = "spare_flop_clocked"
+build = "openroad -exit -no_init tests/faults/spare_flop_clocked.tcl"
+command = "openroad -exit -no_init -threads 2 scripts/check_scan.tcl"
+says = "not a tie cell"
 needs = ["build/flow/6_final.odb", "build/flow/platform.tcl"]
 
 [[fault]]
@@ -255,6 +287,13 @@ name = "pclk_net_removed"
 build = "openroad -exit -no_init tests/faults/pclk_net_removed.tcl"
 command = "openroad -exit -no_init -threads 2 scripts/clock_report.tcl"
 says = "no clock net pclk"
+needs = ["build/flow/6_final.odb", "build/flow/platform.tcl"]
+
+[[fault]]
+name = "hold_cells_over_target"
+build = "openroad -exit -no_init tests/faults/hold_cells_added.tcl"
+command = "CLOCK_HOLD_TARGET='2500 200' openroad -exit -no_init -threads 2 scripts/clock_report.tcl"
+says = "target at most 2500 cells"
 needs = ["build/flow/6_final.odb", "build/flow/platform.tcl"]
 
 [[fault]]
