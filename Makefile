@@ -222,7 +222,8 @@ view-arcs: views
 
 # OWN CHECKS
 # The targets that the sign-off tool does not measure, on the scan-inserted floorplan and the final layout.
-OWN_CHECKS := xcheck turnaround check-utilization check-routed check-scan scan-shift slvt-share stage-spread check-views clock-report
+OWN_CHECKS := xcheck turnaround check-utilization check-routed check-scan scan-shift slvt-share stage-spread check-views clock-report \
+              check-interface
 FINAL_DB   := $(FLOW_BUILD)/6_final.odb
 .PHONY: own-checks signoff $(OWN_CHECKS)
 
@@ -259,8 +260,15 @@ clock-report: $(FINAL_DB) $(FLOW_BUILD)/6_final.spef
 	  $(OPENROAD) -exit -no_init -threads 2 scripts/clock_report.tcl
 	for corner in $(VIEW_CORNERS); do \
 	  $(CHECK_ENV) CLOCK_DB=$(FINAL_DB) CLOCK_SPEF=$(FLOW_BUILD)/6_final.spef CLOCK_CORNER=$$corner \
-	    $(OPENROAD) -exit -no_init -threads 2 scripts/clock_report.tcl || exit 1; \
+	    $(OPENROAD) -exit -no_init -threads 2 scripts/clock_report.tcl > $(FLOW_REPORTS)/clock_latency_$$corner.rpt \
+	    || { cat $(FLOW_REPORTS)/clock_latency_$$corner.rpt; exit 1; }; \
+	  cat $(FLOW_REPORTS)/clock_latency_$$corner.rpt; \
 	done
+
+# The interface that the SoC reads, against release 1.0: port-register latency from the clock report's files (make
+# clock-report first; own-checks runs it before this check) and the view arcs.
+check-interface: views
+	VIEWS_DIR=$(VIEWS) INTERFACE_REPORTS=$(FLOW_REPORTS) python3 scripts/check_interface.py
 
 # Every own check runs, and the summary names each one that failed.
 own-checks:

@@ -297,6 +297,15 @@ says = "target at most 2500 cells"
 needs = ["build/flow/6_final.odb", "build/flow/platform.tcl"]
 
 [[fault]]
+name = "view_insertion_moved"
+build = "python3 tests/faults/view_insertion_moved.py"
+command = "python3 scripts/check_interface.py"
+says = "moved more than 10 ps: clk max insertion at FF"
+needs = ["build/flow/views/acacia_mpr_slow.lib", "build/flow/views/acacia_mpr_typical.lib",
+         "build/flow/views/acacia_mpr_fast.lib", "build/flow/reports/clock_latency_slow.rpt",
+         "build/flow/reports/clock_latency_fast.rpt"]
+
+[[fault]]
 name = "pclk_net_removed_latency"
 build = "openroad -exit -no_init tests/faults/pclk_net_removed.tcl"
 command = "CLOCK_CORNER=fast CLOCK_SPEF=build/flow/6_final.spef openroad -exit -no_init -threads 2 scripts/clock_report.tcl"

@@ -1,0 +1,19 @@
+# Deliberate test bug: a spare flop's clock pin is taken off its tie cell and hung on the clk port's net.
+set db_file build/flow/6_final.odb
+read_db $db_file
+set block [ord::get_db_block]
+set spare NULL
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [string match SDF* [[$inst getMaster] getName]]} {
+        set spare $inst
+        break
+    }
+}
+if {$spare eq "NULL"} {
+    error "no spare flop in $db_file"
+}
+set pin [$spare findITerm CLK]
+$pin disconnect
+$pin connect [$block findNet clk]
+puts "[$spare getName]/CLK now on clk"
+write_db $db_file
