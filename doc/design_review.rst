@@ -15,7 +15,11 @@ of the update subtract, a stop at the first path and the turnaround counted
 cycle by cycle (R18, R20 and R21). R19 was found by comparing the power bits
 that the RTL stores with the constants that synthesis finds. The compare
 stage's second change (the winner's data a cycle later) was read again the
-same way (R22 and R23). Each fault below is fixed in the
+same way (R22 and R23). The work order of the recovery release 1.1, which
+rebuilds the clock tree, the scan order and the hold repair inside release
+1.0's outline, was read for what it could break: the port paths, the scan
+chains, the stage spread, the skew and the interface that the SoC reads (R24
+to R28). Each fault below is fixed in the
 specification and covered by a test or a run, or its reason for no fix is
 given. Bench runs are named by their ``+test`` argument.
 
@@ -270,3 +274,65 @@ given. Bench runs are named by their ``+test`` argument.
        every fourth scan has its peak in the last read.
      - ``make test-peak``: fails 100 of 400 scans with ``peak_done`` one
        cycle early, and 192 of 400 with R19's missing bit.
+   * - R24
+     - Port paths: the outputs have 0 ps of minimum delay in both modes and
+       ``flow/hold.tcl`` skips top-level port endpoints, so a port repair
+       moved from the earlier stages to the final one would go unrepaired,
+       and hold cells of another kind on port paths would move the setup and
+       hold arcs that the SoC reads.
+     - serious
+     - Port-path hold repair stays at the tree, global-route and ECO stages,
+       inputs and outputs in both modes, with the flow's own buffers as in
+       release 1.0: the repair's second pass (``flow/repair.tcl``). Only the
+       first pass, on paths inside the block, takes the kit's hold cells. No
+       port repair moves to the final stage.
+     - Sign-off timing, hold in both modes at SS, TT and FF; the ports class
+       of ``scripts/clock_report.tcl``; ``scripts/check_interface.py`` on the
+       view arcs (run 14 record).
+   * - R25
+     - Scan: a new order could put a lockup latch between flops of one clock,
+       or open a chain on a late flop, whose hold from the scan input port is
+       timed against the mean clock arrival.
+     - serious
+     - The scan order changes only the order inside each clock run of a chain;
+       lockup latches stay at clock changes, clocked by the flop before them,
+       and each chain opens on the earliest flop of the first leaf net it
+       visits.
+     - ``scripts/check_scan.tcl`` (fails on a latch inside a clock run and on
+       a chain crossing clocks without one; fault
+       ``scan_crossing_unlocked``); ``scripts/scan_shift.sh`` on the final
+       netlist (run 14 record).
+   * - R26
+     - Stage spread: a downsizing or threshold-voltage swap for power would
+       slow the shortest stages least and the longest most, and rerouting
+       alone shifted stages by up to 20 ps in run 13, so a swap bounded only
+       by slack could break the 195.5 ps spread.
+     - serious
+     - Release 1.1 makes no downsizing and no threshold-voltage swap: the
+       saving comes from the clock tree and the hold repair. Should one be
+       made, it is to be bounded per endpoint by the shortest stage plus
+       195.5 ps less 20 ps, leave SRAM paths, clock-tree cells and the pclk
+       delay buffers alone, and run before the final hold repair.
+     - ``scripts/stage_spread.tcl`` on the routed layout (run 14 record).
+   * - R27
+     - Skew: a skew target would cost clock power and move the port latency,
+       and earlier runs showed that tightening skew removes few hold cells
+       (run 9: 106.7 to 46.0 ps removed 317 of 4,925); a lighter tree may
+       raise skew, and its cost in hold cells must be counted.
+     - moderate
+     - No skew target. The lighter tree's hold cells are counted by class and
+       by inserting step, and the neighbour skew (registers within 5 um) is
+       reported at SS and FF.
+     - ``scripts/clock_report.tcl`` (hold cells by class and step, neighbour
+       skew per corner; fault ``hold_cells_over_target``), run 14 record.
+   * - R28
+     - Interface: the port budgets count from the mean clock arrival, so a
+       rebuilt tree passes sign-off while the port registers' latency and the
+       view arcs that the SoC reads move.
+     - serious
+     - Delay buffers at each clock's root bring the port registers' mean
+       latency at SS to release 1.0's at the tree stage
+       (``flow/tree.tcl``, Root delays). The latency and the view arcs are
+       held within 10 ps of run 13's, and the IR drop no higher.
+     - ``scripts/check_interface.py`` (own check ``check-interface``; fault
+       ``view_insertion_moved``); sign-off's ``ir`` figures (run 14 record).
