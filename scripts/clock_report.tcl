@@ -17,6 +17,9 @@ set hold_pattern  [setting CLOCK_HOLD_PATTERN {^hold([0-9]+|_eco_?[0-9]*|_(cts|g
 # Hold cells at most, and their area at most in um2 (the recovery release's target); empty for no target.
 set hold_target   [setting CLOCK_HOLD_TARGET ""]
 set neighbour_um  5.0                             ;# neighbour skew: clock pins of registers within this distance
+# Release 1.0's hold cells tell no step by name, but repair_timing numbers them in one count across the stages: a
+# list of {step highest-number ...} gives each step's range, read from the stage logs' counts.
+set legacy_steps  [setting CLOCK_HOLD_STEPS ""]
 # With CLOCK_CORNER (slow, typical or fast), the report gives the clock latency at that corner alone, with only its
 # libraries loaded and the functional constraints that sign-off reads, and leaves out the hold buffers.
 set latency_corner [setting CLOCK_CORNER ""]
@@ -418,8 +421,15 @@ proc hold_step {name} {
     if {[regexp {^hold_(cts|groute|eco)_[0-9]+$} $leaf -> step]} {
         return $step
     }
-    if {[regexp {^hold_final} $leaf]} {
+    if {[regexp {^hold_(final|eco$|eco[0-9]+$)} $leaf]} {
         return final
+    }
+    if {[regexp {^hold([0-9]+)$} $leaf -> number]} {
+        foreach {step highest} $::legacy_steps {
+            if {$number <= $highest} {
+                return $step
+            }
+        }
     }
     return "unnamed"
 }
