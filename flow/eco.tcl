@@ -76,6 +76,7 @@ check_placement -verbose
 # NETS WITH NEW GUIDES
 # Each net whose pins changed, moved or were resized gets new guides from the incremental global route.
 set touched [dict create]
+set unchanged [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
@@ -93,6 +94,7 @@ foreach inst [$block getInsts] {
         set old_pins [lindex $old 3]
         dict unset routed_cells $name
         if {[lrange $old 0 2] eq $now && $old_pins eq $pins} {
+            dict set unchanged $name 1
             continue
         }
     }
@@ -107,6 +109,46 @@ dict for {name old} $routed_cells {
         dict set touched $net_name 1
     }
 }
+
+# Neighbours of the changed cells. The router computes pin access again for a cell beside a new or moved one, and a
+# kept wire may then end where its pin has no access point any more (DRT-1231 on the SE pin of an untouched scan
+# flop, on this flow's first incremental route). The nets of every cell that abuts a changed cell in its row lose
+# their wires too.
+set rows [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [[$inst getMaster] isFiller]} {
+        continue
+    }
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set reach [ord::microns_to_dbu 0.5]
+set neighbours 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set changed [expr {![dict exists $unchanged $name]}]
+    if {!$changed || [[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {![dict exists $rows [$box yMin]]} {
+        continue
+    }
+    foreach entry [dict get $rows [$box yMin]] {
+        lassign $entry x0 x1 other
+        if {$x1 < [$box xMin] - $reach || $x0 > [$box xMax] + $reach || $other eq $inst} {
+            continue
+        }
+        foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $touched [$net getName]]} {
+                dict set touched [$net getName] 1
+                incr neighbours
+            }
+        }
+    }
+}
+puts "nets of the changed cells' neighbours: $neighbours"
 
 set rerouted 0
 foreach net_name [dict keys $touched] {
@@ -130,16 +172,20 @@ global_connect
 # from their new guides, so that a later change can be made in the metal layers alone. Release 1.0 routed the whole
 # block again here (2,864 s in run 13), after an incremental route had stopped on a pin without an access point
 # (DRT-1231) of a cell that the ECO did not touch (run 8, whose ECO extracted in the same session and so routed over
-# the extraction's rewritten wires). Should the router stop so again, the net on the named pin loses its wire and
-# the route runs again, up to three times; after that the whole block is routed from its guides, as in release 1.0.
+# the extraction's rewritten wires). The changed cells' neighbours lose their wires too (above). Should the router
+# stop so again, the net on the named pin loses its wire and the route runs again, up to three times; after that the
+# whole block is routed from its guides, as in release 1.0.
 set route_start [clock seconds]
 set attempts 0
 while 1 {
+    # The error carries only its code, so the router's messages are kept as they are printed.
+    utl::teeStringBegin
     set failed [catch {
         detailed_route -droute_end_iter 64 -verbose 1 \
             -output_drc $::env(FLOW_REPORTS)/eco_drc.rpt \
             -output_maze $::env(FLOW_BUILD)/logs/eco_maze.log
     } message]
+    set printed [utl::teeStringEnd]
     if {!$failed} {
         break
     }
@@ -159,8 +205,8 @@ while 1 {
         puts "signal wires destroyed for a whole route: $destroyed"
         continue
     }
-    if {![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
-        error "ECO detailed route stopped on a pin that the message does not name: $message"
+    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $printed -> pin_name]} {
+        error "ECO detailed route stopped on DRT-1231, and the router's messages name no pin"
     }
     set slash [string last / $pin_name]
     set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
