@@ -33,7 +33,7 @@ repair_timing -setup -setup_margin 120 -repair_tns 100
 # Hold takes the margin of the final stage (5 ps) and not release 1.0's 10 ps, since a cell placed here is never
 # taken out and the margins of each later stage, on better parasitics, stand behind it (the run record gives the
 # measured drift of hold slack from this stage's estimate to extraction).
-repair_hold -hold_margin 5 -max_buffer_percent 30
+repair_hold 5 5 -max_buffer_percent 30
 name_hold_cells cts
 global_connect
 

@@ -49,12 +49,12 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
-# The margins cover the gap to sign-off's own extraction and the wires that the reroute below changes. Since the
-# route below keeps every untouched wire, hold takes the final stage's 5 ps (release 1.0, which routed the whole
-# block again here: 10 ps).
+# The margins cover the gap to sign-off's own extraction and the wires that the reroute below changes. Paths inside the
+# block take the final stage's 5 ps, since the hold stage mends those that the reroute moves below it; port paths
+# keep release 1.0's 10 ps, since the hold stage skips the ports.
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
-repair_hold -hold_margin 5 -max_buffer_percent 5
+repair_hold 5 10 -max_buffer_percent 5
 
 # LEGALIZATION
 # Every unchanged cell is locked, so that only new and resized cells move and the routed wires of the rest stay valid.
@@ -76,7 +76,6 @@ check_placement -verbose
 # NETS WITH NEW GUIDES
 # Each net whose pins changed, moved or were resized gets new guides from the incremental global route.
 set touched [dict create]
-set unchanged [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
@@ -94,7 +93,6 @@ foreach inst [$block getInsts] {
         set old_pins [lindex $old 3]
         dict unset routed_cells $name
         if {[lrange $old 0 2] eq $now && $old_pins eq $pins} {
-            dict set unchanged $name 1
             continue
         }
     }
@@ -109,46 +107,6 @@ dict for {name old} $routed_cells {
         dict set touched $net_name 1
     }
 }
-
-# Neighbours of the changed cells. The router computes pin access again for a cell beside a new or moved one, and a
-# kept wire may then end where its pin has no access point any more (DRT-1231 on the SE pin of an untouched scan
-# flop, on this flow's first incremental route). The nets of every cell that abuts a changed cell in its row lose
-# their wires too.
-set rows [dict create]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || [[$inst getMaster] isFiller]} {
-        continue
-    }
-    set box [$inst getBBox]
-    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-}
-set reach [ord::microns_to_dbu 0.5]
-set neighbours 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set changed [expr {![dict exists $unchanged $name]}]
-    if {!$changed || [[$inst getMaster] isBlock]} {
-        continue
-    }
-    set box [$inst getBBox]
-    if {![dict exists $rows [$box yMin]]} {
-        continue
-    }
-    foreach entry [dict get $rows [$box yMin]] {
-        lassign $entry x0 x1 other
-        if {$x1 < [$box xMin] - $reach || $x0 > [$box xMax] + $reach || $other eq $inst} {
-            continue
-        }
-        foreach iterm [$other getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $touched [$net getName]]} {
-                dict set touched [$net getName] 1
-                incr neighbours
-            }
-        }
-    }
-}
-puts "nets of the changed cells' neighbours: $neighbours"
 
 set rerouted 0
 foreach net_name [dict keys $touched] {
@@ -168,58 +126,24 @@ global_route -end_incremental -congestion_report_file $::env(FLOW_REPORTS)/eco_c
 global_connect
 
 # DETAILED ROUTE
-# Only the nets that the repair touched lost their wires; the router keeps every other wire and routes those nets
-# from their new guides, so that a later change can be made in the metal layers alone. Release 1.0 routed the whole
-# block again here (2,864 s in run 13), after an incremental route had stopped on a pin without an access point
-# (DRT-1231) of a cell that the ECO did not touch (run 8, whose ECO extracted in the same session and so routed over
-# the extraction's rewritten wires). The changed cells' neighbours lose their wires too (above). Should the router
-# stop so again, the net on the named pin loses its wire and the route runs again, up to three times; after that the
-# whole block is routed from its guides, as in release 1.0.
+# Every signal wire is destroyed and the whole block routed again from its global-route guides, which the incremental
+# global route updated for the changed nets. An incremental route of the changed nets alone was tried for release
+# 1.1 (run 14 studies, ECO route): with the kept wires it stopped on DRT-1231 at the SE pin of a flop that the repair
+# did not touch, and once that pin's net was routed again it ended with 959 markers that its later passes did not
+# clear, after 1,357 s. Release 1.0's run 8 had stopped on DRT-1231 the same way.
 set route_start [clock seconds]
-set attempts 0
-while 1 {
-    # The error carries only its code, so the router's messages are kept as they are printed.
-    utl::teeStringBegin
-    set failed [catch {
-        detailed_route -droute_end_iter 64 -verbose 1 \
-            -output_drc $::env(FLOW_REPORTS)/eco_drc.rpt \
-            -output_maze $::env(FLOW_BUILD)/logs/eco_maze.log
-    } message]
-    set printed [utl::teeStringEnd]
-    if {!$failed} {
-        break
-    }
-    incr attempts
-    puts "ECO detailed route, attempt $attempts: $message"
-    if {![string match *DRT-1231* $message] || $attempts > 3} {
-        error "ECO detailed route stopped: $message"
-    }
-    if {$attempts == 3} {
-        set destroyed 0
-        foreach net [$block getNets] {
-            if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-                incr destroyed
-            }
-        }
-        puts "signal wires destroyed for a whole route: $destroyed"
-        continue
-    }
-    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $printed -> pin_name]} {
-        error "ECO detailed route stopped on DRT-1231, and the router's messages name no pin"
-    }
-    set slash [string last / $pin_name]
-    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-        error "ECO detailed route stopped on $pin_name, whose instance is not in the block"
-    }
-    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+set destroyed 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
+        incr destroyed
     }
-    puts "net [$net getName] on $pin_name loses its wire"
 }
-puts [format "ECO detailed route: %d s, %d stops" [expr {[clock seconds] - $route_start}] $attempts]
+puts "signal wires destroyed: $destroyed"
+detailed_route -droute_end_iter 64 -verbose 1 \
+    -output_drc $::env(FLOW_REPORTS)/eco_drc.rpt \
+    -output_maze $::env(FLOW_BUILD)/logs/eco_maze.log
+puts [format "ECO detailed route: %d s" [expr {[clock seconds] - $route_start}]]
 set markers [detailed_route_num_drvs]
 puts "router markers: $markers"
 if {$markers > 0} {

@@ -25,8 +25,9 @@ proc name_hold_cells {step} {
 # (10 ps in 0.058 um2) it needed 1,910 cells at the tree stage where HB2xp67 needs 1,647, for 1,476 endpoints. The
 # second pass repairs the port paths with the flow's own buffers, as release 1.0 did, so that the hold cells do not
 # move the setup and hold arcs that the SoC reads; the first pass leaves them out by exceptions that the second
-# takes off again.
-proc repair_hold {args} {
+# takes off again. Each pass has its own margin, since the hold stage after the ECO mends paths inside the block but
+# skips the ports.
+proc repair_hold {margin port_margin args} {
     set hold_cells {HB2xp67_ASAP7_75t_L}
     set inputs [lmap port [all_inputs] {
         expr {[get_full_name $port] in {clk pclk} ? [continue] : $port}
@@ -34,12 +35,12 @@ proc repair_hold {args} {
     set_false_path -hold -from $inputs
     set_false_path -hold -to [all_outputs]
     unset_dont_use $hold_cells
-    set failed [catch {repair_timing -hold {*}$args} message options]
+    set failed [catch {repair_timing -hold -hold_margin $margin {*}$args} message options]
     set_dont_use $hold_cells
     unset_path_exceptions -hold -from $inputs
     unset_path_exceptions -hold -to [all_outputs]
     if {$failed} {
         return -options $options $message
     }
-    repair_timing -hold {*}$args
+    repair_timing -hold -hold_margin $port_margin {*}$args
 }
