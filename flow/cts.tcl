@@ -30,10 +30,13 @@ repair_design -slew_margin 20 -cap_margin 20
 # Setup keeps the placement stage's 120 ps margin, which holds the stage spread.
 repair_timing -setup -setup_margin 120 -repair_tns 100
 
-# Hold takes the margin of the final stage (5 ps) and not release 1.0's 10 ps, since a cell placed here is never
-# taken out and the margins of each later stage, on better parasitics, stand behind it (the run record gives the
-# measured drift of hold slack from this stage's estimate to extraction).
-repair_hold 5 5 -max_buffer_percent 30
+# Hold inside the block takes the margin of the final stage (5 ps) and not release 1.0's 10 ps, since a cell placed
+# here is never taken out and the margins of each later stage, on better parasitics, stand behind it (the run record
+# gives the measured drift of hold slack from this stage's estimate to extraction). Port paths keep release 1.0's
+# 10 ps at every stage: the hold stage skips the ports, and with 5 ps here and at global route the ECO's port pass
+# found 534 port endpoints under 10 ps on extracted parasitics (559 buffers), against release 1.0's 434 port
+# buffers in all.
+repair_hold 5 10 -max_buffer_percent 30
 name_hold_cells cts
 global_connect
 

@@ -45,9 +45,9 @@ global_route -end_incremental -congestion_report_file $::env(FLOW_REPORTS)/grout
 estimate_parasitics -global_routing
 # Setup keeps the placement stage's 120 ps margin, which holds the stage spread.
 repair_timing -setup -setup_margin 120 -repair_tns 100
-# Hold takes the final stage's 5 ps, as at the tree stage (release 1.0: 10 ps); the run record gives the measured
-# drift of hold slack from this stage's estimate to extraction.
-repair_hold 5 5 -max_buffer_percent 30
+# Hold inside the block takes the final stage's 5 ps, as at the tree stage (release 1.0: 10 ps); the run record gives
+# the measured drift of hold slack from this stage's estimate to extraction. Port paths keep 10 ps.
+repair_hold 5 10 -max_buffer_percent 30
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(FLOW_REPORTS)/groute_congestion_timing.rpt
