@@ -32,15 +32,29 @@ proc repair_hold {margin port_margin args} {
     set inputs [lmap port [all_inputs] {
         expr {[get_full_name $port] in {clk pclk} ? [continue] : $port}
     }]
+    set outputs [all_outputs]
+    set registers [all_registers]
+
+    # Paths inside the block, with the hold cells.
     set_false_path -hold -from $inputs
-    set_false_path -hold -to [all_outputs]
+    set_false_path -hold -to $outputs
     unset_dont_use $hold_cells
     set failed [catch {repair_timing -hold -hold_margin $margin {*}$args} message options]
     set_dont_use $hold_cells
     unset_path_exceptions -hold -from $inputs
-    unset_path_exceptions -hold -to [all_outputs]
+    unset_path_exceptions -hold -to $outputs
     if {$failed} {
         return -options $options $message
     }
-    repair_timing -hold -hold_margin $port_margin {*}$args
+
+    # Input port paths, then output port paths, with the flow's buffers. Each pass leaves out the paths of the others
+    # by one list of start or end points (an exception from the registers to the registers took 33 GB).
+    foreach {kind points} [list -from $registers -to $registers] {
+        set_false_path -hold $kind $points
+        set failed [catch {repair_timing -hold -hold_margin $port_margin {*}$args} message options]
+        unset_path_exceptions -hold $kind $points
+        if {$failed} {
+            return -options $options $message
+        }
+    }
 }
