@@ -17,16 +17,16 @@ proc name_hold_cells {step} {
     puts "hold cells inserted by $step: $count"
 }
 
-# Hold is repaired in two passes. The first repairs every path inside the block with the kit's hold cell
+# Hold is repaired in three passes. The first repairs every path inside the block with the kit's hold cell
 # HB2xp67, free only for this pass: the platform's don't-use pattern *xp* bars the weak cells, which would slow any
 # other repair. HB2xp67 gives 16 ps at FF in a BUFx2's area (0.073 um2; BUFx2 about 12 ps), and most hold misses
 # inside the block are a few ps, so one cell mends them. repair_timing takes the hold cell of the most delay for its
 # area among those allowed: with all four free it took HB4xp67 (30 ps in 0.102 um2) everywhere, with HB1xp67 alone
 # (10 ps in 0.058 um2) it needed 1,910 cells at the tree stage where HB2xp67 needs 1,647, for 1,476 endpoints. The
-# second pass repairs the port paths with the flow's own buffers, as release 1.0 did, so that the hold cells do not
-# move the setup and hold arcs that the SoC reads; the first pass leaves them out by exceptions that the second
-# takes off again. Each pass has its own margin, since the hold stage after the ECO mends paths inside the block but
-# skips the ports.
+# second and third passes repair the input and the output port paths with the flow's own buffers at release 1.0's
+# margin, so that the hold cells do not move the setup and hold arcs that the SoC reads; each pass leaves the other
+# paths out by exceptions that it takes off again. The passes have their own margins, since the hold stage after the
+# ECO mends paths inside the block but skips the ports.
 proc repair_hold {margin port_margin args} {
     set hold_cells {HB2xp67_ASAP7_75t_L}
     set inputs [lmap port [all_inputs] {
