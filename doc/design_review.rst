@@ -282,10 +282,11 @@ given. Bench runs are named by their ``+test`` argument.
        hold arcs that the SoC reads.
      - serious
      - Port-path hold repair stays at the tree, global-route and ECO stages,
-       inputs and outputs in both modes, with the flow's own buffers as in
-       release 1.0: the repair's second pass (``flow/repair.tcl``). Only the
-       first pass, on paths inside the block, takes the kit's hold cells. No
-       port repair moves to the final stage.
+       inputs and outputs in both modes, with the flow's own buffers and
+       release 1.0's 10 ps margin: the repair's second and third passes
+       (``flow/repair.tcl``). Only the first pass, on paths inside the block,
+       takes the kit's hold cells and the 5 ps margin. No port repair moves to
+       the final stage.
      - Sign-off timing, hold in both modes at SS, TT and FF; the ports class
        of ``scripts/clock_report.tcl``; ``scripts/check_interface.py`` on the
        view arcs (run 14 record).
