@@ -806,6 +806,8 @@ proc check_scan {} {
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {![is_flop $master]} continue
+        # Spare flops stand outside the chains; scripts/check_scan.tcl holds their inputs to tie cells.
+        if {[string match spare_* [$inst getName]]} continue
         if {[is_scan_flop $master]} {
             lappend scan_flops $inst
             continue

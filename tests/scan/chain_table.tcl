@@ -34,7 +34,8 @@ close $channel
 set scan_flops 0
 set unchained {}
 foreach inst [$block getInsts] {
-    if {[scan_element_kind [$inst getMaster]] ne "flop"} {
+    # Spare flops stand outside the chains; scripts/check_scan.tcl holds their inputs to tie cells.
+    if {[scan_element_kind [$inst getMaster]] ne "flop" || [string match spare_* [$inst getName]]} {
         continue
     }
     incr scan_flops
