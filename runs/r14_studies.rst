@@ -16,7 +16,9 @@ empty build folder, with one ``make signoff`` on 8 threads. Its flow figures
 equal run 13's: 5,571 hold buffers, the same clock latencies to 0.1 ps (clk
 port registers 333.8 ps at SS and 204.3 at FF, pclk 342.1 and 196.3) and the
 same view arcs (``scripts/check_interface.py`` on it: every figure within
-0.05 ps of run 13's). Every "release 1.0" figure below that run 13's record
+0.05 ps of run 13's; with the fault ``view_insertion_moved`` planted in a copy
+of its views, the check failed on the clk maximum insertion at FF, 236.3
+against 216.3 ps). Every "release 1.0" figure below that run 13's record
 does not give was read from this build. Its stage times, beside the studies:
 synthesis 117 s, floorplan stages 58 s, global placement 520 s, stitching 9 s,
 repair and detailed placement 62 s, tree 270 s, global route 489 s, detailed

@@ -11,7 +11,8 @@ set cells {}
 set slvt 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
+    # The spare cells are marked do-not-touch, which refuses a new master.
+    if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP} || [$inst isDoNotTouch]} continue
     if {[string match *_ASAP7_75t_SL [$master getName]]} {
         incr slvt
     }

@@ -12,6 +12,8 @@ foreach inst [$block getInsts] {
 if {$spare eq "NULL"} {
     error "no spare flop in $db_file"
 }
+# The spare flops are marked do-not-touch, which refuses a new connection.
+$spare setDoNotTouch 0
 set pin [$spare findITerm CLK]
 $pin disconnect
 $pin connect [$block findNet clk]
