@@ -12,9 +12,10 @@ foreach inst [$block getInsts] {
 if {$spare eq "NULL"} {
     error "no spare flop in $db_file"
 }
-# The spare flops are marked do-not-touch, which refuses a new connection.
+# The spare flops and their tie nets are marked do-not-touch, which refuses a new connection.
 $spare setDoNotTouch 0
 set pin [$spare findITerm CLK]
+[$pin getNet] setDoNotTouch 0
 $pin disconnect
 $pin connect [$block findNet clk]
 puts "[$spare getName]/CLK now on clk"
