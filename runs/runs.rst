@@ -25,6 +25,7 @@ Run Netlist                  Lanes Stage        WNS (ps)  TNS (ns)  Hold (ps) Ov
 11  0ac48cf, flow e0bb455    8     GDS          +100.9    0         +8.3      0          0     14,807
 12  0ac48cf, flow a9e838d    8     GDS          +100.9    0         +8.3      0          0     14,807
 13  c865163, flow 2334926    8     GDS          +100.9    0         +8.3      0          0     14,807
+14  c865163, flow 72d3f29†   8     GDS          +84.9     0         +2.5      0          0     14,454
 === ======================== ===== ============ ========= ========= ========= ========== ===== ============
 
 Run 4 is CI's own script (``.ci/run``) on a fresh clone of commit 809d44c with an
@@ -50,6 +51,13 @@ RECORD=--record`` and wrote the same figures to ``signoff.csv``. Run 13
 (``r13_release.rst``) is the release 1.0 run: the same from a clean clone of
 2334926, whose RTL differs from 0ac48cf only in two comments and a name and
 synthesizes to the same netlist; ``signoff.csv`` holds its figures.
+
+Run 14 (``r14_recovery.rst``) is the release 1.1 candidate, the recovery of
+area and power inside release 1.0's outline; the studies that decided its
+flow, on a rebuild of release 1.0 here, are in ``r14_studies.rst``. † Two
+commits that changed only check scripts, fault builds and the open items
+(2c94a2b and e102730) were pulled into its clone during the run, before the
+own checks and the sign-off run read them; no stage's inputs changed.
 
 Runs 1, 3, 5, 6 and 7 are recorded in ``r01_first_placement.rst``,
 ``r03_balanced_stages.rst``, ``r05_first_routed.rst``,

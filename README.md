@@ -9,72 +9,118 @@ one flat ASAP7 block, `acacia_mpr`, at 1.023 GHz, with five SRAM macros.
 
 ![Routed layout](runs/routed.png)
 
-The final GDS of run 13, signal metals M2 to M7 and the SRAM outlines
+The final GDS of run 14, signal metals M2 to M7 and the SRAM outlines
 (`make picture-routed`): the L of 190.296 x 190.080 um with the notch at the
 top right left to the correlator bank, the two template SRAMs on the west
 edge, the input-queue SRAMs below the inner corner and the result buffer on
 the bottom edge.
 
+## Release 1.1 candidate
+
+The recovery release 1.1 was built by run 14 (`runs/r14_recovery.rst`) from
+commit 72d3f29: one `make signoff RECORD=--record` of a clean checkout with
+an empty build folder, in one invocation on 8 threads, 121.4 minutes on this
+machine. Two commits that changed only check scripts, fault builds and the
+open items were pulled into its clone during the run (no stage's inputs
+changed; `runs/r14_recovery.rst`).
+
+    SIGNOFF FAIL acacia_mpr (not signed off): 28 passed; failed: faults; not applicable: lock, antenna, rebuilt, levels, record
+
+Every check passed but `faults` (24 of 26: one fault build stopped on the
+spare cells' do-not-touch mark, fixed since, and `view_insertion_moved`
+cannot be shown while the interface check fails), and every own check but
+`check-interface`. The release bars (`--release`) are not met, as the interface fault alone fails them (`runs/r14_recovery.rst`, Release bars).
+
+Release 1.1 recovers area and power in the physical implementation of
+release 1.0. The RTL, the testbench and the test cases are release 1.0's and
+locked (`signoff lock`: LOCK PASS). The outline, the macro places and
+orientations, the pins and the supply grid come from the same, unchanged
+flow stages; sign-off's `[frozen]` check holds the pins, their order and the
+outline against `signoff/release_1_0_pins.def`, which
+`scripts/frozen_start.py` wrote from the final DEF of a rebuild of release
+1.0 (a clean clone of d89897d, whose flow, constraints and RTL equal
+2334926's; `runs/r14_studies.rst`, The reference build). The changes, each
+decided at the tree or global-route stage (`runs/r14_studies.rst`): spare
+cells, a clock tree without dummy loads and with larger leaves, delayed at
+its roots to release 1.0's port latency, the scan order along the clock
+tree, and hold repair with the kit's hold cells inside the block and release
+1.0's buffers and margin on the port paths.
+
+| Figure | Release 1.0 (run 13) | Target | Release 1.1 candidate (run 14) |
+|---|---|---|---|
+| hold cells, by the step that inserted them | 5,571, 406.3 um2 | at most 2,500 and 200 um2 | 2,358, 172.4 um2 (tree 1,946, global route 215, ECO 197): met |
+| `cell_area_um2`, spare cells included | 10,232.1 um2 | at most 9,925 um2 (goal) | 9,879.2 um2: met |
+| `power_mw` in the workload at TT | 45.46 mW (standard cells 19.02, `clock_power_mw` 8.02) | at most 43.2 mW, standard cells at most 16.76 (goals) | 41.80 mW (standard cells 15.37, `clock_power_mw` 4.37): met |
+| spare cells | none | groups over the L, about 0.5% of cell area | 35 groups, 47.97 um2 (0.49%) |
+| clk skew, underated, SS / FF | 70.4 / 55.5 ps | none; neighbour skew reported | 80.6 / 66.0 ps; within 5 um at most 69.9 / 56.6 ps, mean of each register's worst 18.8 / 15.0 ps (release 1.0: 64.6 / 52.0 and 14.6 / 11.8) |
+| port registers' mean latency, clk and pclk, SS / FF | 333.8 / 204.3, 342.1 / 196.3 ps | within 10 ps | 327.3 / 201.5, 346.9 / 198.9 ps: met |
+| view arcs (`scripts/view_arcs.py`) | run 13's table | each within 10 ps | `s_axis_tready` clock to output 17 to 26 ps earlier, the shape hold's least 13 to 19 ps lower and setup's most 10 to 16 ps higher at SS and TT: not met |
+| IR drop, VDD / VSS | 13.23 / 10.34 mV | no higher | 9.01 / 8.53 mV (1.29% / 1.22%): met |
+| ECO detailed route | whole block again (2,864 s in run 13) | only what changed | whole block again: the incremental route stopped on DRT-1231 and, past it, left 959 markers: not met |
+
+The numeric targets are met; the interface is not. The port registers' mean
+latency was restored at the clock roots, but the shape port's registers in
+the input queue sit on leaves that the new tree clocks earlier than release
+1.0's (the register that launches `s_axis_tready` 27.5 ps, the 49 shape
+capture registers 12.4 ps on average, at SS), which no root delay mends
+(`runs/r14_recovery.rst`, Interface). Release 1.1 is therefore not released:
+its block is built and signed off as run 14, and release 1.0 stays the
+release for the SoC.
+
 ## Release 1.0
 
-Release 1.0 is commit 2334926, built by run 13
-(`runs/r13_release.rst`): one `make signoff RECORD=--record` of a clean
-checkout with an empty build folder, in one invocation on 8 threads, 252.5 minutes on this machine.
-
-    SIGNOFF PASS acacia_mpr: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
-
-Every own check passed, the stage spread among them. The release bars
-(`signoff run signoff/acacia_mpr.toml --release`, which allows nothing open)
-on the same build:
-
-    SIGNOFF PASS acacia_mpr: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
-
-The release bar is met: every check passed with nothing allowed open, the 23
-faults among them. The surviving peak-search mutant does not fail it, since
-the mutants check passes at 29 of 30 caught; its row in `signoff/pending`
-records a proof that is still open, not a failed check. The lock is not
-applicable in a clone with no locked copy beside it; `signoff lock` in the
-checkout gives LOCK PASS.
-
-`make signoff` rebuilds the release from the RTL; `make views` writes the
-hand-off set (GDS, abstract LEF, Liberty at SS, TT and FF, final netlist,
-SPEF, and SDC of the `func` and `shift` modes) to `build/flow/views`, and
-`doc/integration.rst` says what each file is for.
+Release 1.0 is commit 2334926, built by run 13 (`runs/r13_release.rst`) on a
+slower machine: `SIGNOFF PASS acacia_mpr: 28 passed`, and on the same build
+the release bars `SIGNOFF PASS acacia_mpr: 29 passed`, 23 faults among them.
+It stays buildable: in a clean clone, `git checkout 2334926`, an empty
+`build` folder, then `make signoff`. Its figures stand in the table above and
+in `runs/r13_release.rst`.
 
 ## Targets
 
-Every figure is from run 13 (commit 2334926).
+Every figure is from run 14 (commit 72d3f29, the release 1.1 candidate); release 1.0's (run 13) stand in brackets where they differ.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | throughput (`FIGURE shapes_per_s`) | at least 96,000 shapes/s | 123,512 (8,282 cycles a shape) | bench, `workload` |
 | loop turnaround | at most 28 cycles | 22 (own harness over `workload`, `stops`, `edges`; RTL assertion in every bench run) | `scripts/turnaround.sh` |
-| size, `LANES` | planned about 50,000 placed cells; `LANES` 8 to 16 | `LANES` = 8, the smallest accepted value; 68,733 synthesized cells and 74,366 placed standard cells, so the planned size is not met at any accepted lane count (`doc/plan.rst`, Size and lane count) | sign-off, final database |
+| size, `LANES` | planned about 50,000 placed cells; `LANES` 8 to 16 | `LANES` = 8, the smallest accepted value; 68,733 synthesized cells and 70,421 placed standard cells, 350 of them spare (74,366), so the planned size is not met at any accepted lane count (`doc/plan.rst`, Size and lane count) | sign-off, final database |
 | die area (`die_area_um2` goal) | at most 36,171.5 um2 | 190.296 x 190.080 um = 36,171.464 um2, notch 95.148 x 95.040 um | sign-off |
-| utilization of the L at floorplan | 54% at RTL freeze | 53.98% of a 26,311.7 um2 L core (routed 56.65%) | `scripts/check_floorplan.tcl` |
-| setup, both modes, SS to FF | no negative slack | func +100.9 / +207.1 / +247.8 ps at SS / TT / FF; shift +4.708 ns at SS | sign-off |
-| hold, both modes, SS to FF | no negative slack | +12.5 / +12.3 / +8.3 ps at SS / TT / FF in both modes | sign-off |
-| pipeline-stage spread, routed | within 195.5 ps | 161.7 ps (update fetch 667.4 ps, update multiply 829.1 ps) | `scripts/stage_spread.tcl` |
-| clock | no bar of the specification | clk latency over its 8,801 registers, underated late arrival: 302.7 to 373.1 ps at SS (mean 334.4, skew 70.4), 176.2 to 231.7 ps at FF (mean 201.0, skew 55.5), basis in `doc/integration.rst`, Clock latency; sign-off's clk port skew 30.2 ps (limit 48.9), clock slew 43.9 ps (limit 60) | `scripts/clock_report.tcl`, sign-off |
-| hold buffers | no bar of the specification | 5,571 (7.5% of cells; 4,286 on scan shift hops) | `scripts/clock_report.tcl` |
+| utilization of the L at floorplan | 54% at RTL freeze | 53.98% of a 26,311.7 um2 L core (routed 55.31%; release 1.0 56.65%) | `scripts/check_floorplan.tcl` |
+| setup, both modes, SS to FF | no negative slack | func +84.9 / +166.2 / +210.8 ps at SS / TT / FF (+100.9 / +207.1 / +247.8); shift +4.685 ns at SS (+4.708) | sign-off |
+| hold, both modes, SS to FF | no negative slack | func +5.0 / +6.0 / +4.4 ps, shift +5.0 / +6.0 / +2.5 ps at SS / TT / FF (+12.5 / +12.3 / +8.3 in both) | sign-off |
+| pipeline-stage spread, routed | within 195.5 ps | 157.9 ps (update fetch 673.8 ps, power 831.7 ps) (161.7) | `scripts/stage_spread.tcl` |
+| clock | no bar of the specification | clk latency over its 8,801 registers, underated late arrival: 285.0 to 365.6 ps at SS (mean 326.6, skew 80.6; release 1.0 302.7 to 373.1, 334.4, 70.4), 163.9 to 229.9 ps at FF (mean 196.8, skew 66.0; 176.2 to 231.7, 201.0, 55.5), basis in `doc/integration.rst`, Clock latency; sign-off's clk port skew 32.7 ps (30.2; limit 48.9), clock slew 56.8 ps (43.9; limit 60) | `scripts/clock_report.tcl`, sign-off |
+| hold cells | release 1.1: at most 2,500 and 200 um2 | 2,358, 172.4 um2 (3.3% of cells; 1,544 on scan shift hops) (5,571, 406.3 um2; 4,286) | `scripts/clock_report.tcl` |
 | slew, capacitance, fanout | the kit's limits | met | sign-off |
-| SLVT share of cells | at most 35% | 12.79% | `scripts/slvt_share.tcl` |
-| static IR drop | 3% per rail, block and top | 1.89% VDD (13.2 mV), 1.48% VSS (10.3 mV) for the block; an estimate on the SRAMs' Liberty power | sign-off |
+| SLVT share of cells | at most 35% | 13.36% (12.79%) | `scripts/slvt_share.tcl` |
+| static IR drop | 3% per rail, block and top | 1.29% VDD (9.01 mV), 1.22% VSS (8.53 mV) for the block (1.89%, 1.48%); an estimate on the SRAMs' Liberty power | sign-off |
 | global-route overflow, router, DRC, LVS | none | overflow 0, router 0, routing check clean, DRC clean in the 80 windows read, LVS clean | flow, sign-off |
-| layout netlist equal to the RTL | every register | equivalence proved; rtl check passes (343 of 27,931 compare points rest on 20,000 random cycles); gate-level simulation passes | sign-off |
-| scan | 16 chains within 2%, shift and capture | 565 to 570 flops, 9 lockup latches, shift of every chain and a capture with 0 mismatches | `scripts/check_scan.tcl`, `scripts/scan_shift.sh` |
+| layout netlist equal to the RTL | every register | equivalence proved; rtl check passes (30 of 27,931 compare points rest on 20,000 random cycles; the count varies with the machine and the run, 343 in run 13 and 37 in a clean-checkout run of d89897d on another machine); gate-level simulation passes | sign-off |
+| scan | 16 chains within 2%, shift and capture | 565 to 570 flops, 9 lockup latches, 35 spare flops outside the chains with tied inputs, shift of every chain and a capture with 0 mismatches | `scripts/check_scan.tcl`, `scripts/scan_shift.sh` |
 | bench, coverage, mutants | every run; 90% of lines and branches; at least 85% of 30 and 70% of 20 caught | 16 of 16 items; 99.75% lines, 99.34% branches; 29 of 30, control 20 of 20 | sign-off |
-| power in the workload | recorded | 45.46 mW at TT, the SRAMs' part an estimate from their typical Liberty | sign-off |
+| power in the workload | release 1.1: at most 43.2 mW, standard cells 16.76 mW | 41.80 mW at TT, standard cells 15.37 mW (45.46, 19.02), the SRAMs' part an estimate from their typical Liberty | sign-off |
 | hand-off set | GDS, LEF, Liberty, netlist, SPEF, SDC | all in `build/flow/views`, SDC of `func` and `shift` | `scripts/check_views.py` |
 
 ## Closed and open
 
 Closed: the specification, reference model, frozen RTL, testbench and
 coverage, constraints of both modes, and the flow from synthesis to the GDS
-and the hand-off views, signed off by run 13.
+and the hand-off views, signed off for release 1.0 by run 13. For release
+1.1, run 14 met the hold-cell, cell-area and power targets with spare cells
+in the base layers, and held the pins, pin order and outline (sign-off's
+`frozen`), the port registers' latency and the IR drop.
 
 Open:
 
+- release 1.1's interface: the view arcs of the shape port moved by up to
+  26 ps (above), so release 1.1 is not released; mending it needs a tree
+  that keeps the input queue's registers at release 1.0's latency, and
+  another whole run; the fault `view_insertion_moved` cannot be shown until
+  then (`signoff/pending`);
+- the ECO stage still routes the whole block: the incremental route stopped
+  on DRT-1231 and, past it, left 959 markers (`runs/r14_recovery.rst`, ECO
+  route), so a metal-only change on the block is not shown;
 - the surviving peak-search mutant: five decided proofs show it unobservable,
   but the step from them to the top level is argued and the whole-design
   miter is undecided, last after 9,216 s (`signoff/pending`,
@@ -99,7 +145,8 @@ each has been seen to fail on a bad input (the `[[fault]]` entries of
 | SLVT share | `scripts/slvt_share.tcl` |
 | routed pipeline-stage spread | `scripts/stage_spread.tcl` |
 | the hand-off set: GDS, L abstract, SDC of both modes, Liberty per corner | `scripts/check_views.py` |
-| hold buffers by class; clock latency per corner | `scripts/clock_report.tcl` |
+| hold cells by class and inserting step, within release 1.1's target (2,500 cells, 200 um2); clock latency and neighbour skew per corner | `scripts/clock_report.tcl` |
+| the interface against release 1.0: port-register latency at SS and FF, view-arc table, each within 10 ps of run 13's | `scripts/check_interface.py` |
 
 ## Tools
 
@@ -118,10 +165,24 @@ pytest.
     make signoff     # all of the above from the RTL, then the whole sign-off run (RECORD=--record writes runs/signoff.csv)
     make ci-early    # early sign-off of the constraints on the detailed-placed database
     make vectors     # regenerate tests/cases from the reference model
+    make picture-routed  # the picture of the final GDS above
+
+The record scripts: `scripts/tree_report.tcl` (clock cells by master and
+level, clock power at TT on a tree-stage or final database),
+`scripts/tree_latency.tcl` (the port registers' latency at the tree stage),
+`scripts/scan_hop_hold.tcl` (each scan hop's hold with and without its hold
+cells), `scripts/power_groups.py` (power by group from sign-off's instance
+table), `scripts/spare_list.tcl` (the spare groups' table) and
+`scripts/frozen_start.py` (the `[frozen]` start).
 
 The test command is `make test`. CI runs `.ci/run`: the tests, the reset and
 turnaround checks, the flow through detailed placement, early sign-off and
-the floorplan and scan checks on the placed database. On a clean checkout of
-2334926 with a bare environment and an empty HOME it passed in 34.7 minutes
-beside run 13, and on c329e41 (this README's figures, runs and notes added)
-in 30.5 minutes alone.
+the floorplan and scan checks on the placed database, and prints the time of
+each part. On a clean clone of 076c562 (the flow of run 14) with a bare
+environment and an empty HOME it passed in 1,016 s (16.9 minutes) beside run
+14 and its candidate build; it was not timed alone on this machine (release
+1.0's CI: 30.5 minutes alone on a slower one). Its time goes to the flow
+through detailed placement, 936 s (synthesis, the floorplan stages and global
+placement, which the new stages after it do not touch), then 75 s of early
+sign-off and placed checks; beside the flow, `make test` took 257 s and the
+reset and turnaround checks 25 s.
