@@ -401,7 +401,7 @@ top, from run 14's final database and views:
 - the Liberty views' arcs: ``s_axis_tready`` clock to output 426.9 to 436.3
   ps at SS, 314.6 to 316.9 at TT and 248.5 to 248.6 at FF (17 to 26 ps
   earlier); the shape inputs' setup -162.5 to -121.4 ps and hold 147.5 to
-  194.8 ps at SS (setup's latest end 16.1 ps later, hold's least 19.2 ps
+  194.8 ps at SS (the largest setup 16.1 ps higher, the least hold 19.2 ps
   lower); clk maximum insertion 323.0 / 252.5 / 214.4 ps and pclk 315.4 /
   237.6 / 192.5 ps at SS / TT / FF;
 - the block's IR drop 9.01 mV on VDD and 8.53 mV on VSS (1.29% and 1.22%; release 1.0: 13.23 and 10.34 mV);

@@ -272,7 +272,7 @@ latency (for instance a root target for the shape port's registers, with
 the other ports held within 10 ps), or the shape port's registers on leaves
 of their own. That needs another tree and so another whole run, which did not
 fit this session. Release 1.1 is therefore not released: the block is built
-and signed off as run 14 below, with the interface moved.
+by run 14 with the interface moved, and not signed off.
 
 Stage spread and timing
 -----------------------

@@ -29,7 +29,8 @@ changed; `runs/r14_recovery.rst`).
 Every check passed but `faults` (24 of 26: one fault build stopped on the
 spare cells' do-not-touch mark, fixed since, and `view_insertion_moved`
 cannot be shown while the interface check fails), and every own check but
-`check-interface`. The release bars (`--release`) are not met, as the interface fault alone fails them (`runs/r14_recovery.rst`, Release bars).
+`check-interface`. The release bars (`--release`) are not met, as the
+interface fault alone fails them (`runs/r14_recovery.rst`, Release bars).
 
 Release 1.1 recovers area and power in the physical implementation of
 release 1.0. The RTL, the testbench and the test cases are release 1.0's and
@@ -64,8 +65,10 @@ the input queue sit on leaves that the new tree clocks earlier than release
 1.0's (the register that launches `s_axis_tready` 27.5 ps, the 49 shape
 capture registers 12.4 ps on average, at SS), which no root delay mends
 (`runs/r14_recovery.rst`, Interface). Release 1.1 is therefore not released:
-its block is built and signed off as run 14, and release 1.0 stays the
-release for the SoC.
+its block is built by run 14 but not signed off, and release 1.0 stays the
+release for the SoC. The incremental ECO route missed in three tries on the
+candidate build: the changed nets alone, then with the changed cells'
+neighbours, then with the stopping pin's net as well.
 
 ## Release 1.0
 
