@@ -247,7 +247,7 @@ given. Bench runs are named by their ``+test`` argument.
    * - R21
      - No functional fault was found in the six cases. The divider was run
        against the two-step divider and an exact reference over 202,000
-       divisions (E = 0, N = 64E and 64E - 1, |C| = 2^24), the subtract
+       divisions (E = 0, N = 64E and 64E - 1, ``|C| = 2^24``), the subtract
        function over every residual and every biased sum, and the peak
        search in lockstep with the RTL before the change at 8 to 16 lanes.
      - none
