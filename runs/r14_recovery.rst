@@ -69,9 +69,17 @@ the make had not yet written run 14's: cell area 9,879.2 against 10,232 um2,
 power 41.804 against 45.46 mW, and the new figure
 ``standard_cell_power_mw``, failed as moved.
 
-A second ``--release`` run on the same build, after run 14's record and
-1f42809 were in the clone (``--out build/signoff/release2``), is recorded
-below under Release bars again.
+A second ``--release`` run on the same build, with run 14's record and
+1f42809 in the clone (``--out build/signoff/release2``), 08:04:08 to
+08:24:10::
+
+    SIGNOFF FAIL acacia_mpr (not signed off): 29 passed; failed: faults; not applicable: lock, antenna, rebuilt, levels
+
+Its faults check passed 25 of 26, ``spare_flop_clocked`` among them; only
+``view_insertion_moved`` failed, because its command fails without the fault
+(the interface check on the clean candidate). The record check passed 18 of
+18 against run 14's ``runs/signoff.csv``. The release bars stay unmet by the
+interface alone.
 
 Targets
 -------

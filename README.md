@@ -29,8 +29,13 @@ changed; `runs/r14_recovery.rst`).
 Every check passed but `faults` (24 of 26: one fault build stopped on the
 spare cells' do-not-touch mark, fixed since, and `view_insertion_moved`
 cannot be shown while the interface check fails), and every own check but
-`check-interface`. The release bars (`--release`) are not met, as the
-interface fault alone fails them (`runs/r14_recovery.rst`, Release bars).
+`check-interface`. The release bars on the same build, with that fault
+build fixed (1f42809) and run 14's record in place:
+
+    SIGNOFF FAIL acacia_mpr (not signed off): 29 passed; failed: faults; not applicable: lock, antenna, rebuilt, levels
+
+with 25 of 26 faults caught and only `view_insertion_moved` failing, as the
+interface check fails without it (`runs/r14_recovery.rst`, Release bars).
 
 Release 1.1 recovers area and power in the physical implementation of
 release 1.0. The RTL, the testbench and the test cases are release 1.0's and
