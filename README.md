@@ -193,4 +193,6 @@ environment and an empty HOME it passed in 1,016 s (16.9 minutes) beside run
 through detailed placement, 936 s (synthesis, the floorplan stages and global
 placement, which the new stages after it do not touch), then 75 s of early
 sign-off and placed checks; beside the flow, `make test` took 257 s and the
-reset and turnaround checks 25 s.
+reset and turnaround checks 25 s. On 803c933 (the records and check-script
+fixes added) it passed in 1,156 s beside run 14's second release run: flow
+through detailed placement 1,093 s, placed checks 62 s, `make test` 366 s.
