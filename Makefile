@@ -82,7 +82,7 @@ $(FLOW_BUILD)/stamps/4_1_tree: $(FLOW_BUILD)/3_3_spares.odb flow/tree.tcl flow/l
 $(FLOW_BUILD)/stamps/4_cts: $(FLOW_BUILD)/4_1_tree.odb flow/cts.tcl flow/repair.tcl flow/scan_timing.tcl
 $(FLOW_BUILD)/stamps/5_1_groute: $(FLOW_BUILD)/4_cts.odb flow/groute.tcl flow/repair.tcl flow/scan_timing.tcl
 $(FLOW_BUILD)/stamps/5_2_route: $(FLOW_BUILD)/5_1_groute.odb flow/route.tcl flow/scan_timing.tcl
-$(FLOW_BUILD)/stamps/5_3_eco: $(FLOW_BUILD)/5_2_route.odb flow/eco.tcl flow/repair.tcl flow/scan_timing.tcl
+$(FLOW_BUILD)/stamps/5_3_eco: $(FLOW_BUILD)/5_2_route.odb flow/eco.tcl flow/repair.tcl flow/scan_timing.tcl flow/interface_taps.tcl
 $(FLOW_BUILD)/stamps/5_4_hold: $(FLOW_BUILD)/5_3_eco.odb flow/hold.tcl flow/scan_timing.tcl
 $(FLOW_BUILD)/stamps/5_5_fill: $(FLOW_BUILD)/5_4_hold.odb flow/fill.tcl flow/scan_timing.tcl
 $(FLOW_BUILD)/stamps/6_final: $(FLOW_BUILD)/5_5_fill.odb flow/final.tcl flow/scan_timing.tcl

@@ -53,6 +53,7 @@ foreach inst [$block getInsts] {
 # block take the final stage's 5 ps, since the hold stage mends those that the reroute moves below it; port paths
 # keep release 1.0's 10 ps, since the hold stage skips the ports.
 global_route -start_incremental
+source flow/interface_taps.tcl
 repair_design -slew_margin 20 -cap_margin 20
 repair_hold 5 10 -max_buffer_percent 5
 

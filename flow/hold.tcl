@@ -13,6 +13,73 @@ foreach corner $::env(CORNERS) {
 report_worst_slack -min
 report_checks -path_delay min -group_path_count 5 -format end
 
+global_route -start_incremental
+set touched [dict create]
+set added {}
+
+# SLEW ON THE FINAL WIRES
+# The ECO routes the whole block again, and a long net can come out longer than the repair before it saw: in a trial
+# of this flow the 42 loads of u_apb_regs/net3144 (a BUFx10) rose from 284 ps of slew at FF before the ECO route to
+# 331 ps after it, over the kit's 320 ps (runs/r15_interface.rst). Each signal net with a load above 90% of that
+# limit at any corner on these wires is split here: the half of its loads farther from the driver gets a buffer of
+# its own, placed at their centre.
+set slew_limit 320.0                                 ;# ps, the kit's Liberty limit on data pins
+set slew_threshold [expr {0.9 * $slew_limit}]
+set_max_transition $slew_threshold [current_design]
+set slow_nets [dict create]
+foreach corner $::env(CORNERS) {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -corner $corner
+    set text [sta::redirect_string_end]
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> pin_name]} {
+            set net [get_nets -of_objects [get_pins $pin_name]]
+            set db_net [sta::sta_to_db_net $net]
+            if {[$db_net getSigType] ne "CLOCK"} {
+                dict set slow_nets [$db_net getName] $net
+            }
+        }
+    }
+}
+set_max_transition $slew_limit [current_design]
+foreach net_name [dict keys $slow_nets] {
+    set db_net [$block findNet $net_name]
+    set driver NULL
+    foreach iterm [$db_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "NULL"} {
+        error "slew: net $net_name has no driving cell"
+    }
+    lassign [$driver getLocation] dx dy
+    set ranked {}
+    foreach pin [get_pins -of_objects [dict get $slow_nets $net_name]] {
+        if {[get_property $pin direction] ne "input"} {
+            continue
+        }
+        lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+        lappend ranked [list [expr {abs($x - $dx) + abs($y - $dy)}] $pin $x $y]
+    }
+    if {[llength $ranked] < 2} {
+        error "slew: net $net_name has fewer than two loads"
+    }
+    set far [lrange [lsort -integer -index 0 $ranked] [expr {[llength $ranked] / 2}] end]
+    set pins [lmap entry $far {lindex $entry 1}]
+    set cx [expr {[tcl::mathop::+ {*}[lmap entry $far {lindex $entry 2}]] / [llength $far]}]
+    set cy [expr {[tcl::mathop::+ {*}[lmap entry $far {lindex $entry 3}]] / [llength $far]}]
+    set buffer [insert_buffer -load_pins $pins -buffer_cell BUFx4_ASAP7_75t_L -buffer_name slew_split \
+                    -net_name slew_split_net]
+    set inst [sta::sta_to_db_inst $buffer]
+    $inst setLocation $cx $cy
+    $inst setPlacementStatus PLACED
+    lappend added $buffer
+    puts [format "slew: %s split, %d of %d loads on %s at (%.1f, %.1f) um" $net_name [llength $pins] \
+        [llength $ranked] [get_full_name $buffer] [expr {$cx / 1000.0}] [expr {$cy / 1000.0}]]
+}
+puts "nets split for slew: [dict size $slow_nets]"
+
 # HOLD ENDPOINTS
 # The ECO stage repairs hold to 10 ps on the wires of the first route and then routes the whole block again, which
 # moves a few paths by up to 20 ps. Those are mended here on the final wires with delay buffers ahead of the capture
@@ -30,9 +97,6 @@ foreach path_end [find_timing_paths -path_delay min -slack_max [sta::time_ui_sta
 }
 puts "hold endpoints below $hold_margin ps: [expr {[llength $endpoints] / 2}]"
 
-global_route -start_incremental
-set touched [dict create]
-set added {}
 foreach {pin_name slack} $endpoints {
     set count [expr {int(ceil(($hold_margin - $slack) / $buffer_delay))}]
     set pin [get_pins $pin_name]
