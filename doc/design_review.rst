@@ -19,7 +19,7 @@ same way (R22 and R23). The work order of the recovery release 1.1, which
 rebuilds the clock tree, the scan order and the hold repair inside release
 1.0's outline, was read for what it could break: the port paths, the scan
 chains, the stage spread, the skew and the interface that the SoC reads (R24
-to R28). Each fault below is fixed in the
+to R28); a trial of the interface's fix found R29. Each fault below is fixed in the
 specification and covered by a test or a run, or its reason for no fix is
 given. Bench runs are named by their ``+test`` argument.
 
@@ -333,7 +333,27 @@ given. Bench runs are named by their ``+test`` argument.
      - serious
      - Delay buffers at each clock's root bring the port registers' mean
        latency at SS to release 1.0's at the tree stage
-       (``flow/tree.tcl``, Root delays). The latency and the view arcs are
-       held within 10 ps of run 13's, and the IR drop no higher.
+       (``flow/tree.tcl``, Root delays). That held the mean within 10 ps in
+       run 14, but not the arcs: a root delay moves every register together,
+       while the lighter tree clocked the ``s_axis_tready`` register 28.8 ps
+       earlier and left five shape registers with one port hold buffer more
+       than release 1.0. The ECO stage therefore clocks eleven shape-port
+       registers later through tap buffers of their own
+       (``flow/interface_taps.tcl``), before its hold repair. The latency and
+       the view arcs are held within 10 ps of run 13's, and the IR drop no
+       higher.
      - ``scripts/check_interface.py`` (own check ``check-interface``; fault
-       ``view_insertion_moved``); sign-off's ``ir`` figures (run 14 record).
+       ``view_insertion_moved``); sign-off's ``ir`` figures (run 14 record,
+       which fails it; run 15 record).
+   * - R29
+     - Slew after the ECO's whole-block route: a long net can come out of the
+       reroute longer than the repair before it saw; ``u_apb_regs/net3144``
+       (42 loads) went from 284 ps of slew at FF to 308 ps in run 14 and to
+       331 ps in a trial, over the kit's 320 ps, and ``repair_design`` on the
+       routed wires did not take it.
+     - serious
+     - The hold stage splits each signal net with a load above 90% of the
+       limit at any corner on the final wires: the farther half of the loads
+       gets a buffer at its centre, routed with the hold stage's own changes
+       (``flow/hold.tcl``, Slew on the final wires).
+     - Sign-off's ``electrical`` check (run 15 record, Trials and run 15).

@@ -63,6 +63,8 @@ t1: taps in the ECO stage, BUFx2       -125.7        157.2        470.2        w
 vB: as t1, a BUFx4 on the five         -128.8        159.2        468.6        within 10    PASS
 registers of one leaf
 vC: as vB, two BUFx3 on tready         -128.0        158.4        467.8        within 10    PASS
+vB2: vB and the hold stage's slew      -128.8        159.2        468.6        within 10    PASS
+split
 ====================================== ============= ============ ============ ============ ============
 
 - Taps in the hold stage (after the ECO's route): the stage's incremental
@@ -96,4 +98,7 @@ above 90% of the limit at any corner on the final wires: the farther half of
 the loads gets a BUFx4 at its centre (``flow/hold.tcl``, Slew on the final
 wires). On vB's ECO database (vB2) it split ``u_apb_regs/net3144``, 21 of 41
 loads, and the hold stage's incremental route of the changed nets ended with
-0 markers after 593 s.
+0 markers after 593 s. Its arcs equal vB's but for two maximum insertions
+0.1 ps apart, and ``signoff run --only clocks,slack,electrical`` passed all
+three: electrical 13 of 13, slack 36 of 36 (setup +83.3 ps, hold +1.8 ps),
+clocks 16 of 16.
