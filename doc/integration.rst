@@ -10,7 +10,8 @@ SPEF and the SDC of both modes.
 Every coordinate and figure below is from run 13 (commit 2334926, release
 1.0, RTL of c865163, whose netlist equals that of the frozen RTL 0ac48cf),
 measured on its final database and the final stage's SPEF, and every view
-was written from it by ``make views``. Run 13 ended in SIGNOFF PASS. The
+was written from it by ``make views``. Run 13 ended in SIGNOFF PASS.
+Release 1.1 (run 15) changes only what its section below lists. The
 outline was fixed at the third RTL freeze (Acacia-MPR plan, section
 Floorplan), and the pins are placed from the outline and the macro sizes
 alone, so an RTL change that keeps the ports leaves the die, the notch and
@@ -275,8 +276,8 @@ FF     -115.7 to -98.7                 113.5 to 135.7                  265.5
 Spare cells
 -----------
 
-Release 1.0 has no spare cells. The release 1.1 candidate (run 14, not
-released; see Release 1.1 candidate below) carries 35 groups of spare cells
+Release 1.0 has no spare cells. Release 1.1 (runs 14 and 15; see Release
+1.1 below) carries 35 groups of spare cells
 in its base layers, so that a later change of function can be made in the
 metal layers alone. Each group
 is one tie cell, ``TIELOx1_ASAP7_75t_L``, and ``INVx2``, ``NAND2x1``,
@@ -383,29 +384,39 @@ the views to the netlist's ports, the L and the notch, the slow
 clock-to-output above the fast one, each mode's clocks and held test ports,
 and the GDS to one top cell inside the die with the five SRAMs placed.
 
-Release 1.1 candidate
----------------------
+Release 1.1
+-----------
 
-Run 14 built a recovery release, 1.1, inside release 1.0's outline, pins and
-supply grid, with release 1.0's RTL (``runs/r14_recovery.rst``). It is not
-released, because the interface that the top reads moved by more than the
-10 ps allowed: the top keeps release 1.0's views. What would change for the
-top, from run 14's final database and views:
+Run 15 built release 1.1 (commit 297633a), a recovery release inside release
+1.0's outline, pins and supply grid, with release 1.0's RTL, and it ended in
+SIGNOFF PASS (``runs/r15_interface.rst``). The outline, the pins, their
+layers and order and the supply pins above are unchanged (sign-off's
+``frozen`` check against release 1.0's pins and outline). What changes for
+the top, from run 15's final database and views:
 
-- spare cells in the base layers (Spare cells, above);
-- clock latency, underated: clk port registers 327.3 / 201.5 ps at SS / FF
-  (release 1.0: 333.8 / 204.3), pclk port registers 346.9 / 198.9 ps
-  (342.1 / 196.3), every clk register 285.0 / 326.6 / 365.6 ps at SS (skew
-  80.6; release 1.0: 302.7 / 334.4 / 373.1, 70.4), the SRAM clock pins
-  193.2 to 259.0 ps at SS (198.2 to 298.9);
-- the Liberty views' arcs: ``s_axis_tready`` clock to output 426.9 to 436.3
-  ps at SS, 314.6 to 316.9 at TT and 248.5 to 248.6 at FF (17 to 26 ps
-  earlier); the shape inputs' setup -162.5 to -121.4 ps and hold 147.5 to
-  194.8 ps at SS (the largest setup 16.1 ps higher, the least hold 19.2 ps
-  lower); clk maximum insertion 323.0 / 252.5 / 214.4 ps and pclk 315.4 /
-  237.6 / 192.5 ps at SS / TT / FF;
-- the block's IR drop 9.01 mV on VDD and 8.53 mV on VSS (1.29% and 1.22%; release 1.0: 13.23 and 10.34 mV);
-- power in the workload at TT 41.80 mW, of which the standard cells 15.37 mW (release 1.0: 45.46 and 19.02 mW); the SRAMs' part is the same estimate as release 1.0's.
+- spare cells in the base layers (Spare cells, above; the table is from run
+  14, whose stages up to the detailed route run 15 repeats exactly);
+- clock latency, underated: clk port registers 328.0 / 201.9 ps at SS / FF
+  (release 1.0: 333.8 / 204.3), pclk port registers 347.8 / 199.6 ps
+  (342.1 / 196.3), every clk register 284.4 / 326.6 / 365.6 ps at SS (skew
+  81.2; release 1.0: 302.7 / 334.4 / 373.1, 70.4), the SRAM clock pins 193.3
+  to 258.1 ps at SS (198.2 to 298.9);
+- the eleven shape-port registers that the ECO stage clocks through taps of
+  their own (``flow/interface_taps.tcl``) keep the views' arcs within 10 ps
+  of release 1.0's: ``s_axis_tready`` clock to output 459.1 to 468.6 ps at
+  SS, 338.0 to 340.3 at TT and 266.6 to 266.7 at FF; the shape inputs' setup
+  -162.0 to -128.8 ps and hold 159.2 to 195.0 ps at SS, -129.8 to -110.6 and
+  126.2 to 153.4 at TT, -111.3 to -95.6 and 108.1 to 132.9 at FF; clk maximum
+  insertion 323.1 / 253.1 / 215.1 ps and pclk 316.6 / 238.2 / 193.3 ps at SS
+  / TT / FF;
+- the block's IR drop 9.00 mV on the worse rail (1.29%; release 1.0: 13.23 mV
+  on VDD and 10.34 on VSS);
+- power in the workload at TT 41.82 mW, of which the standard cells 15.39 mW
+  (release 1.0: 45.46 and 19.02 mW); the SRAMs' part is the same estimate as
+  release 1.0's.
+
+The figures elsewhere in these notes are release 1.0's; a top moving to
+release 1.1 takes the latency and arcs above from release 1.1's views.
 
 Estimates
 ---------

@@ -102,3 +102,78 @@ loads, and the hold stage's incremental route of the changed nets ended with
 0.1 ps apart, and ``signoff run --only clocks,slack,electrical`` passed all
 three: electrical 13 of 13, slack 36 of 36 (setup +83.3 ps, hold +1.8 ps),
 clocks 16 of 16.
+
+Run 15
+------
+
+A clean clone of 297633a (the flow of the trials; vB's tap list and the hold
+stage's slew split) and an empty build folder, then::
+
+    make signoff RECORD=--record
+
+in one invocation on 8 threads, 12:09:55 to 13:54:33 (104.6 minutes; CI ran
+beside it at low priority for 15 minutes). Exit 0::
+
+    SIGNOFF PASS acacia_mpr: 29 passed; not applicable: lock, antenna, rebuilt, levels, record
+
+Own checks: all 11 pass, ``check-interface`` among them. Faults 26 of 26,
+``view_insertion_moved`` among them. The stages up to the detailed route
+repeat run 14's exactly (``3_3_spares.odb``, ``4_cts.odb`` and
+``5_2_route.odb`` have the same checksums), and the ECO, hold and final
+stages give trial vB2's arcs to the 0.1 ps.
+
+Stage times (s): synthesis 131, global placement 546, tree 132, tree repair
+129, global route 453, detailed route 1,069, ECO 1,253 (whole block routed
+again), hold 579 (one net split for slew, routed incrementally), final 116,
+views 13 to 78 each.
+
+Interface (``scripts/check_interface.py``; run 13's figure in brackets):
+
+============================ ============ ====================== ==============
+Figure                       Corner       Run 15 (ps)            Moved (ps)
+============================ ============ ====================== ==============
+clk port registers, mean     SS / FF      328.0 / 201.9          -5.8 / -2.4
+pclk port registers, mean    SS / FF      347.8 / 199.6          +5.7 / +3.3
+clk max insertion            SS / TT / FF 323.1 / 253.1 / 215.1  -7.7/-2.0/-1.2
+pclk max insertion           SS / TT / FF 316.6 / 238.2 / 193.3  +6.6/+5.3/+5.0
+shape setup, least / most    SS           -162.0 / -128.8        +7.0 / +8.7
+shape setup, least / most    TT           -129.8 / -110.6        +7.3 / +3.6
+shape setup, least / most    FF           -111.3 / -95.6         +4.4 / +3.1
+shape hold, least / most     SS           159.2 / 195.0          -7.5 / -6.6
+shape hold, least / most     TT           126.2 / 153.4          -7.3 / -5.0
+shape hold, least / most     FF           108.1 / 132.9          -5.4 / -2.8
+``s_axis_tready`` clock to   SS / TT / FF 459.1-468.6 / 338.0-   +6.0-6.6 /
+output                                    340.3 / 266.6-266.7    +2.9-3.2 /
+                                                                 +1.1-1.2
+============================ ============ ====================== ==============
+
+Every figure is within 10 ps, but with 1.3 to 3.0 ps to spare at the shape
+ends and ``s_axis_tready`` at SS: the port hold repair's buffers (about 21 ps
+at SS each) set those ends, so any later change of the flow ahead of the ECO
+must be judged by ``check-interface`` again. Minimum insertion (not judged):
+clk 148.9 / 119.0 / 101.6 ps, pclk 293.6 / 217.8 / 174.2 ps.
+
+Other figures, against run 14 (in brackets) and release 1.0's run 13:
+
+- hold cells 2,369, 173.18 um2, by step: tree 1,946, global route 215, ECO
+  208 (2,358, 172.4; run 13 5,571, 406.3); by class: scan hops 1,548, clk
+  and pclk under the tester clock 236, other functional 117, ports 425, no
+  endpoint 43;
+- ``cell_area_um2`` 9,880.6 um2 (9,879.2; 10,232.1), 70,440 placed cells;
+- ``power_mw`` 41.82 mW at TT, standard cells 15.39 mW, ``clock_power_mw``
+  4.38 (41.80, 15.37, 4.37; run 13 45.46, 19.02, 8.02);
+- setup +83.3 / +165.2 / +209.6 ps at SS / TT / FF in ``func``, shift
+  +4.686 ns; hold +4.2 / +5.4 / +3.9 ps in ``func`` and +4.2 / +5.4 / +1.8
+  ps in ``shift`` (run 14: +84.9, hold +2.5 worst);
+- stage spread 161.7 ps (157.9; limit 195.5), power stage 831.8 ps, update
+  fetch 670.1 ps;
+- clk every register underated 284.4 / 326.6 / 365.6 ps at SS (skew 81.2),
+  163.3 / 196.8 / 230.4 at FF (67.1); neighbour skew within 5 um at most
+  69.2 / 57.4 ps at SS / FF, mean of each register's worst 18.9 / 15.1;
+  sign-off's port skew 32.2 ps (limit 48.9), clock slew 54.3 ps (limit 60);
+- IR drop 9.00 mV, 1.29% (9.01; run 13 13.23 VDD);
+- SLVT 13.36%; scan, shift and capture clean; rtl 30 of 27,931 compare points
+  on 20,000 random cycles.
+
+What was not run: the incremental ECO route (open item
+``eco_incremental_route``); the drc deck read 80 of 400 windows.

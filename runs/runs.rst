@@ -26,6 +26,7 @@ Run Netlist                  Lanes Stage        WNS (ps)  TNS (ns)  Hold (ps) Ov
 12  0ac48cf, flow a9e838d    8     GDS          +100.9    0         +8.3      0          0     14,807
 13  c865163, flow 2334926    8     GDS          +100.9    0         +8.3      0          0     14,807
 14  c865163, flow 72d3f29†   8     GDS          +84.9     0         +2.5      0          0     14,454
+15  c865163, flow 297633a    8     GDS          +83.3     0         +1.8      0          0     14,455
 === ======================== ===== ============ ========= ========= ========= ========== ===== ============
 
 Run 4 is CI's own script (``.ci/run``) on a fresh clone of commit 809d44c with an
@@ -52,7 +53,8 @@ RECORD=--record`` and wrote the same figures to ``signoff.csv``. Run 13
 2334926, whose RTL differs from 0ac48cf only in two comments and a name and
 synthesizes to the same netlist; ``signoff.csv`` holds its figures.
 
-Run 14 (``r14_recovery.rst``) is the release 1.1 candidate, the recovery of
+Run 15 (``r15_interface.rst``) is release 1.1: run 14's flow with clock taps
+on the shape port's registers and a slew split in the hold stage. Run 14 (``r14_recovery.rst``) is the release 1.1 candidate, the recovery of
 area and power inside release 1.0's outline; the studies that decided its
 flow, on a rebuild of release 1.0 here, are in ``r14_studies.rst``. † Two
 commits that changed only check scripts, fault builds and the open items

@@ -9,33 +9,22 @@ one flat ASAP7 block, `acacia_mpr`, at 1.023 GHz, with five SRAM macros.
 
 ![Routed layout](runs/routed.png)
 
-The final GDS of run 14, signal metals M2 to M7 and the SRAM outlines
+The final GDS of run 15, signal metals M2 to M7 and the SRAM outlines
 (`make picture-routed`): the L of 190.296 x 190.080 um with the notch at the
 top right left to the correlator bank, the two template SRAMs on the west
 edge, the input-queue SRAMs below the inner corner and the result buffer on
 the bottom edge.
 
-## Release 1.1 candidate
+## Release 1.1
 
-The recovery release 1.1 was built by run 14 (`runs/r14_recovery.rst`) from
-commit 72d3f29: one `make signoff RECORD=--record` of a clean checkout with
-an empty build folder, in one invocation on 8 threads, 121.4 minutes on this
-machine. Two commits that changed only check scripts, fault builds and the
-open items were pulled into its clone during the run (no stage's inputs
-changed; `runs/r14_recovery.rst`).
+Release 1.1 is commit 297633a, built by run 15 (`runs/r15_interface.rst`):
+one `make signoff RECORD=--record` of a clean checkout with an empty build
+folder, in one invocation on 8 threads, 104.6 minutes on this machine:
 
-    SIGNOFF FAIL acacia_mpr (not signed off): 28 passed; failed: faults; not applicable: lock, antenna, rebuilt, levels, record
+    SIGNOFF PASS acacia_mpr: 29 passed; not applicable: lock, antenna, rebuilt, levels, record
 
-Every check passed but `faults` (24 of 26: one fault build stopped on the
-spare cells' do-not-touch mark, fixed since, and `view_insertion_moved`
-cannot be shown while the interface check fails), and every own check but
-`check-interface`. The release bars on the same build, with that fault
-build fixed (1f42809) and run 14's record in place:
-
-    SIGNOFF FAIL acacia_mpr (not signed off): 29 passed; failed: faults; not applicable: lock, antenna, rebuilt, levels
-
-with 25 of 26 faults caught and only `view_insertion_moved` failing, as the
-interface check fails without it (`runs/r14_recovery.rst`, Release bars).
+with all 11 own checks passing, `check-interface` among them, and 26 of 26
+faults caught. The release bars on the same build: RELEASE_LINE
 
 Release 1.1 recovers area and power in the physical implementation of
 release 1.0. The RTL, the testbench and the test cases are release 1.0's and
@@ -45,35 +34,34 @@ flow stages; sign-off's `[frozen]` check holds the pins, their order and the
 outline against `signoff/release_1_0_pins.def`, which
 `scripts/frozen_start.py` wrote from the final DEF of a rebuild of release
 1.0 (a clean clone of d89897d, whose flow, constraints and RTL equal
-2334926's; `runs/r14_studies.rst`, The reference build). The changes, each
-decided at the tree or global-route stage (`runs/r14_studies.rst`): spare
-cells, a clock tree without dummy loads and with larger leaves, delayed at
-its roots to release 1.0's port latency, the scan order along the clock
-tree, and hold repair with the kit's hold cells inside the block and release
-1.0's buffers and margin on the port paths.
+2334926's; `runs/r14_studies.rst`, The reference build). The changes
+(`runs/r14_studies.rst`, `runs/r14_recovery.rst`): spare cells, a clock tree
+without dummy loads and with larger leaves, delayed at its roots to release
+1.0's port latency, the scan order along the clock tree, hold repair with the
+kit's hold cells inside the block and release 1.0's buffers and margin on the
+port paths; and, after run 14 had moved the shape port's view arcs by up to
+26 ps, clock taps on eleven shape-port registers in the ECO stage, chosen by
+trials on run 14's routed database (`flow/interface_taps.tcl`,
+`runs/r15_interface.rst`), and a slew split on the final wires in the hold
+stage.
 
-| Figure | Release 1.0 (run 13) | Target | Release 1.1 candidate (run 14) |
+| Figure | Release 1.0 (run 13) | Target | Release 1.1 (run 15) |
 |---|---|---|---|
-| hold cells, by the step that inserted them | 5,571, 406.3 um2 | at most 2,500 and 200 um2 | 2,358, 172.4 um2 (tree 1,946, global route 215, ECO 197): met |
-| `cell_area_um2`, spare cells included | 10,232.1 um2 | at most 9,925 um2 (goal) | 9,879.2 um2: met |
-| `power_mw` in the workload at TT | 45.46 mW (standard cells 19.02, `clock_power_mw` 8.02) | at most 43.2 mW, standard cells at most 16.76 (goals) | 41.80 mW (standard cells 15.37, `clock_power_mw` 4.37): met |
+| hold cells, by the step that inserted them | 5,571, 406.3 um2 | at most 2,500 and 200 um2 | 2,369, 173.2 um2 (tree 1,946, global route 215, ECO 208): met |
+| `cell_area_um2`, spare cells included | 10,232.1 um2 | at most 9,925 um2 (goal) | 9,880.6 um2: met |
+| `power_mw` in the workload at TT | 45.46 mW (standard cells 19.02, `clock_power_mw` 8.02) | at most 43.2 mW, standard cells at most 16.76 (goals) | 41.82 mW (standard cells 15.39, `clock_power_mw` 4.38): met |
 | spare cells | none | groups over the L, about 0.5% of cell area | 35 groups, 47.97 um2 (0.49%) |
-| clk skew, underated, SS / FF | 70.4 / 55.5 ps | none; neighbour skew reported | 80.6 / 66.0 ps; within 5 um at most 69.9 / 56.6 ps, mean of each register's worst 18.8 / 15.0 ps (release 1.0: 64.6 / 52.0 and 14.6 / 11.8) |
-| port registers' mean latency, clk and pclk, SS / FF | 333.8 / 204.3, 342.1 / 196.3 ps | within 10 ps | 327.3 / 201.5, 346.9 / 198.9 ps: met |
-| view arcs (`scripts/view_arcs.py`) | run 13's table | each within 10 ps | `s_axis_tready` clock to output 17 to 26 ps earlier, the shape hold's least 13 to 19 ps lower and setup's most 10 to 16 ps higher at SS and TT: not met |
-| IR drop, VDD / VSS | 13.23 / 10.34 mV | no higher | 9.01 / 8.53 mV (1.29% / 1.22%): met |
-| ECO detailed route | whole block again (2,864 s in run 13) | only what changed | whole block again: the incremental route stopped on DRT-1231 and, past it, left 959 markers: not met |
+| clk skew, underated, SS / FF | 70.4 / 55.5 ps | none; neighbour skew reported | 81.2 / 67.1 ps; within 5 um at most 69.2 / 57.4 ps, mean of each register's worst 18.9 / 15.1 ps (release 1.0: 64.6 / 52.0 and 14.6 / 11.8) |
+| port registers' mean latency, clk and pclk, SS / FF | 333.8 / 204.3, 342.1 / 196.3 ps | within 10 ps | 328.0 / 201.9, 347.8 / 199.6 ps: met |
+| view arcs (`scripts/view_arcs.py`) | run 13's table | each within 10 ps | every arc within 10 ps, the shape ends and `s_axis_tready` at SS with 1.3 to 3.0 ps to spare: met |
+| IR drop | 13.23 mV VDD, 10.34 mV VSS | no higher | 9.00 mV (1.29%), the worse rail: met |
+| ECO detailed route | whole block again (2,864 s in run 13) | only what changed | whole block again (1,253 s): not met, three tries (`signoff/pending`, `eco_incremental_route`) |
 
-The numeric targets are met; the interface is not. The port registers' mean
-latency was restored at the clock roots, but the shape port's registers in
-the input queue sit on leaves that the new tree clocks earlier than release
-1.0's (the register that launches `s_axis_tready` 27.5 ps, the 49 shape
-capture registers 12.4 ps on average, at SS), which no root delay mends
-(`runs/r14_recovery.rst`, Interface). Release 1.1 is therefore not released:
-its block is built by run 14 but not signed off, and release 1.0 stays the
-release for the SoC. The incremental ECO route missed in three tries on the
-candidate build: the changed nets alone, then with the changed cells'
-neighbours, then with the stopping pin's net as well.
+The incremental ECO route missed in three tries on the run 14 build: the
+changed nets alone, then with the changed cells' neighbours, then with the
+stopping pin's net as well (DRT-1231 at an untouched flop's SE pin, then 959
+markers after 1,357 s). The hold stage's own incremental route of a few nets
+does complete (579 s in run 15).
 
 ## Release 1.0
 
@@ -86,49 +74,48 @@ in `runs/r13_release.rst`.
 
 ## Targets
 
-Every figure is from run 14 (commit 72d3f29, the release 1.1 candidate); release 1.0's (run 13) stand in brackets where they differ.
+Every figure is from run 15 (commit 297633a, release 1.1); release 1.0's (run 13) stand in brackets where they differ.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | throughput (`FIGURE shapes_per_s`) | at least 96,000 shapes/s | 123,512 (8,282 cycles a shape) | bench, `workload` |
 | loop turnaround | at most 28 cycles | 22 (own harness over `workload`, `stops`, `edges`; RTL assertion in every bench run) | `scripts/turnaround.sh` |
-| size, `LANES` | planned about 50,000 placed cells; `LANES` 8 to 16 | `LANES` = 8, the smallest accepted value; 68,733 synthesized cells and 70,421 placed standard cells, 350 of them spare (74,366), so the planned size is not met at any accepted lane count (`doc/plan.rst`, Size and lane count) | sign-off, final database |
+| size, `LANES` | planned about 50,000 placed cells; `LANES` 8 to 16 | `LANES` = 8, the smallest accepted value; 68,733 synthesized cells and 70,440 placed standard cells, 350 of them spare (74,366), so the planned size is not met at any accepted lane count (`doc/plan.rst`, Size and lane count) | sign-off, final database |
 | die area (`die_area_um2` goal) | at most 36,171.5 um2 | 190.296 x 190.080 um = 36,171.464 um2, notch 95.148 x 95.040 um | sign-off |
-| utilization of the L at floorplan | 54% at RTL freeze | 53.98% of a 26,311.7 um2 L core (routed 55.31%; release 1.0 56.65%) | `scripts/check_floorplan.tcl` |
-| setup, both modes, SS to FF | no negative slack | func +84.9 / +166.2 / +210.8 ps at SS / TT / FF (+100.9 / +207.1 / +247.8); shift +4.685 ns at SS (+4.708) | sign-off |
-| hold, both modes, SS to FF | no negative slack | func +5.0 / +6.0 / +4.4 ps, shift +5.0 / +6.0 / +2.5 ps at SS / TT / FF (+12.5 / +12.3 / +8.3 in both) | sign-off |
-| pipeline-stage spread, routed | within 195.5 ps | 157.9 ps (update fetch 673.8 ps, power 831.7 ps) (161.7) | `scripts/stage_spread.tcl` |
-| clock | no bar of the specification | clk latency over its 8,801 registers, underated late arrival: 285.0 to 365.6 ps at SS (mean 326.6, skew 80.6; release 1.0 302.7 to 373.1, 334.4, 70.4), 163.9 to 229.9 ps at FF (mean 196.8, skew 66.0; 176.2 to 231.7, 201.0, 55.5), basis in `doc/integration.rst`, Clock latency; sign-off's clk port skew 32.7 ps (30.2; limit 48.9), clock slew 56.8 ps (43.9; limit 60) | `scripts/clock_report.tcl`, sign-off |
-| hold cells | release 1.1: at most 2,500 and 200 um2 | 2,358, 172.4 um2 (3.3% of cells; 1,544 on scan shift hops) (5,571, 406.3 um2; 4,286) | `scripts/clock_report.tcl` |
+| utilization of the L at floorplan | 54% at RTL freeze | 53.98% of a 26,311.7 um2 L core (routed 55.31% in run 14; release 1.0 56.65%) | `scripts/check_floorplan.tcl` |
+| setup, both modes, SS to FF | no negative slack | func +83.3 / +165.2 / +209.6 ps at SS / TT / FF (+100.9 / +207.1 / +247.8); shift +4.686 ns at SS (+4.708) | sign-off |
+| hold, both modes, SS to FF | no negative slack | func +4.2 / +5.4 / +3.9 ps, shift +4.2 / +5.4 / +1.8 ps at SS / TT / FF (+12.5 / +12.3 / +8.3 in both) | sign-off |
+| pipeline-stage spread, routed | within 195.5 ps | 161.7 ps (update fetch 670.1 ps, power 831.8 ps) (161.7) | `scripts/stage_spread.tcl` |
+| clock | no bar of the specification | clk latency over its 8,801 registers, underated late arrival: 284.4 to 365.6 ps at SS (mean 326.6, skew 81.2; release 1.0 302.7 to 373.1, 334.4, 70.4), 163.3 to 230.4 ps at FF (mean 196.8, skew 67.1; 176.2 to 231.7, 201.0, 55.5), basis in `doc/integration.rst`, Clock latency; sign-off's clk port skew 32.2 ps (30.2; limit 48.9), clock slew 54.3 ps (43.9; limit 60) | `scripts/clock_report.tcl`, sign-off |
+| hold cells | release 1.1: at most 2,500 and 200 um2 | 2,369, 173.2 um2 (3.4% of cells; 1,548 on scan shift hops) (5,571, 406.3 um2; 4,286) | `scripts/clock_report.tcl` |
 | slew, capacitance, fanout | the kit's limits | met | sign-off |
 | SLVT share of cells | at most 35% | 13.36% (12.79%) | `scripts/slvt_share.tcl` |
-| static IR drop | 3% per rail, block and top | 1.29% VDD (9.01 mV), 1.22% VSS (8.53 mV) for the block (1.89%, 1.48%); an estimate on the SRAMs' Liberty power | sign-off |
+| static IR drop | 3% per rail, block and top | 1.29% (9.00 mV) on the worse rail for the block (1.89%, 1.48%); an estimate on the SRAMs' Liberty power | sign-off |
 | global-route overflow, router, DRC, LVS | none | overflow 0, router 0, routing check clean, DRC clean in the 80 windows read, LVS clean | flow, sign-off |
 | layout netlist equal to the RTL | every register | equivalence proved; rtl check passes (30 of 27,931 compare points rest on 20,000 random cycles; the count varies with the machine and the run, 343 in run 13 and 37 in a clean-checkout run of d89897d on another machine); gate-level simulation passes | sign-off |
 | scan | 16 chains within 2%, shift and capture | 565 to 570 flops, 9 lockup latches, 35 spare flops outside the chains with tied inputs, shift of every chain and a capture with 0 mismatches | `scripts/check_scan.tcl`, `scripts/scan_shift.sh` |
 | bench, coverage, mutants | every run; 90% of lines and branches; at least 85% of 30 and 70% of 20 caught | 16 of 16 items; 99.75% lines, 99.34% branches; 29 of 30, control 20 of 20 | sign-off |
-| power in the workload | release 1.1: at most 43.2 mW, standard cells 16.76 mW | 41.80 mW at TT, standard cells 15.37 mW (45.46, 19.02), the SRAMs' part an estimate from their typical Liberty | sign-off |
+| power in the workload | release 1.1: at most 43.2 mW, standard cells 16.76 mW | 41.82 mW at TT, standard cells 15.39 mW (45.46, 19.02), the SRAMs' part an estimate from their typical Liberty | sign-off |
 | hand-off set | GDS, LEF, Liberty, netlist, SPEF, SDC | all in `build/flow/views`, SDC of `func` and `shift` | `scripts/check_views.py` |
 
 ## Closed and open
 
 Closed: the specification, reference model, frozen RTL, testbench and
 coverage, constraints of both modes, and the flow from synthesis to the GDS
-and the hand-off views, signed off for release 1.0 by run 13. For release
-1.1, run 14 met the hold-cell, cell-area and power targets with spare cells
-in the base layers, and held the pins, pin order and outline (sign-off's
-`frozen`), the port registers' latency and the IR drop.
+and the hand-off views, signed off for release 1.0 by run 13 and for release
+1.1 by run 15: the hold-cell, cell-area and power targets with spare cells in
+the base layers, the pins, pin order and outline (sign-off's `frozen`), the
+port registers' latency, the view arcs and the IR drop.
 
 Open:
 
-- release 1.1's interface: the view arcs of the shape port moved by up to
-  26 ps (above), so release 1.1 is not released; mending it needs a tree
-  that keeps the input queue's registers at release 1.0's latency, and
-  another whole run; the fault `view_insertion_moved` cannot be shown until
-  then (`signoff/pending`);
 - the ECO stage still routes the whole block: the incremental route stopped
   on DRT-1231 and, past it, left 959 markers (`runs/r14_recovery.rst`, ECO
-  route), so a metal-only change on the block is not shown;
+  route; `signoff/pending`, `eco_incremental_route`), so a metal-only change
+  on the block is not shown;
+- the interface holds with 1.3 to 3.0 ps to spare at SS, and the interface
+  taps are chosen for this placement and tree: a change ahead of the ECO
+  stage must pass `check-interface` again (`runs/r15_interface.rst`);
 - the surviving peak-search mutant: five decided proofs show it unobservable,
   but the step from them to the top level is argued and the whole-design
   miter is undecided, last after 9,216 s (`signoff/pending`,
@@ -186,13 +173,11 @@ table), `scripts/spare_list.tcl` (the spare groups' table) and
 The test command is `make test`. CI runs `.ci/run`: the tests, the reset and
 turnaround checks, the flow through detailed placement, early sign-off and
 the floorplan and scan checks on the placed database, and prints the time of
-each part. On a clean clone of 076c562 (the flow of run 14) with a bare
-environment and an empty HOME it passed in 1,016 s (16.9 minutes) beside run
-14 and its candidate build; it was not timed alone on this machine (release
-1.0's CI: 30.5 minutes alone on a slower one). Its time goes to the flow
-through detailed placement, 936 s (synthesis, the floorplan stages and global
-placement, which the new stages after it do not touch), then 75 s of early
-sign-off and placed checks; beside the flow, `make test` took 257 s and the
-reset and turnaround checks 25 s. On 803c933 (the records and check-script
-fixes added) it passed in 1,156 s beside run 14's second release run: flow
-through detailed placement 1,093 s, placed checks 62 s, `make test` 366 s.
+each part. On a clean clone of d77d049 (the flow of run 15) with a bare
+environment and an empty HOME it passed in 911 s (15.2 minutes), at low
+priority beside run 15; it was not timed alone on this machine (release 1.0's
+CI: 30.5 minutes alone on a slower one). Its time goes to the flow through
+detailed placement, 845 s (synthesis, the floorplan stages and global
+placement, which the stages after it do not touch), then 65 s of early
+sign-off and placed checks; beside the flow, `make test` took 226 s and the
+reset and turnaround checks 22 s.
