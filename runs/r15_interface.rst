@@ -116,6 +116,15 @@ beside it at low priority for 15 minutes). Exit 0::
 
     SIGNOFF PASS acacia_mpr: 29 passed; not applicable: lock, antenna, rebuilt, levels, record
 
+The release bars on the same build, ``signoff run signoff/acacia_mpr.toml
+--release --out build/signoff/release``, 15:12 to 15:27::
+
+    SIGNOFF PASS acacia_mpr: 30 passed; not applicable: lock, antenna, rebuilt, levels
+
+with the record 18 of 18 against run 15's ``runs/signoff.csv``. ``make
+views`` ran inside the run, and ``scripts/check_views.py`` passed on the
+whole set (own check ``check-views``).
+
 Own checks: all 11 pass, ``check-interface`` among them. Faults 26 of 26,
 ``view_insertion_moved`` among them. The stages up to the detailed route
 repeat run 14's exactly (``3_3_spares.odb``, ``4_cts.odb`` and

@@ -24,7 +24,15 @@ folder, in one invocation on 8 threads, 104.6 minutes on this machine:
     SIGNOFF PASS acacia_mpr: 29 passed; not applicable: lock, antenna, rebuilt, levels, record
 
 with all 11 own checks passing, `check-interface` among them, and 26 of 26
-faults caught. The release bars on the same build: RELEASE_LINE
+faults caught. The release bars on the same build
+(`signoff run signoff/acacia_mpr.toml --release --out build/signoff/release`,
+15:12 to 15:27):
+
+    SIGNOFF PASS acacia_mpr: 30 passed; not applicable: lock, antenna, rebuilt, levels
+
+with the record within tolerance of run 15's `runs/signoff.csv` (18 of 18).
+`make views` ran inside the run and `scripts/check_views.py` passed on the
+whole hand-off set (own check `check-views`).
 
 Release 1.1 recovers area and power in the physical implementation of
 release 1.0. The RTL, the testbench and the test cases are release 1.0's and
