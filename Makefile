@@ -18,9 +18,11 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
        NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_CELLS)" VERILOG_FILES="$(abspath $(RTL_FILES))"
 
-# The synthesized files are the design's own RTL, without the SRAM models for simulation.
+# The synthesized files are the design's own RTL, without the SRAM models for simulation. Release 1.2's build reads
+# its patched copy through eco/design_pause.json.
+DESIGN_JSON ?= design.json
 ifeq ($(origin RTL_FILES),undefined)
-RTL_FILES := $(shell python3 -c 'import json, glob, os; files = json.load(open("design.json"))["files"] if os.path.exists("design.json") else sorted(glob.glob("rtl/*.sv")); print(" ".join(f for f in files if f.startswith("rtl/")))')
+RTL_FILES := $(shell python3 -c 'import json, glob, os; files = json.load(open("$(DESIGN_JSON)"))["files"] if os.path.exists("$(DESIGN_JSON)") else sorted(glob.glob("rtl/*.sv")); print(" ".join(f for f in files if f.startswith(("rtl/", "build/pause/rtl/"))))')
 endif
 
 # Each stage depends on a stamp of its inputs, which changes only when their content does.
@@ -142,7 +144,7 @@ place-timing: $(FLOW_BUILD)/3_place.odb flow/timing.tcl constraints/func.sdc
 .PHONY: test test-model test-peak test-bench vectors
 TEST_PYTHON ?= python3
 
-test: test-model test-peak test-bench
+test: test-model test-peak test-bench test-pause
 
 test-model:
 	$(TEST_PYTHON) -B -m pytest -q -p no:cacheprovider model/tests
@@ -227,14 +229,21 @@ OWN_CHECKS := xcheck turnaround check-utilization check-routed check-scan scan-s
 FINAL_DB   := $(FLOW_BUILD)/6_final.odb
 .PHONY: own-checks signoff $(OWN_CHECKS)
 
+RTL_SOURCE ?= rtl
+UTIL_DB    ?= $(FLOW_BUILD)/2_6_scan.odb
+SPARES_USED ?=
+CHECK_ENV  += SPARES_USED=$(SPARES_USED)
+
 xcheck:
-	bash scripts/reset_xcheck.sh
+	bash scripts/reset_xcheck.sh $(RTL_SOURCE)
+
+TURNAROUND_BUILD ?= build/turnaround
 
 turnaround:
-	bash scripts/turnaround.sh
+	TURNAROUND_RTL=$(RTL_SOURCE) TURNAROUND_BUILD=$(TURNAROUND_BUILD) bash scripts/turnaround.sh
 
-check-utilization: $(FLOW_BUILD)/2_6_scan.odb
-	$(CHECK_ENV) FLOORPLAN_DB=$(FLOW_BUILD)/2_6_scan.odb UTIL_LIMIT=54 FLOORPLAN_CHECKS='outline utilization' \
+check-utilization: $(UTIL_DB)
+	$(CHECK_ENV) FLOORPLAN_DB=$(UTIL_DB) UTIL_LIMIT=54 FLOORPLAN_CHECKS='outline utilization' \
 	  $(OPENROAD) -exit -no_init -threads 2 scripts/check_floorplan.tcl
 
 check-routed: $(FINAL_DB)
@@ -283,9 +292,57 @@ own-checks:
 # A run of a new build gives RECORD=--record, which writes its figures to runs/signoff.csv instead of comparing them.
 RECORD ?=
 
+# Release 1.1 first, then release 1.2's change on its final database; each is signed off with its own configuration.
 signoff: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/6_final.spef
-	@own=0; $(MAKE) --no-print-directory own-checks || own=1; \
-	  signoff run signoff/acacia_mpr.toml $(RECORD) || exit 1; exit $$own
+	@failed=0; $(MAKE) --no-print-directory own-checks || failed=1; \
+	  signoff run signoff/acacia_mpr.toml $(RECORD) || failed=1; \
+	  $(MAKE) --no-print-directory pause || exit 1; \
+	  $(PAUSE_MAKE) own-checks || failed=1; \
+	  signoff run signoff/acacia_mpr_pause.toml $(RECORD) || failed=1; \
+	  exit $$failed
+
+# RELEASE 1.2
+# PAUSE, a change of function in the metal layers on release 1.1's final database. The RTL and bench patches of eco/
+# are applied to a copy in build/pause, whose synthesis is the reference for equivalence; eco/pause.tcl makes the
+# change on spare cells and writes the database, DEF, netlist and SPEF, and the GDS is streamed as release 1.1's is.
+# Every target of the change runs in a make of its own with FLOW_BUILD=build/pause.
+BASE_BUILD  ?= build/flow
+PAUSE_BUILD := build/pause
+PAUSE_MAKE  := $(MAKE) --no-print-directory FLOW_BUILD=$(PAUSE_BUILD) BASE_BUILD=$(BASE_BUILD) \
+               DESIGN_JSON=eco/design_pause.json RTL_SOURCE=$(PAUSE_BUILD)/rtl UTIL_DB=$(BASE_BUILD)/2_6_scan.odb \
+               SPARES_USED=$(PAUSE_BUILD)/spares_used.txt TURNAROUND_BUILD=$(PAUSE_BUILD)/turnaround
+.PHONY: pause pause-src test-pause pause-xcheck pause-views pause-checks
+
+pause-src:
+	bash eco/apply.sh
+
+pause: $(BASE_BUILD)/6_final.odb $(BASE_BUILD)/6_final.spef pause-src
+	$(PAUSE_MAKE) $(PAUSE_BUILD)/1_2_yosys.v $(PAUSE_BUILD)/platform.tcl
+	$(PAUSE_MAKE) $(PAUSE_BUILD)/6_final.odb $(PAUSE_BUILD)/6_final.gds
+
+# Release 1.2's design and bench checks on the patched copy
+test-pause: pause-src
+	signoff run signoff/acacia_mpr_pause.toml -j $(TEST_CORES) --only design,bench --out build/signoff/pause_function
+
+pause-xcheck: pause-src
+	$(MAKE) --no-print-directory xcheck turnaround RTL_SOURCE=$(PAUSE_BUILD)/rtl TURNAROUND_BUILD=$(PAUSE_BUILD)/turnaround
+
+pause-views: pause
+	$(PAUSE_MAKE) views
+
+pause-checks: pause
+	$(PAUSE_MAKE) own-checks
+
+ifeq ($(FLOW_BUILD),$(PAUSE_BUILD))
+$(FLOW_BUILD)/stamps/pause: $(BASE_BUILD)/6_final.odb $(BASE_BUILD)/6_final.spef eco/pause.tcl flow/scan_timing.tcl
+
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/stamps/pause
+	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_REPORTS)
+	ECO_START=$(BASE_BUILD)/6_final.odb /usr/bin/time -f "pause %e s %M kB" -o $(FLOW_BUILD)/logs/pause.time \
+	  $(OPENROAD) -no_init -exit -threads $(NUM_CORES) eco/pause.tcl > $(FLOW_BUILD)/logs/pause.log 2>&1 \
+	  || { tail -n 30 $(FLOW_BUILD)/logs/pause.log; exit 1; }
+	@cat $(FLOW_BUILD)/logs/pause.time
+endif
 
 # LAYOUT PICTURES
 # The placed block from its DEF, and the routed block from the final GDS, with the SRAM outlines drawn in.

@@ -79,12 +79,109 @@ into its residual register file. Because ``s_axis_tready`` is registered, it
 also falls for one cycle after the 32nd beat of a packet that fills the last
 free slot is offered, and again every second cycle until that beat's ``tlast``
 arrives, so that a new packet never starts without a slot. A packet that has started always finds room for
-its remaining beats. ``s_axis_tready`` does not depend on ``s_axis_tvalid``.
+its remaining beats. In release 1.2, while ``CTRL.PAUSE`` is set, it is also
+low between packets and every second cycle within one (see Pause below).
+``s_axis_tready`` does not depend on ``s_axis_tvalid``.
 
 Shapes are fitted in the order in which they complete. The queue accepts shapes
 whatever the enable bit says. The engine takes the oldest queued shape when
 ``CTRL.ENABLE`` is set and the result buffer has room for four words that no
 other shape has reserved (see below).
+
+Pause (release 1.2)
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 adds ``CTRL.PAUSE``, which stops shape intake at a packet boundary
+without clearing ``CTRL.ENABLE`` and without cutting a packet. Queued shapes are
+still fitted and their results leave as before. With PAUSE never set, the block
+behaves exactly as release 1.1.
+
+Cycles are counted from cycle W, the ``clk`` cycle in which the core executes
+the ``CTRL`` write (``u_apb_regs.exec`` high in the RTL). A beat is accepted in
+cycle k when ``s_axis_tvalid`` and ``s_axis_tready`` are both high in cycle k,
+that is at the edge that ends it. The write changes PAUSE from cycle W+1, so
+``s_axis_tready`` in cycle W still follows the old value. A packet is in
+progress at the start of a cycle when its first beat was accepted in an earlier
+cycle and its last beat was not.
+
+While PAUSE is set, ``s_axis_tready`` is high in a cycle only if a packet is in
+progress at the start of that cycle and ``s_axis_tready`` was low in the cycle
+before, and it is then high unless a residual load holds it low. So no packet
+starts, and a packet in progress takes at most one beat every second cycle
+whatever ``s_axis_tvalid`` does. The rate is halved because the registered
+``s_axis_tready`` learns of a beat only a cycle after taking it, and any beat may
+carry ``tlast``. The packet is queued or dropped by the rules above.
+
+- After a write of PAUSE = 1, these rules apply from cycle W+1. So
+  ``s_axis_tready`` is low in W+1 unless a packet is in progress and
+  ``s_axis_tready`` was low in W. With no packet in progress it then stays low
+  until PAUSE is cleared.
+- After a write of PAUSE = 0, the rules of release 1.1 apply from cycle W+1.
+  ``s_axis_tready`` is high in W+1 unless the queue is full, a residual load or
+  the last-slot rule holds it low.
+
+``STATUS.PAUSED`` is set in every cycle in which PAUSE is set and no packet is
+in progress at the start of the cycle. A ``STATUS`` read returns the value of
+the cycle in which the core executes it. After a write of PAUSE = 1, PAUSED
+is thus set from cycle W+1 if no packet is then in progress, and otherwise from
+the cycle after the one that accepts the packet's last beat. A packet that never
+ends keeps PAUSED clear. No beat is accepted from the cycle in which a read that
+returns PAUSED = 1 executes up to and including cycle W of the write that clears
+PAUSE.
+
+The core executes an access to a core register more than two ``pclk`` periods
+after the edge that samples its setup phase, and more than two ``pclk`` periods
+before ``apb_pready`` rises (in RTL simulation at least 23 ns after, and 26 to
+27 ns before). At the ports this gives three rules:
+
+- Once ``apb_pready`` of a write of PAUSE = 1 has been sampled, no packet's
+  first beat is accepted until the setup phase of the write that clears PAUSE.
+  Until then ``s_axis_tready`` is low at every ``clk`` edge at which no packet
+  is in progress.
+- ``s_axis_tready`` is low at every ``clk`` edge from the completion of a read
+  that returns PAUSED = 1 to the setup phase of the write that clears PAUSE.
+- A beat offered between the setup phase and ``apb_pready`` of a write that
+  changes PAUSE meets the old or the new rule, depending on where cycle W falls.
+
+Every ``CTRL`` write writes both ENABLE and PAUSE, so a write meant to change one
+bit must carry the current value of the other. Where PAUSE meets other requests:
+
+================================================= ==============================================================
+Case                                              Outcome
+================================================= ==============================================================
+PAUSE = 1 in the cycle that accepts a first beat  the beat is taken and, unless it is also the last, the packet
+                                                  completes at half rate: ``s_axis_tready`` low in W+1, high in
+                                                  W+2 and every second cycle after up to the last beat
+PAUSE = 1 in the cycle that accepts a last beat   the packet is queued or dropped as in release 1.1,
+                                                  ``s_axis_tready`` low from W+1, PAUSED set from W+1
+PAUSE = 1 with the queue full                     ``s_axis_tready`` stays low when slots free, PAUSED set; after
+                                                  PAUSE = 0 it stays low until a slot is free
+PAUSE = 1 during a short packet                   beats at half rate up to its ``tlast``, then the packet is
+                                                  dropped whole and counted once in ``DROPS``
+PAUSE = 1 during an over-long packet, or one on   beats at half rate up to its ``tlast``, then dropped; PAUSED
+channel 96 or above                               stays clear until that ``tlast`` is accepted
+PAUSE written during a residual load              the load wins, ``s_axis_tready`` low for the load. After it,
+                                                  PAUSE = 1 gives low with no packet in progress, or high in the
+                                                  first cycle and every second cycle after for a packet in
+                                                  progress; PAUSE = 0 gives the rules of release 1.1
+ENABLE and PAUSE changed in one write             both take effect from W+1, each as if written alone
+PAUSE set and cleared in consecutive writes       PAUSE is in force from W+1 of the first write to W of the
+                                                  second (92 cycles for writes in a row in RTL simulation). No
+                                                  packet starts in that time, a packet in progress continues at
+                                                  half rate, and the rules of release 1.1 apply from W+1 of the
+                                                  second write. No beat is lost or repeated.
+core reset while paused                           PAUSE and ENABLE cleared, partial packet discarded.
+                                                  ``s_axis_tready`` is high from the third ``clk`` edge after
+                                                  ``rst_n`` rises (the fourth if the synchronizer takes three).
+access in the first ``pclk`` cycle after          a core register access completes with PSLVERR and has no
+``rst_n`` rises                                   effect, because the core is not yet seen running; once it is,
+                                                  ``CTRL`` reads 0 and PAUSED is clear
+APB reset while paused                            PAUSE and ENABLE kept, ``s_axis_tready`` stays low and PAUSED
+                                                  set. A ``CTRL`` write that the reset abandons may still have
+                                                  been executed.
+access in the first ``pclk`` cycle after          completes normally: ``CTRL`` and ``STATUS`` read as before the
+``presetn`` rises                                 reset, and a write of PAUSE = 0 takes effect from W+1
+================================================= ==============================================================
 
 Result output
 -------------
@@ -129,8 +226,8 @@ Register map
 =========== ================ ====== ===============================================
 Address     Name             Access Contents
 =========== ================ ====== ===============================================
-0x0000      ``CTRL``         RW     [0] ENABLE
-0x0004      ``STATUS``       RO     [0] IDLE, [1] ENABLE, [8:4] queued shapes (0 to 16)
+0x0000      ``CTRL``         RW     [0] ENABLE, [1] PAUSE (release 1.2)
+0x0004      ``STATUS``       RO     [0] IDLE, [1] ENABLE, [2] PAUSED (release 1.2), [8:4] queued shapes (0 to 16)
 0x0008      ``DROPS``        RO     [15:0] dropped packets, saturating at 0xFFFF
 0x0010      ``STAGE0``       RW     template staging bits [31:0]
 0x0014      ``STAGE1``       RW     template staging bits [63:32]
@@ -140,7 +237,9 @@ Address     Name             Access Contents
 0x1000+4c   ``CHAN[c]``      RW     [15:0] stop threshold, [19:16] signal type, channel c (0 to 95)
 =========== ================ ====== ===============================================
 
-Bits that the table does not list read as zero and are ignored on writes. A
+Bits that the table does not list read as zero and are ignored on writes. Bit 1
+of ``CTRL`` was such a bit in release 1.1, so in release 1.2 a write of all ones
+to ``CTRL`` also pauses the shape input. A
 shape counts in ``STATUS`` as queued from its last beat until the engine starts
 loading it.
 ``STAGE0`` to ``STAGE3`` are ``pclk`` registers. All other registers are in the
@@ -214,12 +313,13 @@ Event                      Effect
 ========================== ============================================================
 ``rst_n`` (core) alone     ``s_axis_tready`` and ``m_axis_tvalid`` low; every queued
                            shape, partial packet, fit in progress and result is
-                           discarded; ``CTRL.ENABLE`` and ``DROPS`` cleared. The channel
+                           discarded; ``CTRL.ENABLE``, ``CTRL.PAUSE`` (release 1.2)
+                           and ``DROPS`` cleared. The channel
                            table and the template store keep their contents.
                            APB accesses to core registers complete with PSLVERR.
 ``presetn`` (APB) alone    the staging register is cleared and any access in flight is
-                           abandoned. The core keeps running, and its enable, channel
-                           table and template store are unchanged.
+                           abandoned. The core keeps running, and its enable, pause
+                           (release 1.2), channel table and template store are unchanged.
 ========================== ============================================================
 
 The core raises its running flag 64 ``clk`` cycles after ``rst_n`` ends, so

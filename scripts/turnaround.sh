@@ -16,12 +16,16 @@ fail() {
 
 # BUILD
 command -v verilator > /dev/null || fail "verilator not found"
-rtl=$(python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"] if f.startswith("rtl/")))') \
+# TURNAROUND_RTL names a folder read like rtl/ (release 1.2's patched copy, for one)
+source=${TURNAROUND_RTL:-rtl}
+source=${source%/}
+[ -d "$source" ] || fail "no RTL folder $source"
+rtl=$(python3 -c 'import json, sys; print(" ".join(sys.argv[1] + f[3:] for f in json.load(open("design.json"))["files"] if f.startswith("rtl/")))' "$source") \
     || fail "no RTL list in design.json"
 mkdir -p "$build"
 timeout 1800 verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
     --top-module turnaround_tb --Mdir "$build/obj" -o turnaround \
-    rtl/macros/*.sv tests/turnaround/clock_gate_model.sv $rtl tests/turnaround/turnaround_tb.sv \
+    "$source"/macros/*.sv tests/turnaround/clock_gate_model.sv $rtl tests/turnaround/turnaround_tb.sv \
     > "$build/build.log" 2>&1 || { tail -n 20 "$build/build.log"; fail "harness build failed, see $build/build.log"; }
 
 # RUNS

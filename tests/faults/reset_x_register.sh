@@ -6,13 +6,16 @@ cd "$(dirname "$0")/../.."
 # With no argument the faulty RTL goes to the build folder and the reset check runs on it.
 # With a folder argument it is only written there. Given rtl itself, the fault is planted in
 # place, which is meant for a throw-away copy of the project.
+# RESET_FAULT_SOURCE names the folder that a build folder is copied from (rtl), and a target equal to it is also
+# planted in place.
 target=${1:-build/xcheck/reset_x_register/rtl}
+origin=${RESET_FAULT_SOURCE:-rtl}
 case "$(realpath -m "$target")" in
-    "$(realpath rtl)") ;;
+    "$(realpath rtl)"|"$(realpath -m "$origin")") ;;
     "$(realpath -m build)"/*)
         rm -rf "$target"
         mkdir -p "$(dirname "$target")"
-        cp -r rtl "$target"
+        cp -r "$origin" "$target"
         ;;
     *) echo "refusing to write $target, which is neither rtl nor under build/"; exit 1 ;;
 esac

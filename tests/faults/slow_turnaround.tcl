@@ -1,5 +1,8 @@
 # Deliberate test bug: the sequencer waits seven cycles longer before the next scan, so a turnaround takes 29 cycles.
 set path rtl/mpr_sequencer.sv
+if {[info exists ::env(TURNAROUND_RTL)] && $::env(TURNAROUND_RTL) ne ""} {
+    set path $::env(TURNAROUND_RTL)/mpr_sequencer.sv
+}
 set channel [open $path]
 set text [read $channel]
 close $channel
