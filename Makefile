@@ -227,12 +227,12 @@ view-arcs: views
 OWN_CHECKS := xcheck turnaround check-utilization check-routed check-scan scan-shift slvt-share stage-spread check-views clock-report \
               check-interface
 FINAL_DB   := $(FLOW_BUILD)/6_final.odb
-.PHONY: own-checks signoff $(OWN_CHECKS)
+.PHONY: own-checks signoff check-masks $(OWN_CHECKS)
 
 RTL_SOURCE ?= rtl
 UTIL_DB    ?= $(FLOW_BUILD)/2_6_scan.odb
 SPARES_USED ?=
-CHECK_ENV  += SPARES_USED=$(SPARES_USED)
+SYNTH_NETLIST ?= $(FLOW_BUILD)/1_2_yosys.v
 
 xcheck:
 	bash scripts/reset_xcheck.sh $(RTL_SOURCE)
@@ -247,13 +247,14 @@ check-utilization: $(UTIL_DB)
 	  $(OPENROAD) -exit -no_init -threads 2 scripts/check_floorplan.tcl
 
 check-routed: $(FINAL_DB)
-	$(CHECK_ENV) FLOORPLAN_DB=$(FINAL_DB) FLOORPLAN_ROUTED=1 $(OPENROAD) -exit -no_init -threads 2 scripts/check_floorplan.tcl
+	$(CHECK_ENV) SPARES_USED=$(SPARES_USED) FLOORPLAN_DB=$(FINAL_DB) FLOORPLAN_ROUTED=1 $(OPENROAD) -exit -no_init -threads 2 scripts/check_floorplan.tcl
 
 check-scan: $(FINAL_DB)
-	$(CHECK_ENV) SCAN_DB=$(FINAL_DB) $(OPENROAD) -exit -no_init -threads 2 scripts/check_scan.tcl
+	$(CHECK_ENV) SPARES_USED=$(SPARES_USED) SCAN_DB=$(FINAL_DB) $(OPENROAD) -exit -no_init -threads 2 scripts/check_scan.tcl
 
-scan-shift: $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/1_2_yosys.v
-	$(CHECK_ENV) SCAN_NETLIST=$(FLOW_BUILD)/6_final.v SCAN_REFERENCE=$(FLOW_BUILD)/1_2_yosys.v bash scripts/scan_shift.sh
+scan-shift: $(FLOW_BUILD)/6_final.v $(SYNTH_NETLIST)
+	$(CHECK_ENV) SPARES_USED=$(SPARES_USED) SCAN_NETLIST=$(FLOW_BUILD)/6_final.v SCAN_REFERENCE=$(SYNTH_NETLIST) \
+	  bash scripts/scan_shift.sh
 
 slvt-share: $(FINAL_DB)
 	$(CHECK_ENV) SLVT_DB=$(FINAL_DB) $(OPENROAD) -exit -no_init -threads 2 scripts/slvt_share.tcl
@@ -278,6 +279,13 @@ clock-report: $(FINAL_DB) $(FLOW_BUILD)/6_final.spef
 # clock-report first; own-checks runs it before this check) and the view arcs.
 check-interface: views
 	VIEWS_DIR=$(VIEWS) INTERFACE_REPORTS=$(FLOW_REPORTS) python3 scripts/check_interface.py
+
+# Release 1.2 only: the mask layers that differ from release 1.1's, by a per-layer XOR of the two final GDS. A base
+# layer that differs fails.
+check-masks: $(FLOW_BUILD)/6_final.gds
+	@mkdir -p $(FLOW_REPORTS)
+	python3 scripts/gds_xor.py $(BASE_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.gds > $(FLOW_REPORTS)/mask_layers.rpt; \
+	  status=$$?; cat $(FLOW_REPORTS)/mask_layers.rpt; exit $$status
 
 # Every own check runs, and the summary names each one that failed.
 own-checks:
@@ -310,14 +318,15 @@ BASE_BUILD  ?= build/flow
 PAUSE_BUILD := build/pause
 PAUSE_MAKE  := $(MAKE) --no-print-directory FLOW_BUILD=$(PAUSE_BUILD) BASE_BUILD=$(BASE_BUILD) \
                DESIGN_JSON=eco/design_pause.json RTL_SOURCE=$(PAUSE_BUILD)/rtl UTIL_DB=$(BASE_BUILD)/2_6_scan.odb \
-               SPARES_USED=$(PAUSE_BUILD)/spares_used.txt TURNAROUND_BUILD=$(PAUSE_BUILD)/turnaround
+               SPARES_USED=$(PAUSE_BUILD)/spares_used.txt TURNAROUND_BUILD=$(PAUSE_BUILD)/turnaround \
+               SYNTH_NETLIST=$(PAUSE_BUILD)/1_3_synth.v OWN_CHECKS="$(OWN_CHECKS) check-masks"
 .PHONY: pause pause-src test-pause pause-xcheck pause-views pause-checks
 
 pause-src:
 	bash eco/apply.sh
 
 pause: $(BASE_BUILD)/6_final.odb $(BASE_BUILD)/6_final.spef pause-src
-	$(PAUSE_MAKE) $(PAUSE_BUILD)/1_2_yosys.v $(PAUSE_BUILD)/platform.tcl
+	$(PAUSE_MAKE) $(PAUSE_BUILD)/1_2_yosys.v $(PAUSE_BUILD)/platform.tcl $(PAUSE_BUILD)/1_3_synth.v
 	$(PAUSE_MAKE) $(PAUSE_BUILD)/6_final.odb $(PAUSE_BUILD)/6_final.gds
 
 # Release 1.2's design and bench checks on the patched copy
@@ -334,6 +343,13 @@ pause-checks: pause
 	$(PAUSE_MAKE) own-checks
 
 ifeq ($(FLOW_BUILD),$(PAUSE_BUILD))
+# The reference for equivalence takes the changed modules (the top, the APB registers and the input queue) from the
+# synthesis of the patched RTL and every other module from release 1.1's, which the layout holds: a new synthesis
+# gives other netlists for unchanged modules too (each lane 2,401 cells against 2,437), whose multiplier registers the
+# equivalence check then left undecided.
+$(FLOW_BUILD)/1_3_synth.v: $(BASE_BUILD)/1_2_yosys.v $(FLOW_BUILD)/1_2_yosys.v eco/merge_synth.py
+	python3 eco/merge_synth.py $(BASE_BUILD)/1_2_yosys.v $(FLOW_BUILD)/1_2_yosys.v $@
+
 $(FLOW_BUILD)/stamps/pause: $(BASE_BUILD)/6_final.odb $(BASE_BUILD)/6_final.spef eco/pause.tcl flow/scan_timing.tcl
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/stamps/pause

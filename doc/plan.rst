@@ -746,3 +746,54 @@ The retimed RTL adds the pair stage's cycle and the capture's: 22 cycles at 8
 lanes in the turnaround harness, and 8,282 cycles a shape (123,510 shapes a
 second) in the bench's workload. The first retimed RTL (8980c84), with the
 pair stage alone, gave 21, 23 and 25 cycles at 8, 12 and 16 lanes.
+
+Release 1.2: PAUSE on spare cells
+---------------------------------
+
+Release 1.2 adds ``CTRL.PAUSE`` and ``STATUS.PAUSED`` (interface notes, Pause)
+as a change in the metal layers alone on release 1.1's final database. The
+RTL change is ``eco/rtl.patch``, which ``make`` applies to a copy in
+``build/pause``. ``eco/pause.tcl`` makes the same change in the netlist with
+spare cells and routes only the nets that it changes. Every cell of release
+1.1 keeps its master, place and orientation.
+
+The RTL adds three terms:
+
+- ``pause`` in ``mpr_apb_regs``, loaded with write data bit 1 by a ``CTRL``
+  write and cleared by the core reset, and ``pause_next``, its next state.
+- ``ready``'s next state in ``mpr_input_queue`` is cleared when ``pause_next``
+  is set and either no packet is open in the next cycle (``in_packet_next``,
+  brought out as ``packet_open``) or ``ready`` is high now.
+- Read data: ``CTRL`` bit 1 is ``pause`` and ``STATUS`` bit 2 is ``pause`` and
+  not ``packet_open``.
+
+In the netlist, release 1.1's nets supply every operand: the complement of the
+``CTRL`` write strobe that the ENABLE register reads, write data bit 1, the
+core reset branch of the APB registers, ``in_packet_next`` (the queue's
+``_0825_``), the tready register's old next state and the read-data registers'
+old next states. The gates stand in five groups:
+
+============ =================================================================
+Group        Use
+============ =================================================================
+``spare_6``  the PAUSE register (SDFHx1), its next-state multiplexer (OAI22,
+             INV), the reset gate (NAND2, NOR2 as an inverter), PAUSE's true
+             value (NAND3 as an inverter) and a BUFx4 that drives PAUSE's next
+             state to the queue
+``spare_19`` a copy of the tready register (SDFHx1), the new next state of both
+             (INV, AOI22, NOR2), a BUFx4 for ``in_packet_next`` and an XOR2
+             with one input tied low as a hold delay
+``spare_0``  ``CTRL`` read data bit 1 (NOR2, AOI22, INV)
+``spare_1``  the ``STATUS`` read strobe (NOR2)
+``spare_13`` ``STATUS`` read data bit 2 (NOR2, AOI22, INV)
+============ =================================================================
+
+The tready register's own output is left alone: a load on it moves the port's
+clock-to-output time, which the SoC reads in the views (3.5 fF there adds
+24 ps at SS). Its copy in ``spare_19`` takes the same next state, and its
+output feeds the new gate. The PAUSE register joins ``clknet_leaf_116_clk_regs``
+with the read-data registers beside it, and the copy joins
+``clknet_leaf_7_clk_regs`` with the queue's slot registers. Neither leaf holds
+a port register, so the port-register latency does not move. Each flop joins
+the scan chain between two flops of its own leaf (integration notes, Release
+1.2).

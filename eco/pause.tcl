@@ -61,6 +61,10 @@ foreach inst [$block getInsts] {
         [$inst getPlacementStatus]]
 }
 
+# The incremental global route starts before the netlist changes, so that it sees the new nets and connections.
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
 # SPARE CELLS IN USE
 # Each group holds INVx2 (1), NAND2x1 (2), NOR2x1 (3), NAND3x1 (4), AOI22x1 (5), OAI22x1 (6), XOR2x1 (7), BUFx4 (8)
 # and an SDFHx1 (9), all inputs on the group's tie net spare_G_low.
@@ -292,8 +296,6 @@ $v1_enclosure setSecondOverhang 0
 
 # INCREMENTAL ROUTE
 # Only the nets whose pins changed lose their wires; every other wire of release 1.1 stays as it is.
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental
 foreach net_name [lsort [dict keys $touched]] {
     set net [find_net $net_name]
     if {[$net getWire] ne "NULL"} {
@@ -317,6 +319,14 @@ if {$markers > 0} {
     error "ECO detailed route left $markers markers, see $reports/pause_drc.rpt"
 }
 check_antennas -report_file $reports/pause_antennas.rpt
+
+# The router counts no marker on a net that it left unrouted
+foreach net_name [lsort [dict keys $touched]] {
+    set net [find_net $net_name]
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+        error "net $net_name has no wire after the route"
+    }
+}
 
 foreach rule [$v1_layer getTechLayerCutEnclosureRules] {
     odb::dbTechLayerCutEnclosureRule_destroy $rule

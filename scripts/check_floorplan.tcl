@@ -11,6 +11,7 @@ set settings_file    [setting FLOW_SETTINGS build/flow/platform.tcl]
 set pdn_script       [setting PDN_SCRIPT flow/pdn.tcl]
 set util_limit       [setting UTIL_LIMIT ""]          ;# percent, empty before the outline is frozen
 set scan_exempt      [setting SCAN_EXEMPT ""]         ;# instance patterns of flops that stay without scan
+set spares_file      [setting SPARES_USED ""]         ;# spare cells that a change of function uses, 'instance master'
 set edge_um          [setting EDGE_DISTANCE 10.0]     ;# macro to the edge it sits on
 set corner_um        [setting CORNER_DISTANCE 30.0]   ;# queue SRAMs and s_axis control pins to the inner corner
 set halo_um          2.0
@@ -797,7 +798,30 @@ proc find_port {name} {
 }
 
 proc check_scan {} {
-    global block scan_exempt chain_count
+    global block scan_exempt chain_count spares_file db_file
+
+    # Spare cells in use
+    set spares_used [dict create]
+    if {$spares_file ne ""} {
+        set channel [open $spares_file]
+        set number 0
+        foreach line [split [read $channel] \n] {
+            incr number
+            if {[regexp {^\s*(#|$)} $line]} continue
+            if {![regexp {^\s*(\S+)\s+(\S+)\s*$} $line -> name master]} {
+                fail "$spares_file line $number is not 'instance master': $line"
+            } elseif {![string match spare_* $name]} {
+                fail "$spares_file line $number: $name is not a spare instance"
+            } elseif {[set inst [$block findInst $name]] eq "NULL"} {
+                fail "$spares_file line $number: $name is not in $db_file"
+            } elseif {[[$inst getMaster] getName] ne $master} {
+                fail "$spares_file line $number: $name is [[$inst getMaster] getName], not $master"
+            } else {
+                dict set spares_used $name 1
+            }
+        }
+        close $channel
+    }
 
     # Scan replacement
     set unused $scan_exempt
@@ -806,8 +830,9 @@ proc check_scan {} {
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {![is_flop $master]} continue
-        # Spare flops stand outside the chains; scripts/check_scan.tcl holds their inputs to tie cells.
-        if {[string match spare_* [$inst getName]]} continue
+        # Spare flops stand outside the chains, and scripts/check_scan.tcl holds their inputs to tie cells. Those
+        # that SPARES_USED names count as scan flops.
+        if {[string match spare_* [$inst getName]] && ![dict exists $spares_used [$inst getName]]} continue
         if {[is_scan_flop $master]} {
             lappend scan_flops $inst
             continue
@@ -1161,7 +1186,7 @@ proc check_routing {} {
 
 # RUN
 puts "check_floorplan: $db_file"
-foreach file [list $db_file $settings_file] {
+foreach file [concat [list $db_file $settings_file] $spares_file] {
     if {![file readable $file]} {
         puts "FAIL: $file not found"
         puts "CHECK FLOORPLAN FAIL"

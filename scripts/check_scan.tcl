@@ -8,6 +8,7 @@ proc setting {name default} {
 
 set db_file       [setting SCAN_DB build/flow/6_final.odb]
 set settings_file [setting FLOW_SETTINGS build/flow/platform.tcl]
+set spares_file   [setting SPARES_USED ""]       ;# spare cells that a change of function uses, 'instance master'
 set chain_count   16
 set balance_limit 0.02                            ;# of the longest chain
 set clock_ports   {clk pclk}
@@ -67,7 +68,7 @@ proc source_port {net {through_gates 0}} {
 
 # RUN
 puts "check_scan: $db_file"
-foreach file [list $db_file $settings_file scripts/scan_chains.tcl] {
+foreach file [concat [list $db_file $settings_file scripts/scan_chains.tcl] $spares_file] {
     if {![file readable $file]} {
         puts "FAIL: $file not found"
         puts "SCAN CHECK FAIL"
@@ -79,15 +80,42 @@ source scripts/scan_chains.tcl
 read_db $db_file
 set block [ord::get_db_block]
 
+# SPARE CELLS IN USE
+set spares_used [dict create]
+if {$spares_file ne ""} {
+    set channel [open $spares_file]
+    set number 0
+    foreach line [split [read $channel] \n] {
+        incr number
+        if {[regexp {^\s*(#|$)} $line]} continue
+        if {![regexp {^\s*(\S+)\s+(\S+)\s*$} $line -> name master]} {
+            fail "$spares_file line $number is not 'instance master': $line"
+        } elseif {![string match spare_* $name]} {
+            fail "$spares_file line $number: $name is not a spare instance"
+        } elseif {[set inst [$block findInst $name]] eq "NULL"} {
+            fail "$spares_file line $number: $name is not in $db_file"
+        } elseif {[[$inst getMaster] getName] ne $master} {
+            fail "$spares_file line $number: $name is [[$inst getMaster] getName], not $master"
+        } else {
+            dict set spares_used $name 1
+        }
+    }
+    close $channel
+}
+
 # SCAN FLOPS AND CLOCK GATES
-# Spare flops (spare_*) stand outside the chains, every input held by a tie cell.
+# Spare flops (spare_*) stand outside the chains, every input held by a tie cell. Those that SPARES_USED names are
+# checked as scan flops.
 set scan_flops {}
 set spare_flops 0
+set used_flops 0
 set domain [dict create]
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     set kind [scan_element_kind [$inst getMaster]]
-    if {$kind eq "flop" && [string match spare_* [$inst getName]]} {
+    if {$kind eq "flop" && [dict exists $spares_used [$inst getName]]} {
+        incr used_flops
+    } elseif {$kind eq "flop" && [string match spare_* [$inst getName]]} {
         foreach pin {CLK D SI SE} {
             set source [source_port [[$inst findITerm $pin] getNet]]
             if {![string match "* (TIELO*)" $source]} {
@@ -116,6 +144,9 @@ if {[llength $scan_flops] == 0} {
     fail "no scan flops in $db_file"
 }
 puts "spare flops outside the chains, inputs tied: $spare_flops"
+if {$spares_file ne ""} {
+    puts "spare flops in use from $spares_file, checked as scan flops: $used_flops"
+}
 
 set first_stage [dict create]
 foreach pattern $first_stages {
@@ -153,6 +184,10 @@ foreach chain $chains {
         set inst [$block findInst $name]
         switch $kind {
             flop {
+                if {![dict exists $domain [$inst getId]]} {
+                    fail "chain $index passes through spare flop [plain $name], which SPARES_USED does not name"
+                    continue
+                }
                 incr flops
                 incr inversions
                 dict incr on_chain [$inst getId]
@@ -205,7 +240,9 @@ foreach chain $chains {
     set first [lsearch -inline -index 2 [dict get $chain elements] flop]
     set clocks [lsort -unique [lmap element [dict get $chain elements] {
         if {[lindex $element 2] ne "flop"} continue
-        dict get $domain [[$block findInst [lindex $element 0]] getId]
+        set id [[$block findInst [lindex $element 0]] getId]
+        if {![dict exists $domain $id]} continue
+        dict get $domain $id
     }]]
     lappend lengths $flops
     lappend table [list $index $flops $lockups $repeaters $inversions [join $clocks ,] \

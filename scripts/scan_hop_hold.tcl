@@ -3,7 +3,8 @@
 # (the slack less their delays along the path; the loads that removing them would change are not modelled). Counts
 # the hops under the final stage's 5 ps margin with and without their hold cells.
 # Settings: HOP_DB (build/flow/6_final.odb), HOP_SPEF (build/flow/6_final.spef), HOP_MODE (func or shift),
-# HOP_CORNER (slow, typical or fast), FLOW_SETTINGS (build/flow/platform.tcl).
+# HOP_CORNER (slow, typical or fast), FLOW_SETTINGS (build/flow/platform.tcl), SPARES_USED (list of the spare cells in
+# use, 'instance master' a line, whose flops count as scan flops).
 proc setting {name default} {
     expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}
 }
@@ -11,9 +12,11 @@ set db_file   [setting HOP_DB build/flow/6_final.odb]
 set spef_file [setting HOP_SPEF build/flow/6_final.spef]
 set mode      [setting HOP_MODE func]
 set corner    [setting HOP_CORNER fast]
+set spares    [setting SPARES_USED ""]
 set margin    5.0
 set hold_pattern {^hold([0-9]+|_eco_?[0-9]*|_(cts|groute|eco)_[0-9]+|_final_?[0-9]*)$}
-foreach path [list $db_file $spef_file [setting FLOW_SETTINGS build/flow/platform.tcl] constraints/$mode.sdc] {
+foreach path [concat [list $db_file $spef_file [setting FLOW_SETTINGS build/flow/platform.tcl] constraints/$mode.sdc] \
+        $spares] {
     if {![file readable $path]} {
         error "cannot read $path"
     }
@@ -35,6 +38,23 @@ read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 read_spef $spef_file
 
+set spares_used [dict create]
+if {$spares ne ""} {
+    set channel [open $spares]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^\s*(#|$)} $line]} continue
+        if {![regexp {^\s*(spare_\S+)\s+(\S+)\s*$} $line -> name master]} {
+            error "$spares: '$line' is not a spare instance and its master"
+        }
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} {
+            error "$spares: no instance $name of $master in $db_file"
+        }
+        dict set spares_used $name 1
+    }
+    close $channel
+}
+
 set hops 0
 set under 0
 set under_without 0
@@ -43,7 +63,7 @@ set with_cells 0
 set worst ""
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match spare_* [$inst getName]]} {
+    if {[string match spare_* [$inst getName]] && ![dict exists $spares_used [$inst getName]]} {
         continue
     }
     if {[string match SDF* $master]} {

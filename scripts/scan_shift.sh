@@ -5,6 +5,7 @@ netlist=${SCAN_NETLIST:-build/flow/6_final.v}
 reference=${SCAN_REFERENCE:-build/flow/1_2_yosys.v}
 settings=${FLOW_SETTINGS:-build/flow/platform.tcl}
 work=${SCAN_WORK:-build/scan_shift}
+spares=${SPARES_USED:-}                 # spare cells that a change of function uses, 'instance master' a line
 limit=${SCAN_TIME_LIMIT:-1200}          # seconds for each tool run
 
 fail() {
@@ -33,6 +34,7 @@ for file in "$netlist" "$reference" "$settings" tests/scan/scan_tb.v tests/scan/
             tests/scan/chain_table.tcl tests/scan/scan_vectors.py scripts/scan_chains.tcl; do
     [[ -r $file ]] || fail "$file not found"
 done
+[[ -z $spares || -r $spares ]] || fail "$spares not found"
 macros=(rtl/macros/*.sv)
 [[ -r ${macros[0]} ]] || fail "no SRAM models in rtl/macros"
 [[ -n ${FLOW_HOME:-} ]] || fail "FLOW_HOME is not set"
@@ -71,6 +73,35 @@ export SCAN_NETLIST=$netlist SCAN_TABLE=$work/chains.txt FLOW_SETTINGS=$settings
 step chains openroad -no_init -exit -threads 2 tests/scan/chain_table.tcl
 step vectors python3 -B tests/scan/scan_vectors.py prepare "$work/chains.txt" "$reference" "$work"
 cat "$work/vectors.log"
+
+# SPARE FLOPS
+# The chain table leaves spare flops out of its count, so a spare flop must be on a chain exactly when the list of
+# spare cells in use names it.
+awk '$2 ~ /^spare_/ && $3 ~ /^\(/ { print $2, $1 }' "$netlist" > "$work/spares.txt"
+declare -A used=()
+if [[ -n $spares ]]; then
+    while read -r name master extra; do
+        [[ -z $name || $name == \#* ]] && continue
+        [[ -n $master && -z $extra ]] || fail "$spares: '$name $master $extra' is not 'instance master'"
+        [[ $name == spare_* ]] || fail "$spares: $name is not a spare instance"
+        design=$(awk -v name="$name" '$1 == name { print $2 }' "$work/spares.txt")
+        [[ -n $design ]] || fail "$spares: $name is not in $netlist"
+        [[ $design == "$master" ]] || fail "$spares: $name is $design, not $master"
+        used[$name]=1
+    done < "$spares"
+fi
+chained=0
+while read -r name master; do
+    [[ $master == SDF* ]] || continue
+    chain=$(awk -v name="$name" '$2 == "flop" && $3 == name { print $1 }' "$work/chains.txt")
+    if [[ -n ${used[$name]:-} && -z $chain ]]; then
+        fail "spare flop $name is in use but on no chain"
+    elif [[ -z ${used[$name]:-} && -n $chain ]]; then
+        fail "spare flop $name is on chain $chain, but SPARES_USED does not name it"
+    fi
+    [[ -z $chain ]] || chained=$((chained + 1))
+done < "$work/spares.txt"
+[[ -z $spares ]] || echo "spare flops in use from $spares, on the chains: $chained"
 
 # SIMULATION
 # The scan netlist runs in Verilator, which builds in a few minutes and then shifts in seconds. It has two states

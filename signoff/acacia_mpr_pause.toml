@@ -2,7 +2,7 @@ include = "signoff/acacia_mpr.limits.toml"
 design = "eco/design_pause.json"
 
 [files]
-synth = "build/pause/1_2_yosys.v"
+synth = "build/pause/1_3_synth.v"
 odb = "build/pause/6_final.odb"
 gds = "build/pause/6_final.gds"
 
@@ -189,23 +189,23 @@ needs = ["build/pause/6_final.odb", "build/pause/platform.tcl", "build/pause/spa
 [[fault]]
 name = "scan_si_on_own_output"
 build = "SCAN_NETLIST=build/pause/6_final.v python3 tests/faults/scan_si_on_own_output.py"
-command = "FLOW_SETTINGS=build/pause/platform.tcl SCAN_NETLIST=build/pause/6_final.v SCAN_REFERENCE=build/pause/1_2_yosys.v SPARES_USED=build/pause/spares_used.txt scripts/scan_shift.sh"
+command = "FLOW_SETTINGS=build/pause/platform.tcl SCAN_NETLIST=build/pause/6_final.v SCAN_REFERENCE=build/pause/1_3_synth.v SPARES_USED=build/pause/spares_used.txt scripts/scan_shift.sh"
 says = "breaks after"
-needs = ["build/pause/6_final.v", "build/pause/1_2_yosys.v", "build/pause/platform.tcl"]
+needs = ["build/pause/6_final.v", "build/pause/1_3_synth.v", "build/pause/platform.tcl"]
 
 [[fault]]
 name = "scan_enable_tied_low"
 build = "SCAN_NETLIST=build/pause/6_final.v python3 tests/faults/scan_enable_tied_low.py"
-command = "FLOW_SETTINGS=build/pause/platform.tcl SCAN_NETLIST=build/pause/6_final.v SCAN_REFERENCE=build/pause/1_2_yosys.v SPARES_USED=build/pause/spares_used.txt scripts/scan_shift.sh"
+command = "FLOW_SETTINGS=build/pause/platform.tcl SCAN_NETLIST=build/pause/6_final.v SCAN_REFERENCE=build/pause/1_3_synth.v SPARES_USED=build/pause/spares_used.txt scripts/scan_shift.sh"
 says = "SCAN SHIFT FAIL"
-needs = ["build/pause/6_final.v", "build/pause/1_2_yosys.v", "build/pause/platform.tcl"]
+needs = ["build/pause/6_final.v", "build/pause/1_3_synth.v", "build/pause/platform.tcl"]
 
 [[fault]]
 name = "capture_gates_inverted"
 build = "SCAN_NETLIST=build/pause/6_final.v python3 tests/faults/capture_gates_inverted.py"
-command = "FLOW_SETTINGS=build/pause/platform.tcl SCAN_NETLIST=build/pause/6_final.v SCAN_REFERENCE=build/pause/1_2_yosys.v SPARES_USED=build/pause/spares_used.txt scripts/scan_shift.sh"
+command = "FLOW_SETTINGS=build/pause/platform.tcl SCAN_NETLIST=build/pause/6_final.v SCAN_REFERENCE=build/pause/1_3_synth.v SPARES_USED=build/pause/spares_used.txt scripts/scan_shift.sh"
 says = "SCAN CAPTURE FAIL"
-needs = ["build/pause/6_final.v", "build/pause/1_2_yosys.v", "build/pause/platform.tcl"]
+needs = ["build/pause/6_final.v", "build/pause/1_3_synth.v", "build/pause/platform.tcl"]
 
 [[fault]]
 name = "utilization_above_floorplan_limit"
@@ -325,6 +325,13 @@ build = "cp tests/mutants/read_active_stuck.patch tests/mutants/read_active_redu
 command = "python3 scripts/mutant_equiv.py tests/mutants/read_active_reduction.patch"
 says = "NOT EQUIVALENT"
 needs = []
+
+[[fault]]
+name = "base_layer_shape_added"
+build = "python3 tests/faults/gds_shape_added.py 11/0 build/pause/6_final.gds build/pause/6_final.gds"
+command = "python3 scripts/gds_xor.py build/flow/6_final.gds build/pause/6_final.gds"
+says = "base layers differ"
+needs = ["build/flow/6_final.gds", "build/pause/6_final.gds"]
 
 # PAUSE MUTANTS
 # PAUSE_FAULTS
