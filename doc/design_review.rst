@@ -15,11 +15,14 @@ of the update subtract, a stop at the first path and the turnaround counted
 cycle by cycle (R18, R20 and R21). R19 was found by comparing the power bits
 that the RTL stores with the constants that synthesis finds. The compare
 stage's second change (the winner's data a cycle later) was read again the
-same way (R22 and R23). The work order of the recovery release 1.1, which
+same way (R22 and R23). Release 1.1, the recovery release, which
 rebuilds the clock tree, the scan order and the hold repair inside release
 1.0's outline, was read for what it could break: the port paths, the scan
 chains, the stage spread, the skew and the interface that the SoC reads (R24
-to R28); a trial of the interface's fix found R29. Each fault below is fixed in the
+to R28); a trial of the interface's fix found R29. Release 1.2, PAUSE made on
+spare cells in the metal layers alone, was read against the requirements, the
+specification and the released scripts and sign-off rules (R30 to R34); its
+trials found R35 to R38. Each fault below is fixed in the
 specification and covered by a test or a run, or its reason for no fix is
 given. Bench runs are named by their ``+test`` argument.
 
@@ -357,3 +360,91 @@ given. Bench runs are named by their ``+test`` argument.
        gets a buffer at its centre, routed with the hold stage's own changes
        (``flow/hold.tcl``, Slew on the final wires).
      - Sign-off's ``electrical`` check (run 15 record, Trials and run 15).
+   * - R30
+     - Release 1.2's scan checks: ``scripts/check_scan.tcl`` requires every
+       ``spare_*`` flop's CLK, D, SI and SE on a tie cell, and the chain and
+       hop scripts skip spare flops, so the spare flop that holds PAUSE fails.
+       A rename would count in sign-off's frozen figures as a cell removed
+       and one added.
+     - serious
+     - The spare cells keep their names. The ECO stage writes the spare cells
+       that it uses (``build/pause/spares_used.txt``), the scan checks read
+       that list (``SPARES_USED``) and check those flops as scan flops, and
+       every other spare flop keeps the tie rule.
+     - Own checks ``check-scan``, ``scan-shift`` and ``check-routed`` on the
+       changed block; fault ``spare_flop_clocked`` on an unused spare in both
+       configurations (run 16 record).
+   * - R31
+     - The ``registers`` test writes all ones to ``CTRL`` and expects
+       ``CTRL`` to read 0 and 1 and ``STATUS`` 0x002, which PAUSE changes to
+       0x2, 0x3 and 0x006.
+     - minor
+     - The bench patch changes those checks to release 1.2's map and no
+       other check. The integration notes tell software that wrote ones to
+       ``CTRL`` that it now pauses intake.
+     - Bench run ``registers`` on the patched design; every other release
+       1.1 run unchanged.
+   * - R32
+     - A registered tready lets a new packet start while PAUSE is set: with
+       ``tvalid`` held high, packet A's last beat is taken at edge n while
+       tready for the next cycle came from beat 30, so packet B's first beat
+       is taken at edge n+1. A PAUSE write in the cycle that takes a last beat
+       does the same.
+     - serious
+     - While PAUSE is set a packet in progress takes at most one beat every
+       second cycle, and tready's next state takes PAUSE's next state. No
+       shape input reaches tready's next state (interface notes, Pause).
+     - Bench runs ``pause_intake``, ``pause_meet`` and ``pause_reset`` with
+       the first-beat and PAUSED assertions; ``check-interface`` on the
+       changed block.
+   * - R33
+     - The mutant draw is seeded by each expression's text, so the few new
+       expressions may draw no mutant, and the mutant score passes with
+       nothing tested there.
+     - serious
+     - Each one-bit mutant of the changed expressions is a ``[[fault]]``
+       patch that the bench must fail, in ``signoff/acacia_mpr_pause.toml``.
+     - Sign-off's ``faults`` check in release 1.2's configuration.
+   * - R34
+     - A target missed after three tries leaves a pending row, so the run
+       ends SIGNOFF OPEN and ``--release`` cannot pass.
+     - minor
+     - The README then says that release 1.2 is not signed off and why, and
+       the views and notes come from the best routed database.
+     - Run 16 record.
+   * - R35
+     - A load on the tready register's own output moves the port's
+       clock-to-output time, which has 3.4 ps to spare at SS against release
+       1.0's views (3.5 fF there adds 24 ps at SS).
+     - serious
+     - The change reads a copy of the tready register in a spare flop with
+       the same next state, and leaves the register's output net alone.
+     - ``check-interface`` on the changed block (tready clock to output
+       459.1 to 468.6 ps at SS, as release 1.1).
+   * - R36
+     - With the incremental global route started after the netlist change,
+       the detailed route left the 20 new nets without wires and reported no
+       marker. Sign-off's ``routing`` and ``lvs`` found 20 open nets.
+     - serious
+     - The incremental global route starts before the change, and the ECO
+       stage fails on a changed net without a wire.
+     - Sign-off's ``routing`` and ``lvs`` on the changed block (run 16
+       record).
+   * - R37
+     - A whole new synthesis of the patched RTL also changes modules whose
+       RTL is unchanged (each lane 2,401 cells against 2,437), and the
+       equivalence check then left 180 multiplier registers undecided.
+     - serious
+     - The reference for equivalence takes the three changed modules from the
+       synthesis of the patched RTL and the others from release 1.1's, which
+       the layout holds (``eco/merge_synth.py``).
+     - Sign-off's ``equiv`` and ``rtl`` on the changed block (the second
+       compares with the patched RTL itself).
+   * - R38
+     - Hold on the copy's path into the tready register: the copy's leaf is
+       about 48 ps earlier at FF than the tready register's tap, which left
+       3.0 ps of hold in the flow's view.
+     - minor
+     - The path takes the group's XOR2 (one input tied low) as a delay; the
+       flow's view then gives 18.4 ps.
+     - Sign-off's ``slack``, hold in both modes at SS, TT and FF.

@@ -418,6 +418,84 @@ the top, from run 15's final database and views:
 The figures elsewhere in these notes are release 1.0's; a top moving to
 release 1.1 takes the latency and arcs above from release 1.1's views.
 
+Release 1.2
+-----------
+
+Release 1.2 adds ``CTRL[1]`` PAUSE and ``STATUS[2]`` PAUSED (interface notes,
+Pause) to release 1.1 in the metal layers alone. Every cell of release 1.1,
+fill, tie and spare cells included, keeps its master, place and orientation,
+and the pins, their order and the outline are unchanged (sign-off's
+``frozen`` check with ``base_layers``, ``pins``, ``pin_order`` and
+``outline`` against release 1.1's final database). The figures below are
+from the ECO on run 15's final database (``runs/r16_pause.rst``).
+
+Software that wrote ones to ``CTRL`` must note that bit 1 was reserved in
+release 1.1 and now pauses intake. A write of 0xFFFFFFFF sets ENABLE and
+PAUSE, so shape intake stops at the next packet boundary and ``STATUS``
+reads 0x006 while no shape is queued. Software that wants release 1.1's
+behaviour writes 0x1 to start and 0x0 to stop.
+
+Masks that change, from a per-layer XOR of the two final GDS
+(``make check-masks``, ``scripts/gds_xor.py``): M1 to M7 and V1 to V6. No
+layer below M1 (wells, fins, gate, diffusion, implants, threshold marks,
+local interconnect, V0) and none of M8, V7, V8 or M9 differs.
+
+Spare cells in use, by group and pin:
+
+============ ========= ====== =============================================================
+Group        Cell      Master Pins
+============ ========= ====== =============================================================
+``spare_6``  _9        SDFHx1 PAUSE: CLK clknet_leaf_116_clk_regs, D next state, QN PAUSE
+                              low, SI from ``core_rdata[4]``, SE net4812
+``spare_6``  _1        INVx2  CTRL write strobe from its complement
+``spare_6``  _6        OAI22  next-state multiplexer (write data bit 1 or PAUSE)
+``spare_6``  _2, _3    NAND2, core reset gate and its inverter (NOR2 with both inputs
+                       NOR2   joined)
+``spare_6``  _4        NAND3  PAUSE high (all inputs joined)
+``spare_6``  _8        BUFx4  drives PAUSE's next state to ``spare_19``
+``spare_19`` _9        SDFHx1 copy of the tready register: CLK clknet_leaf_7_clk_regs, SI from
+                              ``u_template_store/rotate_q[0]``, SE net4920
+``spare_19`` _1, _5,   INVx2, tready's new next state, to the tready register and the
+             _3        AOI22, copy
+                       NOR2
+``spare_19`` _7        XOR2   hold delay on the copy's output (B stays on the tie net)
+``spare_19`` _8        BUFx4  drives ``in_packet_next`` to ``spare_13``
+``spare_0``  _3, _5,   NOR2,  ``CTRL`` read data bit 1
+             _1        AOI22,
+                       INVx2
+``spare_1``  _3        NOR2   ``STATUS`` read strobe
+``spare_13`` _3, _5,   NOR2,  ``STATUS`` read data bit 2 (PAUSED)
+             _1        AOI22,
+                       INVx2
+============ ========= ====== =============================================================
+
+Still free: every cell of the other 30 groups (spare_2 to spare_5, spare_7 to
+spare_12, spare_14 to spare_18, spare_20 to spare_34), and in the used groups
+``spare_6``: AOI22, XOR2; ``spare_0`` and ``spare_13``: NAND2, NAND3, OAI22,
+XOR2, BUFx4, SDFHx1; ``spare_1``: all but NOR2; ``spare_19``: NAND2,
+NAND3, OAI22. The ECO writes the cells that it uses to
+``build/pause/spares_used.txt``; a later change reads it so that the scan
+checks treat those flops as scan flops.
+
+Scan: the PAUSE register (``spare_6_9``) is the 46th flop of chain 4, between
+``u_apb_regs/core_rdata[4]`` and ``core_rdata[8]``, and the copy of the tready
+register (``spare_19_9``) the 473rd of chain 10, between
+``u_template_store/rotate_q[0]`` and ``rotate_q[2]``. Chain 4 now holds 566
+flops and chain 10 567, within 565 to 570. Each flop's clock joins the
+``clk`` leaf of its scan neighbours: PAUSE the leaf of the APB read-data
+registers beside ``spare_6`` (17 sinks before, 18 after), the copy the leaf of
+the queue's slot registers beside ``spare_19`` (30, 31). Neither leaf holds a
+port register, so the port-register latency stays within 0.2 ps of release
+1.1's, and no clock cell is added. Each new flop adds a flop and an inversion
+(QN to the next SI) to its chain, so the test patterns of chains 4 and 10 are
+generated again from release 1.2's netlist.
+
+The interface that the SoC reads is release 1.1's: port-register latency clk
+328.0 / 201.9 ps at SS / FF, pclk 348.0 / 199.6; ``s_axis_tready`` clock to
+output 459.1 to 468.6 ps at SS, 338.0 to 340.3 at TT and 266.6 to 266.7 at
+FF; shape setup -162.0 to -128.7 ps and hold 159.2 to 195.0 ps at SS
+(``check-interface`` against release 1.0, on the changed block's views).
+
 Estimates
 ---------
 

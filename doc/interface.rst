@@ -131,8 +131,8 @@ PAUSE.
 
 The core executes an access to a core register more than two ``pclk`` periods
 after the edge that samples its setup phase, and more than two ``pclk`` periods
-before ``apb_pready`` rises (in RTL simulation at least 23 ns after, and 26 to
-27 ns before). At the ports this gives three rules:
+before ``apb_pready`` rises (in RTL simulation, timed at the edge that ends
+cycle W, 22.9 to 23.9 ns after and 26.1 to 27.1 ns before). At the ports this gives three rules:
 
 - Once ``apb_pready`` of a write of PAUSE = 1 has been sampled, no packet's
   first beat is accepted until the setup phase of the write that clears PAUSE.

@@ -57,14 +57,14 @@
     "plusargs": [
       "+test=workload",
       "+test=backpressure",
-      "+test=malformed",
+      "+test=malformed,pause_intake",
       "+test=stops",
       "+test=stops_random",
       "+test=phases",
       "+test=edges",
-      "+test=template_write",
+      "+test=template_write,pause_meet",
       "+test=core_reset",
-      "+test=apb_reset",
+      "+test=apb_reset,pause_reset",
       "+test=buffer_fill",
       "+test=registers"
     ]

@@ -84,7 +84,7 @@ interface alone.
 Targets
 -------
 
-The work order's targets against release 1.0 (run 13), and the figures that
+Release 1.1's targets against release 1.0 (run 13), and the figures that
 must not move:
 
 ======================================== ========================== ===================== ==============================
@@ -324,7 +324,7 @@ with 0 mismatches.
 ECO route
 ---------
 
-The work order asked for an ECO stage that routes only what changed, so that
+Release 1.1 targets an ECO stage that routes only what changed, so that
 later changes can be made in the metal layers alone. It was tried on the
 candidate build of this flow (the tree stage's hold repair then in two
 passes at 5 ps; otherwise this run's flow, 8 threads):

@@ -334,7 +334,143 @@ says = "base layers differ"
 needs = ["build/flow/6_final.gds", "build/pause/6_final.gds"]
 
 # PAUSE MUTANTS
-# PAUSE_FAULTS
+# Each one-bit mutant of an expression that release 1.2 adds or changes, which the mutant draw seldom reaches.
+[[fault]]
+patch = "tests/faults/pause_pause_next_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/pause_pause_next_select_stuck.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/pause_pause_next_bit0.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/pause_pause_next_data_inverted.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/pause_pause_next_hold_inverted.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/pause_paused_or.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/pause_paused_open_not_dropped.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/pause_paused_open_stuck0.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/pause_paused_pause_stuck1.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/pause_ctrl_read_pause_stuck0.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/pause_ctrl_read_bit2_set.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/pause_status_paused_stuck0.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/pause_status_bit3_set.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/pause_status_paused_is_pause.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/pause_pause_reset_one.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/pause_pause_reset_lost.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/pause_pause_write_bit0.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/pause_pause_write_inverted.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/pause_pause_write_enable_stuck.patch"
+fails = "bench"
+
+# INPUT QUEUE
+[[fault]]
+patch = "tests/faults/pause_packet_open_inverted.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/pause_packet_open_stuck0.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/pause_packet_open_stuck1.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/pause_packet_open_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/pause_ready_packet_and_or.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/pause_ready_half_rate_or.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/pause_ready_half_rate_not_dropped.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/pause_ready_half_rate_pause_stuck0.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/pause_ready_half_rate_pause_stuck1.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/pause_ready_half_rate_ready_stuck1.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/pause_ready_half_rate_ready_inverted.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/pause_ready_idle_pause_not_dropped.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/pause_ready_idle_pause_stuck0.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/pause_ready_idle_pause_stuck1.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/pause_ready_idle_and_or.patch"
+fails = "bench"
 
 [[retimed]]
 registers = ["u_scale_subtract.update_residual_q*"]
