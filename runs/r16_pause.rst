@@ -1,0 +1,139 @@
+Run 16: release 1.2, PAUSE in the metal layers
+==============================================
+
+Release 1.2 adds ``CTRL.PAUSE`` and ``STATUS.PAUSED`` (interface notes, Pause)
+to release 1.1 as a change in the metal layers alone. Release 1.1's RTL,
+bench, test cases, constraints and flow scripts are unchanged, so ``make``
+rebuilds release 1.1's final database. The RTL and bench change is
+``eco/rtl.patch`` and ``eco/bench.patch``, which ``eco/apply.sh`` applies to a
+copy in ``build/pause``. The change itself is ``eco/pause.tcl``, a stage on
+release 1.1's final database that writes its own database, DEF, netlist, SPEF
+and GDS, signed off by ``signoff/acacia_mpr_pause.toml``.
+
+Netlist change
+--------------
+
+The stage rewires 20 spare cells in five groups (plan, Release 1.2) and
+changes 41 nets: 20 new nets, the tie nets of the five groups, the two clock
+leaves and two scan-enable nets that the new flops join, the two scan hops
+that they split, and the nets that the new gates read or replace
+(``build/pause/reports/eco_netlist.rpt``, ``eco_nets.txt``)::
+
+    spare_6_9    SDFHx1_ASAP7_75t_L   40.07   36.45  CLK=clknet_leaf_116_clk_regs QN=eco_pause_n D=eco_pause_next SE=net4812 SI=u_apb_regs/_00031_
+    spare_6_6    OAI22x1_ASAP7_75t_L  38.50   39.15  A1=eco_ctrl_write A2=eco_pause_n B1=u_apb_regs/_06801_ B2=u_apb_regs/_02099_ Y=eco_pause_select
+    spare_19_9   SDFHx1_ASAP7_75t_L   63.61   83.43  CLK=clknet_leaf_7_clk_regs QN=eco_ready_copy_n D=eco_ready_next SE=net4920 SI=u_template_store/_00680_
+    spare_19_5   AOI22x1_ASAP7_75t_L  61.51   83.16  A1=eco_ready_copy_late_n A2=u_input_queue/_0825_ B1=eco_pause_next_n_far B2=eco_pause_next_n_far Y=eco_pause_hold
+    spare_19_3   NOR2x1_ASAP7_75t_L   60.59   83.43  A=eco_ready_base_n B=eco_pause_hold Y=eco_ready_next
+
+The tready register (``u_input_queue/s_axis_tready$_SDFF_PN0_``) takes
+``eco_ready_next`` on its D pin, and its own output net is left alone: an STA
+trial on run 15's database with 3.5 fF more on that net moved the tready
+clock-to-output time from 527.7 to 551.6 ps at SS, far beyond the 3.4 ps that
+the interface has to spare. The new gate reads a copy of the register in
+``spare_19_9`` instead.
+
+Incremental route
+-----------------
+
+Only the 41 changed nets lose their wires; the incremental global route gives
+them new guides and ``detailed_route`` keeps every other wire. No cell moves,
+so no pin's access changes. The router's passes on the changed block (trial
+t3 below)::
+
+    [INFO DRT-0199]   Number of violations = 244.      0th optimization iteration
+    [INFO DRT-0199]   Number of violations = 56.
+    [INFO DRT-0199]   Number of violations = 23.
+    [INFO DRT-0199]   Number of violations = 5.
+    [INFO DRT-0199]   Number of violations = 4.
+    [INFO DRT-0199]   Number of violations = 4.
+    [INFO DRT-0199]   Number of violations = 0.        6th stubborn tiles iteration
+    ECO detailed route: 540 s
+    router markers: 0
+
+No DRT-1231 appeared. The first pass's 244 markers (32 of them
+Lef58Enclosure on M1, the rest shorts, spacing and end-of-line rules on M2 to
+M6) lie where the new wires meet kept ones, and the router clears them by
+rerouting 22 neighbouring nets besides the 41 (``eco/rerouted_nets.py`` on the
+two DEFs): 63 nets differ, against the goal of at most 200, and sign-off's
+``frozen`` figures give 0 cells added, removed, resized or moved and
+``nets_rerouted`` 62. The whole stage took 770 s, its route 540 s against
+1,253 s for the whole-block route of release 1.1's ECO stage (run 15).
+
+Trials
+------
+
+On run 15's final database, 8 threads:
+
+- t1 stopped on ODB-0370: the spare cells carry the do-not-touch mark that
+  keeps repair off them. The stage now lifts it on the cells in use and their
+  nets while it rewires them and sets it again. A second try of t1 was lost
+  to an edit of the script while it ran.
+- t2 routed with 0 markers in 510 s, but sign-off's ``routing`` and ``lvs``
+  found 20 open nets: the 20 new nets had no wire at all. The incremental
+  global route had been started after the netlist change, so it never saw
+  the new nets, and the router counts no marker on a net that it does not
+  route. The stage now starts the incremental global route before the change
+  and fails on a changed net without a wire (design review R36).
+- t2 also gave 3.0 ps of hold at FF on the copy's path into the tready
+  register, whose leaf is 48 ps earlier than the tready register's tap. The
+  group's XOR2, one input on the tie net, delays the path (R38).
+- t3, the stage as committed: 0 markers, every changed net routed, the
+  figures in this record.
+
+A whole new synthesis of the patched RTL changed modules whose RTL is
+unchanged (each lane 2,401 cells against 2,437 in release 1.1's synthesis),
+and sign-off's ``equiv`` on t2 left 180 multiplier registers undecided. The
+reference is now ``build/pause/1_3_synth.v``, release 1.1's synthesis with the
+three changed modules taken from the new one (``eco/merge_synth.py``), and
+``equiv`` passes on t3 in 204 s.
+
+New paths
+---------
+
+Slack of the changed endpoints in the flow's view (``flow.sdc``, SPEF of each
+database, ``eco/pause.tcl``), ps:
+
+================================== ====== ======== ======== ======== ========
+Endpoint                           Corner Setup    Setup    Hold     Hold
+                                          1.1      1.2      1.1      1.2
+================================== ====== ======== ======== ======== ========
+tready register D                  SS     264.3    201.5    59.4     49.6
+tready register D                  FF     555.9    520.3    25.1     18.4
+``core_rdata[1]`` D                SS     191.5    134.0    66.2     46.0
+``core_rdata[1]`` D                FF     504.8    475.0    26.3     11.9
+``core_rdata[2]`` D                SS     152.6    106.5    98.6     67.6
+``core_rdata[2]`` D                FF     459.7    435.6    46.2     30.6
+``core_rdata[8]`` SI               FF     882.5    878.4    27.8     27.2
+``rotate_q[2]`` SI                 FF     898.6    896.4    14.9     18.1
+PAUSE (``spare_6_9``) D            SS     \-       271.0    \-       44.2
+PAUSE (``spare_6_9``) D            FF     \-       556.1    \-       8.8
+copy (``spare_19_9``) D            SS     \-       205.7    \-       95.0
+copy (``spare_19_9``) D            FF     \-       522.9    \-       45.0
+================================== ====== ======== ======== ======== ========
+
+Masks
+-----
+
+``make check-masks`` (``scripts/gds_xor.py`` on the two final GDS, 187 s)::
+
+    differing layers: 19/0 M1 drawing, 20/0 M2 drawing, 21/0 V1 drawing, 25/0 V2 drawing, 30/0 M3 drawing,
+    35/0 V3 drawing, 40/0 M4 drawing, 45/0 V4 drawing, 50/0 M5 drawing, 55/0 V5 drawing, 60/0 M6 drawing,
+    65/0 V6 drawing, 70/0 M7 drawing
+    GDS XOR PASS, no base layer differs
+
+The script fails on a base layer that differs (fault
+``base_layer_shape_added``: one 0.5 x 0.2 um Active shape) and on a file that
+it cannot read.
+
+Run 16
+------
+
+RUN16_PLACEHOLDER
+
+Not run
+-------
+
+- The scan test patterns of chains 4 and 10 were not generated again; the
+  scan shift check simulates every chain from the netlist.
+- The router's 244 first-pass markers were not read one by one; the final
+  route has none, and the routing, DRC (80 windows) and LVS checks pass.

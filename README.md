@@ -15,6 +15,37 @@ top right left to the correlator bank, the two template SRAMs on the west
 edge, the input-queue SRAMs below the inner corner and the result buffer on
 the bottom edge.
 
+## Release 1.2
+
+Release 1.2 adds `CTRL[1]` PAUSE and `STATUS[2]` PAUSED, which stop shape
+intake at a packet boundary (`doc/interface.rst`, Pause), to release 1.1 in
+the metal layers alone. `make` builds release 1.1 unchanged in `build/flow`,
+then applies `eco/rtl.patch` and `eco/bench.patch` to a copy in
+`build/pause`, synthesizes it for the equivalence reference, and runs
+`eco/pause.tcl` on release 1.1's final database: 20 spare cells in five
+groups rewired, 41 nets changed and only those routed again
+(`doc/plan.rst`, Release 1.2; `runs/r16_pause.rst`). `make signoff` signs
+off both builds, release 1.1 with `signoff/acacia_mpr.toml` and release 1.2
+with `signoff/acacia_mpr_pause.toml`, and runs every own check on each.
+
+Release 1.2 is not signed off yet. Its sign-off run, run 16 (one
+`make signoff RECORD=--record` of a clean checkout with an empty build
+folder, 8 threads), had not ended when these notes were written. The figures
+below come from the same stage on run 15's final database, where sign-off of
+`signoff/acacia_mpr_pause.toml` passed every check that was run on it
+(`runs/r16_pause.rst`).
+
+| Figure | Target | Release 1.2 (ECO on run 15's database) |
+|---|---|---|
+| cells added, removed, resized, moved (sign-off's `frozen`) | 0 | 0, 0, 0, 0: met (`base_layers`, `pins`, `pin_order`, `outline`) |
+| `nets_rerouted` | at most 200 (goal) | 62 (41 changed by the ECO, the rest moved by the router): met |
+| mask layers changed | listed | M1 to M7 and V1 to V6; no base layer (`make check-masks`) |
+| ECO stage time | recorded | 770 s, its detailed route 540 s against 1,253 s for release 1.1's whole-block ECO route |
+| `cell_area_um2` | 9,880.6 um2, goal at most 9,925 | 9,880.6 um2: met |
+| `power_mw` | at most 43.2 mW | 41.83 mW, standard cells 15.39 mW: met |
+| spare cells used | listed | `doc/integration.rst`, Release 1.2 |
+| interface | within 10 ps of release 1.0 | unchanged from release 1.1 (`check-interface`) |
+
 ## Release 1.1
 
 Release 1.1 is commit 297633a, built by run 15 (`runs/r15_interface.rst`):
@@ -117,10 +148,11 @@ port registers' latency, the view arcs and the IR drop.
 
 Open:
 
-- the ECO stage still routes the whole block: the incremental route stopped
-  on DRT-1231 and, past it, left 959 markers (`runs/r14_recovery.rst`, ECO
-  route; `signoff/pending`, `eco_incremental_route`), so a metal-only change
-  on the block is not shown;
+- release 1.2's sign-off run (run 16) and its release bars;
+- release 1.1's own ECO stage (`flow/eco.tcl`) still routes the whole block,
+  since its repair moves cells; release 1.2's metal-only stage routes only the
+  nets that it changes (`runs/r16_pause.rst`), so the `eco_incremental_route`
+  row is out of `signoff/pending`;
 - the interface holds with 1.3 to 3.0 ps to spare at SS, and the interface
   taps are chosen for this placement and tree: a change ahead of the ECO
   stage must pass `check-interface` again (`runs/r15_interface.rst`);
@@ -150,6 +182,14 @@ each has been seen to fail on a bad input (the `[[fault]]` entries of
 | the hand-off set: GDS, L abstract, SDC of both modes, Liberty per corner | `scripts/check_views.py` |
 | hold cells by class and inserting step, within release 1.1's target (2,500 cells, 200 um2); clock latency and neighbour skew per corner | `scripts/clock_report.tcl` |
 | the interface against release 1.0: port-register latency at SS and FF, view-arc table, each within 10 ps of run 13's | `scripts/check_interface.py` |
+| release 1.2 only: mask layers that differ from release 1.1's, by a per-layer XOR of the two final GDS; a base layer fails | `scripts/gds_xor.py` (`make check-masks`) |
+
+For release 1.2 the same checks run on `build/pause` (`make pause-checks`),
+with the patched RTL for the reset and turnaround checks and the ECO's list
+of spare cells in use (`build/pause/spares_used.txt`) for the scan checks,
+which check those flops as scan flops and hold every other spare flop to the
+tie rule. Their faults stand in `signoff/acacia_mpr_pause.toml`, with 34
+one-bit mutants of the changed RTL that the bench must fail.
 
 ## Tools
 
@@ -161,11 +201,14 @@ pytest.
 
 ## Use
 
-    make test        # model tests, the peak search against exact powers, sign-off of lock, design, bench, coverage, mutants
+    make test        # model tests, the peak search against exact powers, sign-off of lock, design, bench, coverage, mutants; release 1.2's design and bench
     make gds         # synthesis and every stage of the flow to build/flow/6_final.gds
     make views       # the hand-off set in build/flow/views
     make own-checks  # the project's own checks on the final layout, listed above
-    make signoff     # all of the above from the RTL, then the whole sign-off run (RECORD=--record writes runs/signoff.csv)
+    make signoff     # all of the above from the RTL, then the whole sign-off run, then release 1.2 (RECORD=--record writes runs/signoff.csv)
+    make pause       # release 1.2: the patched copy, its synthesis, the ECO stage and its GDS in build/pause
+    make pause-checks  # the own checks on build/pause
+    make pause-views   # release 1.2's hand-off set in build/pause/views
     make ci-early    # early sign-off of the constraints on the detailed-placed database
     make vectors     # regenerate tests/cases from the reference model
     make picture-routed  # the picture of the final GDS above
@@ -176,7 +219,9 @@ level, clock power at TT on a tree-stage or final database),
 `scripts/scan_hop_hold.tcl` (each scan hop's hold with and without its hold
 cells), `scripts/power_groups.py` (power by group from sign-off's instance
 table), `scripts/spare_list.tcl` (the spare groups' table) and
-`scripts/frozen_start.py` (the `[frozen]` start).
+`scripts/frozen_start.py` (the `[frozen]` start); for release 1.2,
+`eco/rerouted_nets.py` (the nets whose wires differ between two DEFs) and
+`eco/merge_synth.py` (the equivalence reference).
 
 The test command is `make test`. CI runs `.ci/run`: the tests, the reset and
 turnaround checks, the flow through detailed placement, early sign-off and
