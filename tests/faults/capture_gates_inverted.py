@@ -42,7 +42,8 @@ changed = []
 step = max(1, len(data_nets) // 40)
 for net in data_nets[::step] + data_nets:
     match = drivers.get(net)
-    if match is None or len(changed) == 10:
+    # A spare cell in use keeps its master, which the scan checks hold to the ECO's list
+    if match is None or len(changed) == 10 or match.group(2).startswith("spare_"):
         continue
     found = re.fullmatch(r"([A-Z]+[0-9]?)x\w+_(ASAP7_75t_\w+)", match.group(1))
     if found and found.group(1) in complements and match.start() not in [start for start, _, _ in changed]:

@@ -1,5 +1,8 @@
 # Deliberate test bug: a spare flop's clock pin is taken off its tie cell and hung on the clk port's net.
 set db_file build/flow/6_final.odb
+if {[info exists ::env(SCAN_DB)] && $::env(SCAN_DB) ne ""} {
+    set db_file $::env(SCAN_DB)
+}
 
 # Spare flops in use are clocked by design, so the fault takes one that SPARES_USED does not name.
 set used {}
