@@ -128,7 +128,33 @@ it cannot read.
 Run 16
 ------
 
-RUN16_PLACEHOLDER
+One ``make signoff RECORD=--record`` of a clean clone of 6459673 with an
+empty build folder, 8 threads, 20:43:56 to 00:02:53, exit 2. The bench patch,
+the mutant faults and the records (78332a0, 6d59c5f) were pulled into the
+clone during release 1.1's stages, before any release 1.2 stage ran; no
+input of release 1.1 changed. Release 1.1's final DEF and netlist have the
+same checksums as run 15's, and its SPEF differs only in its date line::
+
+    SIGNOFF PASS acacia_mpr: 29 passed; not applicable: lock, antenna, rebuilt, levels, record
+    SIGNOFF FAIL acacia_mpr_pause (not signed off): 28 passed; failed: faults; not applicable: lock, antenna, rebuilt, levels, record
+    FAIL  faults       59 of 61 items passed, 790 s
+            fail spare_flop_clocked: the command exited with 0 and did not print 'not a tie cell'
+            fail capture_gates_inverted: the command exited with 1 and did not print 'SCAN CAPTURE FAIL'
+
+Own checks: 11 of 11 on release 1.1, 12 of 12 on release 1.2. The ECO stage
+took 744 s, its route 529 s with 0 markers. Figures of release 1.2: cells
+added, removed, resized and moved 0, ``nets_rerouted`` 62,
+``cell_area_um2`` 9,880.6, ``power_mw`` 41.83, setup +83.6 ps and hold
++1.7 ps at the worst corner, every frozen item, goal, equivalence, rtl,
+gatesim, mutants, routing, DRC and LVS passing.
+
+The two fault builds did not plant their fault in release 1.2's build: the
+first wrote into release 1.1's database, and the second swapped the ECO's own
+NOR2, so the scan shift check refused the netlist by the spare list before
+the capture. Both are fixed in 45bb380 and were seen to fail their checks by
+hand on run 16's build (``SCAN CHECK FAIL`` with 'not a tie cell';
+``SCAN CAPTURE FAIL``, 81 mismatches). Sign-off was not run again, so release
+1.2 is not signed off and ``--release`` was not run.
 
 Not run
 -------

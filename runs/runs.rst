@@ -27,6 +27,7 @@ Run Netlist                  Lanes Stage        WNS (ps)  TNS (ns)  Hold (ps) Ov
 13  c865163, flow 2334926    8     GDS          +100.9    0         +8.3      0          0     14,807
 14  c865163, flow 72d3f29†   8     GDS          +84.9     0         +2.5      0          0     14,454
 15  c865163, flow 297633a    8     GDS          +83.3     0         +1.8      0          0     14,455
+16  c865163 + eco/, 6459673  8     ECO GDS      +83.6     0         +1.7      0          0     14,455
 === ======================== ===== ============ ========= ========= ========= ========== ===== ============
 
 Run 4 is CI's own script (``.ci/run``) on a fresh clone of commit 809d44c with an
@@ -86,3 +87,7 @@ and, on run 1's own scan database, on the tie cells that the scan stage had
 added after its last ``global_connect``::
 
     Error: 322 supply pins on no net, first u_input_queue/u_even_tap_ram/u_ram_17/VDD
+
+Run 16 rebuilt release 1.1 (same final DEF, netlist and SPEF as run 15) and
+then made release 1.2's metal-only change on it; the row gives release 1.2's
+sign-off figures (``r16_pause.rst``).

@@ -28,19 +28,33 @@ groups rewired, 41 nets changed and only those routed again
 off both builds, release 1.1 with `signoff/acacia_mpr.toml` and release 1.2
 with `signoff/acacia_mpr_pause.toml`, and runs every own check on each.
 
-Release 1.2 is not signed off yet. Its sign-off run, run 16 (one
-`make signoff RECORD=--record` of a clean checkout with an empty build
-folder, 8 threads), had not ended when these notes were written. The figures
-below come from the same stage on run 15's final database, where sign-off of
-`signoff/acacia_mpr_pause.toml` passed every check that was run on it
-(`runs/r16_pause.rst`).
+Release 1.2 is not signed off. Run 16 (one `make signoff RECORD=--record` of
+a clean clone of 6459673 with an empty build folder, 8 threads, 20:43 to
+00:02; the bench patch, mutant faults and records of 78332a0 and 6d59c5f were
+pulled into the clone during release 1.1's stages, before any release 1.2
+stage ran) rebuilt release 1.1 with the same final DEF, netlist and SPEF as
+run 15 and gave:
 
-| Figure | Target | Release 1.2 (ECO on run 15's database) |
+    SIGNOFF PASS acacia_mpr: 29 passed; not applicable: lock, antenna, rebuilt, levels, record
+    SIGNOFF FAIL acacia_mpr_pause (not signed off): 28 passed; failed: faults; not applicable: lock, antenna, rebuilt, levels, record
+
+with all 11 own checks of release 1.1 and all 12 of release 1.2
+(`check-masks` among them) passing. Faults: 59 of 61. Two of release 1.1's
+fault builds did not plant their fault in release 1.2's build:
+`spare_flop_clocked` wrote into release 1.1's database, and
+`capture_gates_inverted` swapped the ECO's own NOR2, which the scan shift
+check then refused by the spare list before the capture. Both builds are
+fixed in 45bb380 and were seen to fail their checks by hand on run 16's
+build (`SCAN CHECK FAIL`, 'not a tie cell'; `SCAN CAPTURE FAIL`, 81
+mismatches), but sign-off was not run again, so `--release` was not run.
+The figures below are run 16's.
+
+| Figure | Target | Release 1.2 (run 16) |
 |---|---|---|
 | cells added, removed, resized, moved (sign-off's `frozen`) | 0 | 0, 0, 0, 0: met (`base_layers`, `pins`, `pin_order`, `outline`) |
 | `nets_rerouted` | at most 200 (goal) | 62 (41 changed by the ECO, the rest moved by the router): met |
 | mask layers changed | listed | M1 to M7 and V1 to V6; no base layer (`make check-masks`) |
-| ECO stage time | recorded | 770 s, its detailed route 540 s against 1,253 s for release 1.1's whole-block ECO route |
+| ECO stage time | recorded | 744 s, its detailed route 529 s against 1,253 s for release 1.1's whole-block ECO route (run 15) |
 | `cell_area_um2` | 9,880.6 um2, goal at most 9,925 | 9,880.6 um2: met |
 | `power_mw` | at most 43.2 mW | 41.83 mW, standard cells 15.39 mW: met |
 | spare cells used | listed | `doc/integration.rst`, Release 1.2 |
@@ -148,7 +162,7 @@ port registers' latency, the view arcs and the IR drop.
 
 Open:
 
-- release 1.2's sign-off run (run 16) and its release bars;
+- release 1.2 is not signed off: sign-off again with the fixed fault builds, then `--release`, `make pause-views` kept in the run;
 - release 1.1's own ECO stage (`flow/eco.tcl`) still routes the whole block,
   since its repair moves cells; release 1.2's metal-only stage routes only the
   nets that it changes (`runs/r16_pause.rst`), so the `eco_incremental_route`
@@ -223,10 +237,16 @@ table), `scripts/spare_list.tcl` (the spare groups' table) and
 `eco/rerouted_nets.py` (the nets whose wires differ between two DEFs) and
 `eco/merge_synth.py` (the equivalence reference).
 
-The test command is `make test`. CI runs `.ci/run`: the tests, the reset and
-turnaround checks, the flow through detailed placement, early sign-off and
+The test command is `make test`. CI runs `.ci/run`: the tests (release 1.2's
+design and bench checks among them), the reset and turnaround checks of both
+releases, the flow through detailed placement, early sign-off and
 the floorplan and scan checks on the placed database, and prints the time of
-each part. On a clean clone of d77d049 (the flow of run 15) with a bare
+each part. On a clean clone of 6d59c5f with a bare environment and an empty
+HOME it passed in 1,639 s (27.3 minutes) at low priority beside run 16 and a
+sign-off run, over the 20-minute aim; it was not timed alone: the flow
+through detailed placement took 1,569 s, early sign-off and placed checks
+69 s, and beside the flow `make test` 656 s, the reset and turnaround checks
+43 s and release 1.2's 30 s. Earlier, on a clean clone of d77d049 (the flow of run 15) with a bare
 environment and an empty HOME it passed in 911 s (15.2 minutes), at low
 priority beside run 15; it was not timed alone on this machine (release 1.0's
 CI: 30.5 minutes alone on a slower one). Its time goes to the flow through
