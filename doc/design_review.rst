@@ -373,7 +373,8 @@ given. Bench runs are named by their ``+test`` argument.
        every other spare flop keeps the tie rule.
      - Own checks ``check-scan``, ``scan-shift`` and ``check-routed`` on the
        changed block; fault ``spare_flop_clocked`` on an unused spare in both
-       configurations (run 16 record).
+       configurations (run 17; in run 16 it planted in release 1.1's
+       database and missed, fixed in 45bb380; run 16 record).
    * - R31
      - The ``registers`` test writes all ones to ``CTRL`` and expects
        ``CTRL`` to read 0 and 1 and ``STATUS`` 0x002, which PAUSE changes to
@@ -411,7 +412,8 @@ given. Bench runs are named by their ``+test`` argument.
      - minor
      - The README then says that release 1.2 is not signed off and why, and
        the views and notes come from the best routed database.
-     - Run 16 record.
+     - Run 16 record (not signed off, and why). Run 17 missed no target, so
+       no row was added and ``--release`` was run (run 16 record, Run 17).
    * - R35
      - A load on the tready register's own output moves the port's
        clock-to-output time, which has 3.4 ps to spare at SS against release
@@ -428,8 +430,8 @@ given. Bench runs are named by their ``+test`` argument.
      - serious
      - The incremental global route starts before the change, and the ECO
        stage fails on a changed net without a wire.
-     - Sign-off's ``routing`` and ``lvs`` on the changed block (run 16
-       record).
+     - Sign-off's ``routing`` and ``lvs`` on the changed block in runs 16
+       and 17 (run 16 record).
    * - R37
      - A whole new synthesis of the patched RTL also changes modules whose
        RTL is unchanged (each lane 2,401 cells against 2,437), and the

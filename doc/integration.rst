@@ -427,7 +427,10 @@ fill, tie and spare cells included, keeps its master, place and orientation,
 and the pins, their order and the outline are unchanged (sign-off's
 ``frozen`` check with ``base_layers``, ``pins``, ``pin_order`` and
 ``outline`` against release 1.1's final database). The figures below are
-from the ECO on run 15's final database (``runs/r16_pause.rst``).
+from run 17, whose ECO ran on release 1.1's final database as rebuilt there
+(the same figures as run 16's on run 15's database; ``runs/r16_pause.rst``).
+Release 1.2's hand-off set is ``build/pause/views`` (``make pause-views``),
+in the same form as release 1.1's.
 
 Software that wrote ones to ``CTRL`` must note that bit 1 was reserved in
 release 1.1 and now pauses intake. A write of 0xFFFFFFFF sets ENABLE and
@@ -487,8 +490,10 @@ registers beside ``spare_6`` (17 sinks before, 18 after), the copy the leaf of
 the queue's slot registers beside ``spare_19`` (30, 31). Neither leaf holds a
 port register, so the port-register latency stays within 0.2 ps of release
 1.1's, and no clock cell is added. Each new flop adds a flop and an inversion
-(QN to the next SI) to its chain, so the test patterns of chains 4 and 10 are
-generated again from release 1.2's netlist.
+(QN to the next SI) to its chain, so the test patterns of chains 4 and 10
+must be generated again from release 1.2's netlist; the project writes no
+test patterns, and its scan shift check simulates every chain of that
+netlist.
 
 The interface that the SoC reads is release 1.1's: port-register latency clk
 328.0 / 201.9 ps at SS / FF, pclk 348.0 / 199.6; ``s_axis_tready`` clock to

@@ -156,6 +156,54 @@ hand on run 16's build (``SCAN CHECK FAIL`` with 'not a tie cell';
 ``SCAN CAPTURE FAIL``, 81 mismatches). Sign-off was not run again, so release
 1.2 is not signed off and ``--release`` was not run.
 
+Run 17
+------
+
+One ``make signoff RECORD=--record`` of a clean clone of 049b6cc (the fault
+builds of 45bb380 included) with an empty build folder, 8 threads, on a
+machine faster than run 16's, 03:09:11 to 06:11:06 (182 minutes), exit 0,
+with nothing pulled into the clone during the run::
+
+    SIGNOFF PASS acacia_mpr: 29 passed; not applicable: lock, antenna, rebuilt, levels, record
+    SIGNOFF PASS acacia_mpr_pause: 29 passed; not applicable: lock, antenna, rebuilt, levels, record
+    PASS  faults       61 of 61 items passed, 721 s
+
+Own checks: 11 of 11 on release 1.1 and 12 of 12 on release 1.2, among them
+``check-views`` on ``build/pause/views`` (written by ``make views`` in the
+run) and ``check-interface`` (every view arc within 10 ps of run 13's, the
+same table as release 1.1's). ``runs/signoff.csv``, written again by
+``--record``, is byte for byte the one of run 16 for both configurations,
+so every recorded figure of release 1.1 and release 1.2 repeats. The ECO
+stage took 726 s, its detailed route 507 s with the same passes as above
+(244, 56, 23, 5, 4, 4, 0 markers) and 0 markers at the end; the same 41 nets
+changed by the ECO and 22 rerouted by the router alone; ``frozen`` 4 of 4
+with 0 cells added, removed, resized or moved and ``nets_rerouted`` 62;
+``check-masks`` the same 13 layers, M1 to M7 and V1 to V6, and no base
+layer (213 s).
+
+The release bars on the same build
+(``signoff run signoff/acacia_mpr_pause.toml --release --out
+build/signoff/pause_release``), 06:13 to 06:40::
+
+    SIGNOFF PASS acacia_mpr_pause: 30 passed; not applicable: lock, antenna, rebuilt, levels
+    PASS  record       18 of 18 items passed, 0 s
+
+with the record within tolerance of ``runs/signoff.csv``.
+
+SHA-256 prefixes of the build, for comparison with later rebuilds at
+8 threads (release 1.1 in ``build/flow``, release 1.2 in ``build/pause``)::
+
+    2_6_scan.odb   b6ac6a19d78cb82c    4_cts.odb      c01197c967f4659f
+    3_place.odb    b83a1031bf186aa6    5_2_route.odb  1eca213c1d6bb6b7
+    5_3_eco.odb    cf61fff8dc82048d    5_4_hold.odb   899131ef295472ec
+    6_final.odb    b3aa041a16d912aa    6_final.def    ebd8fba2e6d772a2
+    6_final.v      c1503decc01e2ed6    6_final.gds    32c60305f0ad04c3
+    pause 6_final.odb  8c2a6f2c15ef1765    pause 6_final.def  017fc5b3f03a889a
+    pause 6_final.v    29e745e26f53f341    pause 6_final.gds  1db5887502e3c160
+
+Run 15's databases were on another machine and are not here, so the stage
+checksums were not compared with run 15's; the recorded figures were.
+
 Not run
 -------
 

@@ -28,6 +28,7 @@ Run Netlist                  Lanes Stage        WNS (ps)  TNS (ns)  Hold (ps) Ov
 14  c865163, flow 72d3f29†   8     GDS          +84.9     0         +2.5      0          0     14,454
 15  c865163, flow 297633a    8     GDS          +83.3     0         +1.8      0          0     14,455
 16  c865163 + eco/, 6459673  8     ECO GDS      +83.6     0         +1.7      0          0     14,455
+17  c865163 + eco/, 049b6cc  8     ECO GDS      +83.6     0         +1.7      0          0     14,455
 === ======================== ===== ============ ========= ========= ========= ========== ===== ============
 
 Run 4 is CI's own script (``.ci/run``) on a fresh clone of commit 809d44c with an
@@ -90,4 +91,7 @@ added after its last ``global_connect``::
 
 Run 16 rebuilt release 1.1 (same final DEF, netlist and SPEF as run 15) and
 then made release 1.2's metal-only change on it; the row gives release 1.2's
-sign-off figures (``r16_pause.rst``).
+sign-off figures (``r16_pause.rst``). Run 17 is release 1.2: the same from a
+clean clone of 049b6cc, with the fault builds fixed, on a faster machine; it
+signed off both configurations with the same figures as run 16
+(``r16_pause.rst``, Run 17).

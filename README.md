@@ -28,33 +28,36 @@ groups rewired, 41 nets changed and only those routed again
 off both builds, release 1.1 with `signoff/acacia_mpr.toml` and release 1.2
 with `signoff/acacia_mpr_pause.toml`, and runs every own check on each.
 
-Release 1.2 is not signed off. Run 16 (one `make signoff RECORD=--record` of
-a clean clone of 6459673 with an empty build folder, 8 threads, 20:43 to
-00:02; the bench patch, mutant faults and records of 78332a0 and 6d59c5f were
-pulled into the clone during release 1.1's stages, before any release 1.2
-stage ran) rebuilt release 1.1 with the same final DEF, netlist and SPEF as
-run 15 and gave:
+Release 1.2 is commit 049b6cc, built by run 17 (`runs/r16_pause.rst`,
+Run 17): one `make signoff RECORD=--record` of a clean clone with an empty
+build folder, in one invocation on 8 threads, 182 minutes on this machine,
+which built release 1.1 and then release 1.2 and signed off both:
 
     SIGNOFF PASS acacia_mpr: 29 passed; not applicable: lock, antenna, rebuilt, levels, record
-    SIGNOFF FAIL acacia_mpr_pause (not signed off): 28 passed; failed: faults; not applicable: lock, antenna, rebuilt, levels, record
+    SIGNOFF PASS acacia_mpr_pause: 29 passed; not applicable: lock, antenna, rebuilt, levels, record
 
-with all 11 own checks of release 1.1 and all 12 of release 1.2
-(`check-masks` among them) passing. Faults: 59 of 61. Two of release 1.1's
-fault builds did not plant their fault in release 1.2's build:
-`spare_flop_clocked` wrote into release 1.1's database, and
-`capture_gates_inverted` swapped the ECO's own NOR2, which the scan shift
-check then refused by the spare list before the capture. Both builds are
-fixed in 45bb380 and were seen to fail their checks by hand on run 16's
-build (`SCAN CHECK FAIL`, 'not a tie cell'; `SCAN CAPTURE FAIL`, 81
-mismatches), but sign-off was not run again, so `--release` was not run.
-The figures below are run 16's.
+with all 11 own checks of release 1.1 and all 12 of release 1.2 passing
+(`check-masks`, `check-interface` and `check-views` on `build/pause/views`
+among them), and 61 of 61 faults of release 1.2 caught, its 34 one-bit
+mutants of the changed RTL among them. The release bars on the same build
+(`signoff run signoff/acacia_mpr_pause.toml --release --out
+build/signoff/pause_release`):
 
-| Figure | Target | Release 1.2 (run 16) |
+    SIGNOFF PASS acacia_mpr_pause: 30 passed; not applicable: lock, antenna, rebuilt, levels
+
+with the record within tolerance of run 17's `runs/signoff.csv` (18 of 18).
+
+Release 1.1's figures in run 17 equal run 15's and run 16's (the same
+`runs/signoff.csv`). The earlier run 16, of 6459673, failed release 1.2 on
+two fault builds that did not plant their fault in release 1.2's build; they
+were fixed in 45bb380 (`runs/r16_pause.rst`, Run 16).
+
+| Figure | Target | Release 1.2 (run 17) |
 |---|---|---|
 | cells added, removed, resized, moved (sign-off's `frozen`) | 0 | 0, 0, 0, 0: met (`base_layers`, `pins`, `pin_order`, `outline`) |
 | `nets_rerouted` | at most 200 (goal) | 62 (41 changed by the ECO, the rest moved by the router): met |
 | mask layers changed | listed | M1 to M7 and V1 to V6; no base layer (`make check-masks`) |
-| ECO stage time | recorded | 744 s, its detailed route 529 s against 1,253 s for release 1.1's whole-block ECO route (run 15) |
+| ECO stage time | recorded | 726 s, its detailed route 507 s with 0 markers, against 1,253 s for release 1.1's whole-block ECO route (run 15, a slower machine; run 16: 744 and 529 s) |
 | `cell_area_um2` | 9,880.6 um2, goal at most 9,925 | 9,880.6 um2: met |
 | `power_mw` | at most 43.2 mW | 41.83 mW, standard cells 15.39 mW: met |
 | spare cells used | listed | `doc/integration.rst`, Release 1.2 |
@@ -158,11 +161,12 @@ coverage, constraints of both modes, and the flow from synthesis to the GDS
 and the hand-off views, signed off for release 1.0 by run 13 and for release
 1.1 by run 15: the hold-cell, cell-area and power targets with spare cells in
 the base layers, the pins, pin order and outline (sign-off's `frozen`), the
-port registers' latency, the view arcs and the IR drop.
+port registers' latency, the view arcs and the IR drop; release 1.2, the
+PAUSE change in the metal layers alone on release 1.1's base layers, signed
+off by run 17 with its incremental route of the changed nets.
 
 Open:
 
-- release 1.2 is not signed off: sign-off again with the fixed fault builds, then `--release`, `make pause-views` kept in the run;
 - release 1.1's own ECO stage (`flow/eco.tcl`) still routes the whole block,
   since its repair moves cells; release 1.2's metal-only stage routes only the
   nets that it changes (`runs/r16_pause.rst`), so the `eco_incremental_route`
