@@ -245,16 +245,16 @@ The test command is `make test`. CI runs `.ci/run`: the tests (release 1.2's
 design and bench checks among them), the reset and turnaround checks of both
 releases, the flow through detailed placement, early sign-off and
 the floorplan and scan checks on the placed database, and prints the time of
-each part. On a clean clone of 6d59c5f with a bare environment and an empty
-HOME it passed in 1,639 s (27.3 minutes) at low priority beside run 16 and a
-sign-off run, over the 20-minute aim; it was not timed alone: the flow
-through detailed placement took 1,569 s, early sign-off and placed checks
-69 s, and beside the flow `make test` 656 s, the reset and turnaround checks
-43 s and release 1.2's 30 s. Earlier, on a clean clone of d77d049 (the flow of run 15) with a bare
-environment and an empty HOME it passed in 911 s (15.2 minutes), at low
-priority beside run 15; it was not timed alone on this machine (release 1.0's
-CI: 30.5 minutes alone on a slower one). Its time goes to the flow through
-detailed placement, 845 s (synthesis, the floorplan stages and global
-placement, which the stages after it do not touch), then 65 s of early
-sign-off and placed checks; beside the flow, `make test` took 226 s and the
-reset and turnaround checks 22 s.
+each part. Timed alone on a clean clone of 2ed05df (the CI of release 1.2,
+the same as 049b6cc's), with a bare environment and an empty HOME and
+nothing else running on the machine, it passed in 885 s (14.8 minutes),
+inside the 20-minute aim. Its time goes to the flow through detailed
+placement, 821 s: global placement 532 s, synthesis 145 s, detailed
+placement 69 s and the six floorplan stages 64 s. Early sign-off and the
+floorplan and scan checks on the placed database then take 59 s. Beside the
+flow, `make test` took 360 s (release 1.1's function sign-off ended with
+the mutants 251 s into its run, release 1.2's design and bench 95 s into
+its own), and the reset and turnaround checks 26 s for each release, so
+the tests end well before the flow. Earlier figures were taken beside
+sign-off runs at low priority: 1,639 s on 6d59c5f beside run 16, and 911 s
+on d77d049 beside run 15.
