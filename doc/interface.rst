@@ -45,7 +45,8 @@ Every input and output is registered at the block boundary except
 within the same cycle. Both resets are asserted asynchronously at the port and
 enter their domains through a two-stage reset synchronizer, so a reset takes
 effect two or three cycles of its clock after the port falls and ends two or
-three cycles after it rises.
+three cycles after it rises. Each reset must be held low for at least two
+cycles of its own clock. A shorter pulse may be ignored.
 
 Shape input
 -----------
@@ -75,13 +76,14 @@ then dropped. A dropped packet produces no result word.
 The queue holds 16 shapes. ``s_axis_tready`` is low while the core is in reset,
 while all 16 slots hold shapes that have not started their fit and no packet is
 in progress, and for at most 16 cycles when the engine loads a queued shape
-into its residual register file. Because ``s_axis_tready`` is registered, it
-also falls for one cycle after the 32nd beat of a packet that fills the last
-free slot is offered, and again every second cycle until that beat's ``tlast``
-arrives, so that a new packet never starts without a slot. A packet that has started always finds room for
-its remaining beats. In release 1.2, while ``CTRL.PAUSE`` is set, it is also
+into its residual register file. Because ``s_axis_tready`` is registered,
+while the next beat of a packet would be its 32nd and would fill the last free
+slot, it is low in each cycle that follows a cycle in which it was high, until
+that beat is taken. A packet that has started always finds room for its
+remaining beats. In release 1.2, while ``CTRL.PAUSE`` is set, it is also
 low between packets and every second cycle within one (see Pause below).
-``s_axis_tready`` does not depend on ``s_axis_tvalid``.
+``s_axis_tready`` does not depend on ``s_axis_tvalid``. At every other time it
+is high.
 
 Shapes are fitted in the order in which they complete. The queue accepts shapes
 whatever the enable bit says. The engine takes the oldest queued shape when
@@ -132,7 +134,8 @@ PAUSE.
 The core executes an access to a core register more than two ``pclk`` periods
 after the edge that samples its setup phase, and more than two ``pclk`` periods
 before ``apb_pready`` rises (in RTL simulation, timed at the edge that ends
-cycle W, 22.9 to 23.9 ns after and 26.1 to 27.1 ns before). At the ports this gives three rules:
+cycle W, 26.1 to 27.1 ns before ``apb_pready`` rises, which is 22.9 to 23.9 ns
+after the setup edge for a lone access). At the ports this gives three rules:
 
 - Once ``apb_pready`` of a write of PAUSE = 1 has been sampled, no packet's
   first beat is accepted until the setup phase of the write that clears PAUSE.
@@ -210,15 +213,17 @@ APB
 
 The slave follows the AMBA APB protocol with ``apb_pready`` and
 ``apb_pslverr`` and no byte strobes. Addresses are byte addresses and bits 1:0
-are ignored. Accesses to the staging register and to unmapped addresses
-complete after one wait state, because the APB inputs and outputs are
-registered. All other registers live in the core clock domain and are reached
-through a request and acknowledge handshake, so those accesses take five wait
-states on their own and seven when they follow another core access.
+are ignored. Accesses to the staging register and to unmapped addresses, and
+writes to ``STATUS`` and ``DROPS``, complete after one wait state, because the
+APB inputs and outputs are registered. All other registers live in the core
+clock domain and are reached through a request and acknowledge handshake, so
+those accesses take seven wait states when they follow another core access
+directly, six after one idle ``pclk`` cycle, and five after two or more.
 ``apb_prdata`` is zero except in the cycle that completes a read, and
 ``apb_pslverr`` is zero except in a completing cycle. ``apb_pready`` is low
 while the APB domain is in reset, that is from at most three ``pclk`` edges
-after ``presetn`` falls until its synchronizer releases it.
+after ``presetn`` falls until its synchronizer releases it. ``pclk`` may be
+stopped between accesses.
 
 Register map
 ~~~~~~~~~~~~
@@ -329,7 +334,10 @@ first ``pclk`` cycle completes normally. The ``pclk`` side starts no
 request until the core's acknowledge has been low for three ``pclk`` cycles with
 the core out of reset, so such an access is delayed by wait states, not
 refused. After ``presetn`` ends, the first access in the next cycle completes
-normally.
+normally, without error and with the right data, but it waits while the reset
+synchronizer and the acknowledge guard release: two wait states to the staging
+register and eight to a core register, or one more of each when the
+synchronizer takes three cycles.
 
 Test
 ----

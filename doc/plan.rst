@@ -129,7 +129,10 @@ falls steeply, so the strongest P lies inward of a path's own delay: an exact
 path at d = 0 of a triangular template is found near d* = 16 (half width 64)
 with the amplitude of its projection there, and the part of it that the
 template at d* cannot hold remains in the residual, where a later path may
-pick it up. A search on P / E[d] would remove this but is not the specified
+pick it up. E[d] also differs between the phases d mod 4, so a path at an
+interior delay off the multiple-of-4 grid can be found at a neighbouring delay
+whose phase holds more energy, with a triangular template mostly at the nearest
+multiple of 4. A search on P / E[d] would remove this but is not the specified
 matching pursuit, which takes the strongest correlation.
 
 Result word
@@ -506,7 +509,7 @@ vertical 1.6 um straps on M9. The M9 straps, a VDD and a VSS strap in every
 6 um, are the supply pins. Single-cut stacks join each rail to every M9 strap
 of its net, and their landing pads are the only supply shapes on M2 to M7,
 where signals and clocks route. M8 runs along the rails, and a stack can't
-pass an M8 strap that lies over its rail, so the M8 straps are 0.1 um wide and
+pass an M8 strap that lies over its rail, so the M8 straps are 0.12 um wide and
 lie between two rails, clear of the landings on both. Each net has one every
 22 rows (5.94 um), joined to the M9 straps of its net by via arrays. They tie
 the M9 straps together but feed no rail, so the drop is set by the stacks and
