@@ -192,6 +192,11 @@ check-floorplan: $(FLOW_BUILD)/3_place.odb
 VIEWS        := $(FLOW_BUILD)/views
 VIEW_CORNERS := slow typical fast
 VIEW_MODES   := func shift
+# The constraints that each mode's file is written from. Release 1.2 gives its shift mode's, which leaves scan_en free,
+# and check-views then wants scan_en timed in that file.
+VIEW_SDC_func  ?= constraints/func.sdc
+VIEW_SDC_shift ?= constraints/shift.sdc
+VIEWS_SHIFT_SCAN_EN ?= 1
 .PHONY: views check-views
 
 views: $(VIEWS)/acacia_mpr.gds $(VIEWS)/acacia_mpr.lef $(foreach mode,$(VIEW_MODES),$(VIEWS)/acacia_mpr_$(mode).sdc) \
@@ -206,6 +211,9 @@ $(VIEWS)/acacia_mpr.lef $(VIEWS)/acacia_mpr.v $(VIEWS)/acacia_mpr.spef &: \
 	$(call run_stage,views,views)
 
 $(VIEWS)/acacia_mpr_%.sdc: export VIEW_MODE = $*
+$(VIEWS)/acacia_mpr_%.sdc: export VIEW_SDC = $(VIEW_SDC_$*)
+$(VIEWS)/acacia_mpr_func.sdc: $(VIEW_SDC_func)
+$(VIEWS)/acacia_mpr_shift.sdc: $(VIEW_SDC_shift)
 $(VIEWS)/acacia_mpr_%.sdc: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.spef flow/views_sdc.tcl constraints/%.sdc \
     $(STAGE_COMMON)
 	$(call run_stage,views_sdc_$*,views_sdc)
@@ -215,7 +223,7 @@ $(VIEWS)/acacia_mpr_%.lib: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.spef 
 	$(call run_stage,views_$*,timing_view)
 
 check-views: views
-	VIEWS_DIR=$(VIEWS) python3 scripts/check_views.py
+	VIEWS_DIR=$(VIEWS) VIEWS_SHIFT_SCAN_EN=$(VIEWS_SHIFT_SCAN_EN) python3 scripts/check_views.py
 
 # The Liberty arcs that the integration notes give, read from the views.
 .PHONY: view-arcs
@@ -319,7 +327,8 @@ PAUSE_BUILD := build/pause
 PAUSE_MAKE  := $(MAKE) --no-print-directory FLOW_BUILD=$(PAUSE_BUILD) BASE_BUILD=$(BASE_BUILD) \
                DESIGN_JSON=eco/design_pause.json RTL_SOURCE=$(PAUSE_BUILD)/rtl UTIL_DB=$(BASE_BUILD)/2_6_scan.odb \
                SPARES_USED=$(PAUSE_BUILD)/spares_used.txt TURNAROUND_BUILD=$(PAUSE_BUILD)/turnaround \
-               SYNTH_NETLIST=$(PAUSE_BUILD)/1_3_synth.v OWN_CHECKS="$(OWN_CHECKS) check-masks"
+               SYNTH_NETLIST=$(PAUSE_BUILD)/1_3_synth.v OWN_CHECKS="$(OWN_CHECKS) check-masks" \
+               VIEW_SDC_shift=constraints/shift_enable.sdc VIEWS_SHIFT_SCAN_EN=free
 .PHONY: pause pause-src test-pause pause-xcheck pause-views pause-checks
 
 pause-src:

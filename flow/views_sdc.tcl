@@ -18,7 +18,12 @@ read_db $::env(FLOW_BUILD)/6_final.odb
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(FLOW_BUILD)/6_final.spef
 }
-read_sdc constraints/$mode.sdc
+# VIEW_SDC names the file that the mode is read from, where it is not constraints/MODE.sdc.
+if {[info exists ::env(VIEW_SDC)] && $::env(VIEW_SDC) ne ""} {
+    read_sdc $::env(VIEW_SDC)
+} else {
+    read_sdc constraints/$mode.sdc
+}
 
 set views $::env(FLOW_BUILD)/views
 file mkdir $views

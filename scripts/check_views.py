@@ -12,7 +12,10 @@ CORNERS = ["slow", "typical", "fast"]
 CLOCKS = {"clk", "pclk"}
 SUPPLIES = {"VDD", "VSS"}
 PHYSICAL_ONLY = re.compile(r"^(FILLER|TAPCELL|DECAP)")
-MODES = {"func": {"scan_en": 0, "test_mode": 0}, "shift": {"scan_en": 1, "test_mode": 1}}
+# Each mode's constant ports. Release 1.2's shift mode leaves scan_en free (VIEWS_SHIFT_SCAN_EN=free), so that its
+# file must time it: no case analysis, and a -max input delay.
+MODES = {"func": {"scan_en": "0", "test_mode": "0"},
+         "shift": {"scan_en": os.environ.get("VIEWS_SHIFT_SCAN_EN", "1"), "test_mode": "1"}}
 SRAM_PREFIX = "fakeram"
 SRAM_COUNT = 5
 # Layers that the platform's stream script writes beside the mask layers: the DEF's die area and its placement
@@ -94,7 +97,13 @@ def check_sdc(mode):
             fail(f"{name} creates no clock {clock}")
     for port, value in MODES[mode].items():
         found = re.findall(rf"^set_case_analysis (\S+) \[get_ports \{{?{re.escape(port)}\}}?\]", sdc, re.M)
-        if found != [str(value)]:
+        if value == "free":
+            if found:
+                fail(f"{name} holds {port} at {' and '.join(found)}, so it leaves {port} untimed")
+            delays = re.findall(rf"^set_input_delay .*\[get_ports \{{?(?:[^}}\]]* )?{re.escape(port)}(?: [^}}\]]*)?\}}?\]", sdc, re.M)
+            if not [line for line in delays if " -min" not in line]:
+                fail(f"{name} sets no -max input delay on {port}")
+        elif found != [value]:
             fail(f"{name} holds {port} at {' and '.join(found) or 'no value'}, not {value}")
     delays = len(re.findall(r"^set_(input|output)_delay ", sdc, re.M))
     if delays == 0:

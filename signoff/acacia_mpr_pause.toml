@@ -24,9 +24,10 @@ model = ["rtl/macros/fakeram7_128x64.sv"]
 name = "func"
 sdc = ["constraints/func.sdc"]
 
+# Release 1.2's shift mode leaves scan_en free, so that the scan enable is timed against the tester clock.
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["constraints/shift_enable.sdc"]
 
 # TEST INSERTION
 [[inserted]]
@@ -252,7 +253,7 @@ needs = ["build/pause/6_final.odb", "build/pause/platform.tcl", "build/pause/spa
 [[fault]]
 name = "views_lef_pin_removed"
 build = "VIEWS_DIR=build/pause/views python3 tests/faults/views_lef_pin_removed.py"
-command = "VIEWS_DIR=build/pause/views python3 scripts/check_views.py"
+command = "VIEWS_DIR=build/pause/views VIEWS_SHIFT_SCAN_EN=free python3 scripts/check_views.py"
 says = "LEF has no pin s_axis_tdata[0]"
 needs = ["build/pause/views/acacia_mpr.gds", "build/pause/views/acacia_mpr.lef", "build/pause/views/acacia_mpr.v",
          "build/pause/views/acacia_mpr.spef", "build/pause/views/acacia_mpr_func.sdc",
@@ -262,7 +263,7 @@ needs = ["build/pause/views/acacia_mpr.gds", "build/pause/views/acacia_mpr.lef",
 [[fault]]
 name = "views_lef_overlap_removed"
 build = "VIEWS_DIR=build/pause/views python3 tests/faults/views_lef_overlap_removed.py"
-command = "VIEWS_DIR=build/pause/views python3 scripts/check_views.py"
+command = "VIEWS_DIR=build/pause/views VIEWS_SHIFT_SCAN_EN=free python3 scripts/check_views.py"
 says = "LEF has no OVERLAP shape"
 needs = ["build/pause/views/acacia_mpr.gds", "build/pause/views/acacia_mpr.lef", "build/pause/views/acacia_mpr.v",
          "build/pause/views/acacia_mpr.spef", "build/pause/views/acacia_mpr_func.sdc",
@@ -272,8 +273,18 @@ needs = ["build/pause/views/acacia_mpr.gds", "build/pause/views/acacia_mpr.lef",
 [[fault]]
 name = "views_shift_sdc_removed"
 build = "VIEWS_DIR=build/pause/views python3 tests/faults/views_file_removed.py acacia_mpr_shift.sdc"
-command = "VIEWS_DIR=build/pause/views python3 scripts/check_views.py"
+command = "VIEWS_DIR=build/pause/views VIEWS_SHIFT_SCAN_EN=free python3 scripts/check_views.py"
 says = "acacia_mpr_shift.sdc not found"
+needs = ["build/pause/views/acacia_mpr.gds", "build/pause/views/acacia_mpr.lef", "build/pause/views/acacia_mpr.v",
+         "build/pause/views/acacia_mpr.spef", "build/pause/views/acacia_mpr_func.sdc",
+         "build/pause/views/acacia_mpr_shift.sdc", "build/pause/views/acacia_mpr_slow.lib",
+         "build/pause/views/acacia_mpr_typical.lib", "build/pause/views/acacia_mpr_fast.lib"]
+
+[[fault]]
+name = "views_shift_scan_en_held"
+build = "VIEWS_DIR=build/pause/views python3 tests/faults/views_shift_scan_en_held.py"
+command = "VIEWS_DIR=build/pause/views VIEWS_SHIFT_SCAN_EN=free python3 scripts/check_views.py"
+says = "so it leaves scan_en untimed"
 needs = ["build/pause/views/acacia_mpr.gds", "build/pause/views/acacia_mpr.lef", "build/pause/views/acacia_mpr.v",
          "build/pause/views/acacia_mpr.spef", "build/pause/views/acacia_mpr_func.sdc",
          "build/pause/views/acacia_mpr_shift.sdc", "build/pause/views/acacia_mpr_slow.lib",
@@ -282,7 +293,7 @@ needs = ["build/pause/views/acacia_mpr.gds", "build/pause/views/acacia_mpr.lef",
 [[fault]]
 name = "views_gds_removed"
 build = "VIEWS_DIR=build/pause/views python3 tests/faults/views_file_removed.py acacia_mpr.gds"
-command = "VIEWS_DIR=build/pause/views python3 scripts/check_views.py"
+command = "VIEWS_DIR=build/pause/views VIEWS_SHIFT_SCAN_EN=free python3 scripts/check_views.py"
 says = "acacia_mpr.gds not found"
 needs = ["build/pause/views/acacia_mpr.gds", "build/pause/views/acacia_mpr.lef", "build/pause/views/acacia_mpr.v",
          "build/pause/views/acacia_mpr.spef", "build/pause/views/acacia_mpr_func.sdc",
