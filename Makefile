@@ -171,7 +171,7 @@ vectors:
 # CONTINUOUS INTEGRATION
 CHECK_ENV := FLOW_SETTINGS=$(FLOW_BUILD)/platform.tcl
 # The flow through detailed placement, early sign-off and the floorplan and scan checks on the placed database.
-.PHONY: ci-place ci-early check-floorplan ci-scan
+.PHONY: ci-place ci-early ci-early-pause check-floorplan ci-scan
 ci-place: $(FLOW_BUILD)/3_place.odb
 
 ci-scan: $(FLOW_BUILD)/3_place.odb
@@ -179,6 +179,11 @@ ci-scan: $(FLOW_BUILD)/3_place.odb
 
 ci-early: $(FLOW_BUILD)/3_place.odb
 	signoff run signoff/acacia_mpr.toml --early $(FLOW_BUILD)/3_place.odb
+
+# Release 1.2's constraints, its shift mode with scan_en free among them, on the same placed database: the change
+# keeps every port.
+ci-early-pause: $(FLOW_BUILD)/3_place.odb
+	signoff run signoff/acacia_mpr_pause.toml --early $(FLOW_BUILD)/3_place.odb
 
 check-floorplan: $(FLOW_BUILD)/3_place.odb
 	FLOORPLAN_DB=$(FLOW_BUILD)/3_place.odb FLOW_SETTINGS=$(FLOW_BUILD)/platform.tcl \
