@@ -374,6 +374,19 @@ $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/stamps/pause
 	@cat $(FLOW_BUILD)/logs/pause.time
 endif
 
+# Release 1.2: the scan enable's part of the shift mode's slack at each corner, one corner a session, for the run
+# records (sign-off's slack check judges the mode).
+.PHONY: scan-enable-timing
+scan-enable-timing:
+	@mkdir -p $(PAUSE_BUILD)/reports
+	for corner in $(VIEW_CORNERS); do \
+	  FLOW_SETTINGS=$(PAUSE_BUILD)/platform.tcl SCAN_EN_DB=$(PAUSE_BUILD)/6_final.odb SCAN_EN_SPEF=$(PAUSE_BUILD)/6_final.spef \
+	    SCAN_EN_CORNER=$$corner $(OPENROAD) -exit -no_init -threads 2 scripts/scan_enable_timing.tcl \
+	    > $(PAUSE_BUILD)/reports/scan_enable_$$corner.rpt 2>&1; status=$$?; \
+	  grep -E '^(scan_en|shift|worst|SCAN)' $(PAUSE_BUILD)/reports/scan_enable_$$corner.rpt; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done
+
 # LAYOUT PICTURES
 # The placed block from its DEF, and the routed block from the final GDS, with the SRAM outlines drawn in.
 .PHONY: picture picture-routed
