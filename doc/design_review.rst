@@ -22,7 +22,8 @@ chains, the stage spread, the skew and the interface that the SoC reads (R24
 to R28); a trial of the interface's fix found R29. Release 1.2, PAUSE made on
 spare cells in the metal layers alone, was read against the requirements, the
 specification and the released scripts and sign-off rules (R30 to R34); its
-trials found R35 to R38. Each fault below is fixed in the
+trials found R35 to R38. R39 came from reading the flow's timing exceptions
+against the constraints that sign-off reads. Each fault below is fixed in the
 specification and covered by a test or a run, or its reason for no fix is
 given. Bench runs are named by their ``+test`` argument.
 
@@ -450,3 +451,17 @@ given. Bench runs are named by their ``+test`` argument.
      - The path takes the group's XOR2 (one input tied low) as a delay; the
        flow's view then gives 18.4 ps.
      - Sign-off's ``slack``, hold in both modes at SS, TT and FF.
+   * - R39
+     - The flow drops setup from ``scan_en`` after the tree, on the ground
+       that the shift mode times it, but both sign-off modes and both hand-off
+       files held ``scan_en`` constant. No check timed a change of
+       ``scan_en`` to the SE pins of about 9,000 scan flops and the clock
+       gates' test enables within the 10 ns tester period.
+     - serious
+     - Release 1.2's shift mode leaves ``scan_en`` free
+       (``constraints/shift_enable.sdc``) and its hand-off shift file with
+       it. Release 1.1's sign-off stays as released and leaves it untimed
+       (README, open items).
+     - Sign-off's ``slack`` in release 1.2's shift mode at SS, TT and FF
+       (run 18); ``check-views`` with fault ``views_shift_scan_en_held``;
+       CI's early sign-off of release 1.2's constraints.

@@ -229,6 +229,13 @@ Ports                                 Clock  Max delay, in and out     Min delay
 ===================================== ====== ========================= ===================
 
 In ``shift`` every port but the clocks has 40% of the 10 ns tester period.
+Release 1.2's ``shift`` constraints hold only ``test_mode`` at 1 and leave
+``scan_en`` free, so each change of ``scan_en`` between shift and capture
+must reach its pin within 4 ns of the tester clock's edge at the block's
+registers, and sign-off times it to every SE pin and clock-gate test enable
+(least slack in run 18: setup +5,283 ps and hold +89.2 ps at SS, setup
++5,473 ps and hold +27.2 ps at FF). Release 1.1's hold ``scan_en`` at 1 and
+leave it untimed.
 
 Shape port and the correlator bank
 ----------------------------------
@@ -362,8 +369,9 @@ File                                 For the top
 ``acacia_mpr_func.sdc``              ``func`` constraints read on the routed block and written
                                      out, port budgets as numbers against fixed reference pins
 ``acacia_mpr_shift.sdc``             ``shift`` constraints written the same way: one 10 ns
-                                     tester clock on both clock ports, ``scan_en`` and
-                                     ``test_mode`` held high
+                                     tester clock on both clock ports, ``test_mode`` held
+                                     high; release 1.2's leave ``scan_en`` free with its
+                                     4 ns budget, release 1.1's hold it high
 ==================================== ===========================================================
 
 Besides the mask layers, the GDS holds two layers that the platform's stream
@@ -429,8 +437,11 @@ and the pins, their order and the outline are unchanged (sign-off's
 ``outline`` against release 1.1's final database). The figures below are
 from run 17, whose ECO ran on release 1.1's final database as rebuilt there
 (the same figures as run 16's on run 15's database; ``runs/r16_pause.rst``).
-Release 1.2's hand-off set is ``build/pause/views`` (``make pause-views``),
-in the same form as release 1.1's.
+Run 18 rebuilt the same layout (the same final DEF and netlist) and signed
+it off with the scan enable timed. Release 1.2's hand-off set is
+``build/pause/views`` (``make pause-views``), in the same form as release
+1.1's, except that its shift constraints leave ``scan_en`` free (Port
+environment).
 
 Software that wrote ones to ``CTRL`` must note that bit 1 was reserved in
 release 1.1 and now pauses intake. A write of 0xFFFFFFFF sets ENABLE and

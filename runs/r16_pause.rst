@@ -204,6 +204,81 @@ SHA-256 prefixes of the build, for comparison with later rebuilds at
 Run 15's databases were on another machine and are not here, so the stage
 checksums were not compared with run 15's; the recorded figures were.
 
+Run 18
+------
+
+One ``make signoff RECORD=--record`` of a clean clone of 2ace9ce with an
+empty build folder, 8 threads, on this session's machine, 16:46:56 to
+19:11:25 (144 minutes), exit 0, with nothing pulled into the clone during
+the run::
+
+    SIGNOFF PASS acacia_mpr: 29 passed; not applicable: lock, antenna, rebuilt, levels, record
+    SIGNOFF PASS acacia_mpr_pause: 29 passed; not applicable: lock, antenna, rebuilt, levels, record
+    PASS  faults       62 of 62 items passed, 546 s
+
+2ace9ce changes release 1.2's sign-off alone: its shift mode reads
+``constraints/shift_enable.sdc``, which holds ``test_mode`` at 1 and leaves
+``scan_en`` free, so that a change of ``scan_en`` is timed from the port to
+every SE pin and clock-gate test enable against the 10 ns tester clock with
+the 40% input budget; the hand-off ``acacia_mpr_shift.sdc`` of
+``build/pause/views`` is written from it; ``check-views`` wants ``scan_en``
+timed there, and the new fault ``views_shift_scan_en_held`` is caught.
+Release 1.1's configuration, constraints and flow are unchanged.
+
+The layout is run 17's. The final DEF and netlist of both releases have run
+17's SHA-256 prefixes (release 1.1 ``6_final.def`` ebd8fba2e6d772a2,
+``6_final.v`` c1503decc01e2ed6; release 1.2 ``6_final.def``
+017fc5b3f03a889a, ``6_final.v`` 29e745e26f53f341), as have ``2_6_scan``,
+``3_place`` and ``4_cts``. The databases from the detailed route on and the
+two GDS differ from run 17's in their bytes (release 1.1 ``6_final.odb``
+a6b98ba31f7e7ad6 and ``6_final.gds`` f6f6015afa949259; release 1.2
+``6_final.odb`` cd9452307acdeba9 and ``6_final.gds`` 245ba15f9e7bc4f9),
+and every recorded figure of release 1.1 is run 17's. Release 1.2's ECO
+stage took 600 s, its detailed route with the same passes (244, 56, 23, 5,
+4, 4, 0 markers); ``nets_rerouted`` 62; ``check-masks`` the same 13 layers,
+M1 to M7 and V1 to V6, and no base layer.
+
+Own checks: 11 of 11 on release 1.1 and 12 of 12 on release 1.2. On
+``build/pause/views``, ``check-views`` printed::
+
+    acacia_mpr_shift.sdc: clocks clk pclk, 492 port delays, scan_en=free test_mode=1
+    CHECK VIEWS PASS
+
+``runs/signoff.csv`` was written again by ``--record``. Release 1.1's rows
+are run 17's. Release 1.2's differ in two figures: ``timed_endpoints``
+47,079 (37,812), since the shift mode now times the scan enable and the
+capture paths, and ``exceptions`` 11 (12), one case analysis fewer.
+Sign-off's slack in release 1.2's shift mode, SS / TT / FF: setup +4.686 /
++4.786 / +4.835 ns, hold +4.2 / +5.4 / +1.7 ps (the worst hold is a
+functional path, ``u_apb_regs/cmd_wdata[0]``, at FF).
+
+The scan enable's part of it, from ``scripts/scan_enable_timing.tcl`` on
+run 18's ``build/pause`` (final SPEF, one corner a session; its whole-mode
+worst equals sign-off's above):
+
+====== ============================ ============================ ========================= =========================
+Corner setup into clk (ps)          setup into pclk (ps)         hold into clk (ps)        hold into pclk (ps)
+====== ============================ ============================ ========================= =========================
+SS     +5,283.4                     +5,410.2                     +89.2                     +98.4
+TT     +5,411.4                     +5,535.7                     +47.6                     +72.8
+FF     +5,473.0                     +5,602.5                     +27.2                     +55.3
+====== ============================ ============================ ========================= =========================
+
+The least setup is at a clock gate's test enable in the residual register
+file (``u_residual_rf/g_group[6].u_gate/u_icg_clone2/SE`` at SS), the least
+hold at the SE pin of a channel-table register
+(``u_apb_regs/g_chan[85].entry_value[3]``).
+
+The release bars on the same build (``signoff run
+signoff/acacia_mpr_pause.toml --release --out build/signoff/pause_release``),
+19:13 to 19:37::
+
+    SIGNOFF PASS acacia_mpr_pause: 30 passed; not applicable: lock, antenna, rebuilt, levels
+    PASS  faults       62 of 62 items passed, 542 s
+    PASS  record       18 of 18 items passed, 0 s
+
+with the record within tolerance of run 18's ``runs/signoff.csv``.
+
 Not run
 -------
 

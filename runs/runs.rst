@@ -29,6 +29,7 @@ Run Netlist                  Lanes Stage        WNS (ps)  TNS (ns)  Hold (ps) Ov
 15  c865163, flow 297633a    8     GDS          +83.3     0         +1.8      0          0     14,455
 16  c865163 + eco/, 6459673  8     ECO GDS      +83.6     0         +1.7      0          0     14,455
 17  c865163 + eco/, 049b6cc  8     ECO GDS      +83.6     0         +1.7      0          0     14,455
+18  c865163 + eco/, 2ace9ce  8     ECO GDS      +83.6     0         +1.7      0          0     14,455
 === ======================== ===== ============ ========= ========= ========= ========== ===== ============
 
 Run 4 is CI's own script (``.ci/run``) on a fresh clone of commit 809d44c with an
@@ -94,4 +95,6 @@ then made release 1.2's metal-only change on it; the row gives release 1.2's
 sign-off figures (``r16_pause.rst``). Run 17 is release 1.2: the same from a
 clean clone of 049b6cc, with the fault builds fixed, on a faster machine; it
 signed off both configurations with the same figures as run 16
-(``r16_pause.rst``, Run 17).
+(``r16_pause.rst``, Run 17). Run 18 is the same from a clean clone of 2ace9ce,
+whose release 1.2 sign-off times the scan enable in its shift mode; the
+layout is run 17's (``r16_pause.rst``, Run 18).

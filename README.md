@@ -28,9 +28,10 @@ groups rewired, 41 nets changed and only those routed again
 off both builds, release 1.1 with `signoff/acacia_mpr.toml` and release 1.2
 with `signoff/acacia_mpr_pause.toml`, and runs every own check on each.
 
-Release 1.2 is commit 049b6cc, built by run 17 (`runs/r16_pause.rst`,
-Run 17): one `make signoff RECORD=--record` of a clean clone with an empty
-build folder, in one invocation on 8 threads, 182 minutes on this machine,
+Release 1.2 is commit 2ace9ce (later commits change CI, documents and a
+record script only), signed off by run 18 (`runs/r16_pause.rst`, Run 18):
+one `make signoff RECORD=--record` of a clean clone with an empty build
+folder, in one invocation on 8 threads, 144 minutes on this machine,
 which built release 1.1 and then release 1.2 and signed off both:
 
     SIGNOFF PASS acacia_mpr: 29 passed; not applicable: lock, antenna, rebuilt, levels, record
@@ -38,26 +39,38 @@ which built release 1.1 and then release 1.2 and signed off both:
 
 with all 11 own checks of release 1.1 and all 12 of release 1.2 passing
 (`check-masks`, `check-interface` and `check-views` on `build/pause/views`
-among them), and 61 of 61 faults of release 1.2 caught, its 34 one-bit
+among them), and 62 of 62 faults of release 1.2 caught, its 34 one-bit
 mutants of the changed RTL among them. The release bars on the same build
 (`signoff run signoff/acacia_mpr_pause.toml --release --out
 build/signoff/pause_release`):
 
     SIGNOFF PASS acacia_mpr_pause: 30 passed; not applicable: lock, antenna, rebuilt, levels
 
-with the record within tolerance of run 17's `runs/signoff.csv` (18 of 18).
+with the record within tolerance of run 18's `runs/signoff.csv` (18 of 18).
 
-Release 1.1's figures in run 17 equal run 15's and run 16's (the same
-`runs/signoff.csv`). The earlier run 16, of 6459673, failed release 1.2 on
-two fault builds that did not plant their fault in release 1.2's build; they
-were fixed in 45bb380 (`runs/r16_pause.rst`, Run 16).
+Release 1.2's sign-off times the scan enable: its shift mode reads
+`constraints/shift_enable.sdc`, which holds `test_mode` at 1 and leaves
+`scan_en` free, so that a change of `scan_en` between shift and capture is
+timed from the port to every SE pin and clock-gate test enable against the
+10 ns tester clock, with the 40% input budget. Its least slack in run 18
+(`scripts/scan_enable_timing.tcl`) is setup +5,283 ps and hold +89.2 ps at
+SS, and setup +5,473 ps and hold +27.2 ps at FF. Release 1.2's hand-off
+`acacia_mpr_shift.sdc` is written from the same file. Release 1.1's
+configuration, kept so that `make` rebuilds and signs off its database as
+released, holds `scan_en` at 1 in its shift mode and so leaves it untimed.
 
-| Figure | Target | Release 1.2 (run 17) |
+The layout is run 17's, of 049b6cc: the final DEF and netlist of both
+releases equal run 17's, and release 1.1's figures in `runs/signoff.csv`
+equal runs 15 to 17's. Release 1.2's record differs from run 17's only in
+`timed_endpoints` (47,079 against 37,812) and `exceptions` (11 against 12).
+
+| Figure | Target | Release 1.2 (run 18) |
 |---|---|---|
 | cells added, removed, resized, moved (sign-off's `frozen`) | 0 | 0, 0, 0, 0: met (`base_layers`, `pins`, `pin_order`, `outline`) |
 | `nets_rerouted` | at most 200 (goal) | 62 (41 changed by the ECO, the rest moved by the router): met |
 | mask layers changed | listed | M1 to M7 and V1 to V6; no base layer (`make check-masks`) |
-| ECO stage time | recorded | 726 s, its detailed route 507 s with 0 markers, against 1,253 s for release 1.1's whole-block ECO route (run 15, a slower machine; run 16: 744 and 529 s) |
+| ECO stage time | recorded | 600 s, its detailed route with 0 markers at the end, against 1,177 s for release 1.1's whole-block ECO stage in the same run (run 17: 726 s, its route 507 s) |
+| scan enable in the shift mode, SS / FF | no negative slack | setup +5,283 / +5,473 ps, hold +89.2 / +27.2 ps: met |
 | `cell_area_um2` | 9,880.6 um2, goal at most 9,925 | 9,880.6 um2: met |
 | `power_mw` | at most 43.2 mW | 41.83 mW, standard cells 15.39 mW: met |
 | spare cells used | listed | `doc/integration.rst`, Release 1.2 |
@@ -152,7 +165,7 @@ Every figure is from run 15 (commit 297633a, release 1.1); release 1.0's (run 13
 | scan | 16 chains within 2%, shift and capture | 565 to 570 flops, 9 lockup latches, 35 spare flops outside the chains with tied inputs, shift of every chain and a capture with 0 mismatches | `scripts/check_scan.tcl`, `scripts/scan_shift.sh` |
 | bench, coverage, mutants | every run; 90% of lines and branches; at least 85% of 30 and 70% of 20 caught | 16 of 16 items; 99.75% lines, 99.34% branches; 29 of 30, control 20 of 20 | sign-off |
 | power in the workload | release 1.1: at most 43.2 mW, standard cells 16.76 mW | 41.82 mW at TT, standard cells 15.39 mW (45.46, 19.02), the SRAMs' part an estimate from their typical Liberty | sign-off |
-| hand-off set | GDS, LEF, Liberty, netlist, SPEF, SDC | all in `build/flow/views`, SDC of `func` and `shift` | `scripts/check_views.py` |
+| hand-off set | GDS, LEF, Liberty, netlist, SPEF, SDC | all in `build/flow/views`, SDC of `func` and `shift`; release 1.2's in `build/pause/views`, its `shift` SDC with `scan_en` timed | `scripts/check_views.py` |
 
 ## Closed and open
 
@@ -162,8 +175,9 @@ and the hand-off views, signed off for release 1.0 by run 13 and for release
 1.1 by run 15: the hold-cell, cell-area and power targets with spare cells in
 the base layers, the pins, pin order and outline (sign-off's `frozen`), the
 port registers' latency, the view arcs and the IR drop; release 1.2, the
-PAUSE change in the metal layers alone on release 1.1's base layers, signed
-off by run 17 with its incremental route of the changed nets.
+PAUSE change in the metal layers alone on release 1.1's base layers, built
+by run 17 with its incremental route of the changed nets and signed off by
+run 18 on the same layout, with the scan enable timed in its shift mode.
 
 Open:
 
@@ -181,7 +195,13 @@ Open:
 - the drc check reads 80 of the die's 400 windows, as the sign-off tool
   samples a die of this size;
 - the SRAMs have typical Liberty only, so their timing at SS and FF and their
-  share of the power (and so the IR drop) are estimates.
+  share of the power (and so the IR drop) are estimates;
+- release 1.1's sign-off and hand-off shift constraints hold `scan_en` at 1,
+  so release 1.1 leaves the scan enable untimed; they stay as released, and
+  release 1.2 times it. The reason on the flow's exception
+  (`flow/scan_timing.tcl`, a release 1.1 script kept as it is) says that
+  both `scan_en` and `test_mode` are timed in the shift mode; only `scan_en`
+  is, in release 1.2, while `test_mode` is static during test and held at 1.
 
 ## Own checks
 
@@ -206,7 +226,8 @@ For release 1.2 the same checks run on `build/pause` (`make pause-checks`),
 with the patched RTL for the reset and turnaround checks and the ECO's list
 of spare cells in use (`build/pause/spares_used.txt`) for the scan checks,
 which check those flops as scan flops and hold every other spare flop to the
-tie rule. Their faults stand in `signoff/acacia_mpr_pause.toml`, with 34
+tie rule, and `check-views` wants `scan_en` free and given a delay in the
+shift SDC. Their faults stand in `signoff/acacia_mpr_pause.toml`, with 34
 one-bit mutants of the changed RTL that the bench must fail.
 
 ## Tools
@@ -227,7 +248,7 @@ pytest.
     make pause       # release 1.2: the patched copy, its synthesis, the ECO stage and its GDS in build/pause
     make pause-checks  # the own checks on build/pause
     make pause-views   # release 1.2's hand-off set in build/pause/views
-    make ci-early    # early sign-off of the constraints on the detailed-placed database
+    make ci-early    # early sign-off of the constraints on the detailed-placed database (ci-early-pause: release 1.2's)
     make vectors     # regenerate tests/cases from the reference model
     make picture-routed  # the picture of the final GDS above
 
@@ -238,8 +259,10 @@ level, clock power at TT on a tree-stage or final database),
 cells), `scripts/power_groups.py` (power by group from sign-off's instance
 table), `scripts/spare_list.tcl` (the spare groups' table) and
 `scripts/frozen_start.py` (the `[frozen]` start); for release 1.2,
-`eco/rerouted_nets.py` (the nets whose wires differ between two DEFs) and
-`eco/merge_synth.py` (the equivalence reference).
+`eco/rerouted_nets.py` (the nets whose wires differ between two DEFs),
+`eco/merge_synth.py` (the equivalence reference) and
+`scripts/scan_enable_timing.tcl` (`make scan-enable-timing`: the scan
+enable's least slack in the shift mode at each corner).
 
 The test command is `make test`. CI runs `.ci/run`: the tests (release 1.2's
 design and bench checks among them), the reset and turnaround checks of both
