@@ -266,18 +266,14 @@ enable's least slack in the shift mode at each corner).
 
 The test command is `make test`. CI runs `.ci/run`: the tests (release 1.2's
 design and bench checks among them), the reset and turnaround checks of both
-releases, the flow through detailed placement, early sign-off and
-the floorplan and scan checks on the placed database, and prints the time of
-each part. Timed alone on a clean clone of 2ed05df (the CI of release 1.2,
-the same as 049b6cc's), with a bare environment and an empty HOME and
-nothing else running on the machine, it passed in 885 s (14.8 minutes),
-inside the 20-minute aim. Its time goes to the flow through detailed
-placement, 821 s: global placement 532 s, synthesis 145 s, detailed
-placement 69 s and the six floorplan stages 64 s. Early sign-off and the
-floorplan and scan checks on the placed database then take 59 s. Beside the
-flow, `make test` took 360 s (release 1.1's function sign-off ended with
-the mutants 251 s into its run, release 1.2's design and bench 95 s into
-its own), and the reset and turnaround checks 26 s for each release, so
-the tests end well before the flow. Earlier figures were taken beside
-sign-off runs at low priority: 1,639 s on 6d59c5f beside run 16, and 911 s
-on d77d049 beside run 15.
+releases, the flow through detailed placement, early sign-off of both
+releases' constraints and the floorplan and scan checks on the placed
+database, and prints the time of each part. Timed alone on a clean clone of
+337ba07, with a bare environment and an empty HOME and nothing else running
+on the machine, it passed in 644 s (10.7 minutes), inside the 20-minute aim.
+Its time goes to the flow through detailed placement, 596 s: global
+placement 374 s, synthesis 117 s, detailed placement 50 s and the six
+floorplan stages 44 s. The two early sign-off runs and the floorplan and
+scan checks on the placed database then take 47 s side by side. Beside the
+flow, `make test` took 280 s and the reset and turnaround checks 20 and
+21 s, so the tests end well before the flow.
